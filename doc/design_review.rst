@@ -1,0 +1,123 @@
+Replay queue design review
+==========================
+
+The plan was reviewed before any design work by reviewers who had no part in it and who worked concrete cases
+through it. Findings DR-1 to DR-10 come from that review. The later changes to the pipeline were reviewed in the
+same way, giving R2-1 to R2-6. Each fix is part of *Replay queue plan* and *Replay queue interface*. A test
+marked planned does not exist yet and covers nothing until it runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A load misses while its consumer P is in shadow stage 5. P's own consumer D enters one to three cycles
+       later, after P has left, and matches no tag, or D enters in the marking cycle and reads P's mark before it
+       is set. D retires a wrong value.
+     - serious
+     - Entering operations are compared with the 30 shadow destinations, the four left rows, the marks set in the
+       same cycle and the misses of the last four cycles. The registered miss is applied to the new ancestor set.
+     - ``+test=dependent_chains`` (planned)
+   * - DR-2
+     - Replayed producer P misses again on another slot while its consumer D waits on a third slot. D replays when
+       that slot fills and reads P's stale result.
+     - serious
+     - A miss on a replayed load adds its slot to every waiting row's mask. Spacing uses the stamps and output
+       cycles of the last nine replay cycles.
+     - message model, ``+test=second_miss`` (both planned)
+   * - DR-3
+     - With the replay stall one cycle ahead, the scheduler has already sent the six operations that the replay
+       cycle displaces, and they are lost.
+     - serious
+     - A stall in cycle N stops issue in N+1. Each replay cycle is announced three cycles ahead, the first after a
+       fill in C1, and fill to issue port stays five cycles.
+     - ``+test=fills_under_issue``, ``fill_to_replay_cycles``, placed timing of the C1 path (all planned)
+   * - DR-4
+     - Four independent full rows become eligible on one fill. The second odd row's read data has nowhere to go,
+       or a row freed only when sent is picked twice.
+     - serious
+     - Each bank has a three-row read buffer, and its picker reads only while the buffer has room, counting the
+       read in flight.
+     - ``+test=many_eligible``, pipeline model (both planned)
+   * - DR-5
+     - The merge sends a replayed load to a pipe without a load unit, or moves a producer to a pipe of another
+       latency than its spacing assumed.
+     - serious
+     - Every record returns to its own slot's port. Rows share a cycle only with disjoint slots and are not split.
+     - ``+test=own_port`` (planned)
+   * - DR-6
+     - The queue is full and the oldest row waits. Replayed rows that miss again need tail rows, but rows freed
+       behind the head cannot be reused, so a write overwrites the head or is dropped.
+     - serious
+     - First fixed by a reservation for replays in flight. Replaced by the fix of R2-4, under which replays need
+       no rows. The head row can always be read.
+     - message model, ``+test=queue_full`` (both planned)
+   * - DR-7
+     - A fill arrives within four cycles of its miss. Consumers entering afterwards take the slot from the miss
+       history and wait for a fill that has already come, which stops retirement.
+     - serious
+     - An outstanding-slot register (set by a miss, cleared by a fill, the miss winning in one cycle) is ANDed
+       into every mask as it is formed.
+     - ``+test=early_fill`` (planned)
+   * - DR-8
+     - A row group whose clock gate stays closed through a core reset keeps stale valid rows, which replay after
+       the reset. An AXI reset leaves the programmed starvation limit in place.
+     - serious
+     - The clock-gate wrapper ORs the synchronized reset into the enable, and the reset length counts those
+       edges. An AXI reset restores ``LIMIT`` to 0xFF.
+     - ``+test=resets``, four-state reset check, gate-level runs from random states (all planned)
+   * - DR-9
+     - Six SRAMs with their pin channels need about 88 um, not the 57 um middle third. The keep-out then falls
+       under the SRAM row, and an outline sized before scan misses about 630 um² of scan flops.
+     - serious
+     - SRAM rows in a central band of about 88 um, the keep-out east of the north row and 4 um from the edges,
+       the outline (about 177 x 118 um) sized from the scan netlist.
+     - floorplan check and global-route overflow of the first placement (planned)
+   * - DR-10
+     - An SRAM fed through 28 um of M5 from one end drops 3.3% on each rail from that run alone, against 2%.
+     - serious
+     - M6 straps at about 5.4 um pitch and M7 straps over both SRAM rows, with vias to M8.
+     - ``signoff`` ir check on the first routed layout (planned)
+   * - R2-1
+     - Producer and consumer rows wait on one slot. When it fills, the consumer's row in the other bank is picked
+       first or shares the producer's cycle, so the consumer runs ahead of its producer.
+     - serious
+     - A row is eligible only when no linked producer row is waiting. A ``far`` row is eligible only when it is
+       the oldest waiting row.
+     - ``+test=many_eligible``, pipeline model (both planned)
+   * - R2-2
+     - A replayed producer that is marked again is written at the tail, behind its waiting consumer, which then
+       replays first.
+     - serious
+     - A replayed row marked again is rewritten in place and keeps its age, stamp and links.
+     - ``+test=second_miss``, pipeline model (both planned)
+   * - R2-3
+     - A replayed load misses again while its consumers' rows are already in the read buffers. Those rows are
+       not waiting, escape the added slot and go out with the stale value.
+     - serious
+     - Rows picked but not yet merged take the slot as poison, and their operations are marked as they enter the
+       shadow.
+     - ``+test=second_miss`` with ``LIMIT`` at 1, message model (both planned)
+   * - R2-4
+     - New issue and replays reserve the same free rows. A replayed row marked again and a new marked row both
+       claim the last free row, and one is lost.
+     - serious
+     - Replays never need new rows, since they are rewritten in place. The reservation counts new issue only.
+     - ``+test=queue_full`` (planned)
+   * - R2-5
+     - The A0 clock tree is built to the 150 ps limit. B0 must meet 100 ps with the tree frozen, which it cannot
+       do.
+     - serious
+     - The A0 tree is built to 100 ps at SS with margin.
+     - clock-transition check on the routed A0 database before A0 is frozen (planned)
+   * - R2-6
+     - Six operations in each of six consecutive cycles read one load. At the miss, 30 shadow operations and 6
+       entering ones are newly marked, against 30 lanes.
+     - serious
+     - Operations marked on entry use their stage-1 lane in the next cycle and are cancelled at C3.
+     - ``+test=dependent_chains`` (planned)

@@ -1,0 +1,384 @@
+Replay queue interface
+======================
+
+The replay queue (``rpq``) sits between the scheduler and the six issue ports of one performance core. Every
+operation that the scheduler issues passes through it to an issue port two cycles later and is held in a
+five-cycle shadow. When a load returns a miss, the unit cancels the load's tag and the tags of every operation
+that consumed the missed value, directly or through other operations, and keeps those operations until the fill
+for the miss returns. It then sends them to their issue ports again, marked as replays, oldest first and ahead of
+new issue. The scheduler forgets an operation once it has issued it, so the unit loses no operation and delays no
+new issue.
+
+The construction behind the ports is described in *Replay queue plan*.
+
+Clocks and cycles
+-----------------
+
+All core ports are sampled and driven on the rising edge of ``clk`` (933.4 MHz, 1.0713 ns). The AXI4-Lite port
+uses ``axi_clk``, which is ``clk`` divided by two outside the unit, with each rising edge aligned to a rising edge
+of ``clk``. No port is asynchronous to its clock apart from the two resets.
+
+Cycle N is the ``clk`` period whose closing edge samples the inputs presented in it. An output that is said to be
+high in cycle N is driven from the register loaded at the edge that opens cycle N. Every port is registered inside
+the unit, so no output depends combinationally on an input.
+
+Ports
+-----
+
+The budget is the external delay that the port leaves to the unit's surroundings, counted from the mean clock
+arrival at the port registers. An input budget is the latest arrival after the clock edge, and an output budget
+is the time that the receiver needs before the next edge. The edge is the side of the block where the pins are
+placed.
+
+======  ======================  =====  =====  ========  =======  ===============================================
+edge    port                    width  dir    clock     budget   meaning
+======  ======================  =====  =====  ========  =======  ===============================================
+north   ``clk``                 1      in                        core clock
+north   ``rst_n``               1      in                        core reset, active low, asynchronous assertion
+west    ``iss_valid``           6      in     ``clk``   430 ps   slot s holds an issued operation
+west    ``iss_op``              384    in     ``clk``   430 ps   records of the issued operations, six slots
+west    ``sched_stall``         1      out    ``clk``   540 ps   scheduler must present no operation next cycle
+west    ``sched_cancel_valid``  33     out    ``clk``   540 ps   lane l carries a cancelled tag
+west    ``sched_cancel_tag``    297    out    ``clk``   540 ps   cancelled physical tags, 33 lanes of 9 bits
+east    ``exe_valid``           6      out    ``clk``   480 ps   port s carries an operation
+east    ``exe_replay``          6      out    ``clk``   480 ps   the operation on port s is a replay
+east    ``exe_op``              384    out    ``clk``   480 ps   records on the six issue ports
+north   ``ld_valid``            3      in     ``clk``   590 ps   load pipe p returns a result
+north   ``ld_miss``             3      in     ``clk``   590 ps   the result of pipe p is a miss
+north   ``ld_tag``              27     in     ``clk``   590 ps   destination tag of the load on pipe p
+north   ``ld_slot``             9      in     ``clk``   590 ps   miss slot (0 to 7) named by a miss on pipe p
+north   ``fill_valid``          1      in     ``clk``   480 ps   a fill returns
+north   ``fill_slot``           3      in     ``clk``   480 ps   miss slot that the fill frees
+south   ``axi_clk``             1      in                        AXI clock, ``clk`` divided by two
+south   ``axi_rst_n``           1      in                        AXI reset, active low, asynchronous assertion
+south   ``s_axi_*``             112    both   axi_clk   1070 ps  AXI4-Lite slave, 12-bit address, 32-bit data
+south   ``scan_en``             1      in                        scan shift enable, 0 in functional mode
+south   ``scan_in``             16     in                        scan chain inputs (shift mode, 100 MHz)
+south   ``scan_out``            16     out                       scan chain outputs (shift mode, 100 MHz)
+======  ======================  =====  =====  ========  =======  ===============================================
+
+The AXI4-Lite group holds ``awvalid``, ``awready``, ``awaddr`` (12), ``awprot`` (3), ``wvalid``, ``wready``,
+``wdata`` (32), ``wstrb`` (4), ``bvalid``, ``bready``, ``bresp`` (2), ``arvalid``, ``arready``, ``araddr`` (12),
+``arprot`` (3), ``rvalid``, ``rready``, ``rdata`` (32) and ``rresp`` (2), each prefixed ``s_axi_``. The protection
+inputs are ignored. The scan ports are timed in shift mode only, with both clocks at 10 ns and 5 ns budgets, and
+``scan_en`` is held at 0 in functional mode.
+
+The one parameter is ``QUEUE_DEPTH``, the number of queue rows over both banks (96 to 128). The value is chosen at
+the first synthesis, as *Replay queue plan* describes, and no port depends on it.
+
+Packed buses and records
+------------------------
+
+Slot, pipe or lane n of a packed bus of w bits per element occupies bits n·w+w−1 down to n·w. Slot 2 of
+``iss_op`` is bits 191:128, pipe 1 of ``ld_tag`` is bits 17:9, and lane 4 of ``sched_cancel_tag`` is bits 44:36.
+Issue slot s and issue port s are the same execution pipe.
+
+An operation record is 64 bits.
+
+=====  ===========  ====================================================================
+bits   field        use in the unit
+=====  ===========  ====================================================================
+63:36  opcode       carried unchanged, never decoded
+35:27  source A     physical tag read by the operation
+26:18  source B     physical tag read by the operation
+17:9   destination  physical tag written by the operation
+8:0    reorder      carried unchanged
+=====  ===========  ====================================================================
+
+Physical tags are 9 bits. Tag 0 is the constant-zero register, so a source tag of 0 reads nothing that the unit
+tracks and a destination of 0 writes nothing. An operation reads tag T when either source field equals T and T is
+not 0. The unit finds loads and their consumers by tags alone.
+
+New issue
+---------
+
+An operation presented on slot s of ``iss_op`` with ``iss_valid[s]`` in cycle N leaves on port s of ``exe_op`` in
+cycle N+2 with ``exe_valid[s]`` high and ``exe_replay[s]`` low. It is not delayed, dropped or moved to another
+port, because the scheduler has already timed its consumers. A cycle on the issue ports carries either new issue
+only or replays only.
+
+==========  ===========================================================================
+cycle       at the ports
+==========  ===========================================================================
+N           operation on ``iss_op`` slot s, ``iss_valid[s]`` high
+N+1         held in the input register, nothing at the ports
+N+2         operation on ``exe_op`` port s, ``exe_valid[s]`` high, ``exe_replay[s]`` low
+N+2 to N+6  the operation is in the shadow and can be marked by a miss
+==========  ===========================================================================
+
+On a port with ``exe_valid`` low, ``exe_replay`` is low and ``exe_op`` has no meaning.
+
+The scheduler stall
+-------------------
+
+``sched_stall`` high in cycle N means that the scheduler presents no valid slot in cycle N+1. The stall in cycle
+N does not restrict cycle N itself. The unit raises ``sched_stall`` for three reasons, and the scheduler need not
+know which.
+
+- A replay cycle is announced. For a replay on the issue ports in cycle M+1, ``sched_stall`` is high in cycle M−2,
+  so that the input register is empty when the replay takes the ports.
+- The queue has too few free rows for the new-issue rows that can still arrive (see Queue space).
+- The core is in reset (see Resets).
+
+Seen from the ports, every cycle X in which any ``exe_replay`` bit is high has ``sched_stall`` high in X−3 and no
+``iss_valid`` in X−2. A cycle announced for replay whose row is held back by the spacing rule carries nothing on
+the issue ports.
+
+Load results and cancel
+-----------------------
+
+A load pipe returns one result for every load that was on the issue ports, whether new or replayed. A result is
+``ld_valid[p]`` with the load's destination tag on ``ld_tag`` lane p. A hit has ``ld_miss[p]`` low and has no
+effect. A miss has ``ld_miss[p]`` high and names on ``ld_slot`` lane p the miss slot (0 to 7) whose fill will bring
+the data. A result with tag 0 has no effect.
+
+A miss result at the port in cycle C0 is registered in C1, and in C1 the unit marks every operation in the shadow
+that reads the load's tag, or reads the destination of an operation that it marks, at any depth. The load is not
+marked for its own miss, since its fill writes its destination. The cancels are registered at the end of C1 and
+seen in C2.
+
+The 33 cancel lanes carry one tag each. A lane with ``sched_cancel_valid`` low carries tag 0.
+
+=================  ===========================================================================================
+lane               tag carried in cycle X
+=================  ===========================================================================================
+0 to 2             the load that missed on pipe 0 to 2 in cycle X−2
+3+6(k−1)+s         the operation that was on port s in cycle X−k (k = 1 to 5), first marked in X−1, or for
+                   k = 1 also one marked as it entered in X−2
+=================  ===========================================================================================
+
+Lanes 3 to 8 belong to shadow stage 1, lanes 9 to 14 to stage 2, and so on to lanes 27 to 32 for stage 5. Stage k
+in a cycle holds what was on the issue ports k−1 cycles earlier. A marked operation appears on exactly one lane,
+once, in the cycle after the cycle in which it was first marked. A later miss that the same operation also
+consumed only adds that miss's slot to those it waits for. A replayed operation is a new instance and is cancelled
+again if it is marked again.
+
+Operations keep issuing until the cancels reach the scheduler, and the unit also marks them. An operation is
+marked as it enters the shadow, in the cycle before it is on the issue ports, when it reads the tag of a miss
+registered in that cycle or the three before, or reads the destination of an operation in the shadow or in the
+four rows that left it last whose mark is set by the end of that cycle. Such an operation is on a stage-1 lane in the cycle after it is on the issue
+ports. Because of this rule, as many as 36 operations can be marked in one cycle (30 in the shadow and 6 entering)
+and none of them waits for a lane.
+
+A marked operation that was on the issue ports in cycle E is cancelled in cycle max(C2, E+1).
+
+Example, with load L on the issue ports in cycle 10 and its miss on pipe 1 in cycle 14 (C0), slot 3:
+
+=====  ======================================================================================================
+cycle  at the ports
+=====  ======================================================================================================
+13     A, which reads L, on port 0
+14     ``ld_valid[1]`` and ``ld_miss[1]`` with tag L and slot 3, C (reads A) on port 4, B (reads A) on
+       ``iss_op`` slot 1
+16     lane 1 carries L, lane 15 carries A (stage 3, slot 0), lane 13 carries C (stage 2, slot 4), B on port 1
+17     lane 4 carries B (marked as it entered in cycle 15, stage-1 lane of slot 1)
+=====  ======================================================================================================
+
+The scheduler issues no reader of L, A or C from cycle 17 on, and no reader of B from cycle 18 on.
+
+Fills and outstanding slots
+---------------------------
+
+There are eight miss slots. A slot is outstanding from the miss that names it until its fill. Several misses, in
+one cycle or in different cycles, may name one outstanding slot, and their consumers then wait for that one fill.
+``fill_valid`` with ``fill_slot`` in cycle C0 frees the slot in C1. From C1 no operation waits for that slot, and
+an operation marked later for a miss on that slot alone is replayed without waiting. A fill that names a slot that
+is not outstanding has no effect. At most one fill arrives in a cycle.
+
+Replay
+------
+
+An operation is replayed when, and only when, its tag was on one of lanes 3 to 32 since it was last on the issue
+ports. A marked operation with destination 0 (a store, say) is on its lane with tag 0. The load whose miss
+is on lanes 0 to 2 is not replayed. The unmarked operations that were issued in the
+same cycle as a marked one are not sent again.
+
+A replayed operation leaves on the port of its own slot, with ``exe_valid`` and ``exe_replay`` high, and the
+record unchanged. It enters the shadow like new issue and can be marked and replayed again.
+
+A queued operation becomes eligible when every slot that it waits for has had its fill and, where it read the
+result of another replayed operation, that producer has been sent first. The rules as seen at the ports are these.
+
+- Order. Eligible operations leave oldest first, by the cycle in which they were first issued, among those eligible
+  when they are picked.
+- Spacing. An operation whose producer is also replayed leaves no earlier than the producer's replay cycle plus
+  the distance between their first issue cycles. Where the producer was itself a replay that was marked again,
+  the operation leaves only when nothing older waits, and at least nine cycles after the previous replay cycle.
+- Sharing. The operations of one issue cycle leave together, in one cycle. Two such groups share a cycle only when
+  their slots do not overlap, the younger does not depend on the older, and neither is held by the nine-cycle rule
+  above.
+- Rate. Up to six operations leave per cycle, one group per cycle or two sharing.
+- Starvation. ``LIMIT`` (a register, 255 after reset, 0 acting as 1) bounds the consecutive cycles announced for
+  replay. After ``LIMIT`` of them, ``sched_stall`` is low for at least one cycle unless the queue space stall holds
+  it.
+
+Example, continuing the one above with the fill for slot 3 in cycle 40: A leaves on port 0 in cycle 45 at the
+latest, C on port 4 no earlier than one cycle after A, and B on port 1 no earlier than three cycles after A. B and C
+may share a cycle, since their slots differ and neither reads the other.
+
+Latencies
+---------
+
+=====================  ===========  =========================================================================
+figure                 bound        measured
+=====================  ===========  =========================================================================
+cancel latency         3 cycles     from the later of the miss at the port (C0) and the operation's issue cycle
+                                    (its ``exe_op`` cycle minus two) to the cancel on a lane, while the load's own
+                                    lane takes 2
+fill to replay         6 cycles     from ``fill_valid`` at the port to the first released operation on an issue
+                                    port, under the conditions below
+capture rate           6 per cycle  operations passed on per cycle with six valid slots each cycle
+replay rate            6 per cycle  replayed operations per cycle over a drain of full, independent rows
+=====================  ===========  =========================================================================
+
+The fill-to-replay bound applies when the released row's operations left the issue ports at least six cycles
+before the fill, no other row is eligible, picked or waiting in a read buffer, the row has no producer that waits
+or was replayed within the last nine cycles, it is not held by the nine-cycle rule, and no starvation cycle is due.
+The replay then follows this sequence.
+
+=====  ======================================================================
+cycle  fill to replay
+=====  ======================================================================
+C0     ``fill_valid`` at the port
+C1     fill registered, slot freed in every waiting row, replay announced
+C2     ``sched_stall`` high, row picked and its SRAM row addressed
+C3     no operation presented by the scheduler, records read into the buffer
+C4     merge into the output register
+C5     replayed operations on the issue ports
+=====  ======================================================================
+
+With ``LIMIT`` at 255, a drain of the whole queue (at most 128 rows) meets no starvation cycle.
+
+Queue space
+-----------
+
+Only newly issued operations that are marked take new queue rows. A replayed row that is marked again is rewritten
+in place and keeps its age, and one that is not marked again is freed, so replays never need free rows. The unit
+raises ``sched_stall`` for space while ten or fewer rows are free. Ten is the number of new-issue rows that can
+still need a row after the free count is read: one for the registered count, one in each of the five shadow
+stages, one in the row leaving the shadow, one in the input register and one in each of the two issue cycles
+before the stall takes effect. The stall falls as replayed rows are freed. The oldest row can always be read, so a
+full queue drains as fills arrive.
+
+Scheduler contract
+------------------
+
+The unit relies on these rules. An operation presented against them can be lost or replayed wrongly, and the unit
+does not detect it.
+
+- With ``sched_stall`` high in cycle N, no ``iss_valid`` bit is high in N+1.
+- Operations issued in one cycle do not read each other's destination.
+- A load on the issue ports in cycle E returns exactly one result, in a cycle R with E+1 ≤ R ≤ E+7, and no
+  operation that reads its destination was on the issue ports before R−3.
+- After a tag is on a cancel lane in cycle X, no operation that reads it is issued in X+1 or later until the
+  operation that writes it has been on the issue ports again as a replay, or, for a load on lanes 0 to 2, until
+  its fill has arrived. A reader issued after such a replay is caught by the unit if the replay is cancelled
+  again.
+- A destination tag is written by one operation at a time. A tag is reused only after its writer has completed
+  without a cancel and its last reader has completed, so destinations are unique among the operations in the
+  shadow, in the four rows that left it and in the queue.
+- A miss names a slot that is free or already outstanding for the same fill. A fill names an outstanding slot and
+  arrives at the earliest in the cycle after its first miss.
+
+Registers
+---------
+
+The AXI4-Lite slave decodes address bits 11:2, and address bits 1:0 are ignored.
+
+======  ================  ======  ======  ================================================================
+offset  name              access  reset   meaning
+======  ================  ======  ======  ================================================================
+0x000   ``LIMIT``         RW      0xFF    bits 7:0, consecutive replay cycles before one new-issue cycle
+0x004   ``REPLAY_COUNT``  RO      0       operations sent with ``exe_replay`` high, wraps at 2\ :sup:`32`
+0x008   ``STALL_COUNT``   RO      0       ``clk`` cycles with ``sched_stall`` high, wraps at 2\ :sup:`32`
+0x00C   ``STATUS``        RO              bit 0 reads 1 while the core is in reset, bits 15:8 hold the free
+                                          queue rows (``QUEUE_DEPTH`` when the queue is empty)
+======  ================  ======  ======  ================================================================
+
+Bits not listed read 0 and ignore writes. ``LIMIT`` takes byte lane 0 when ``wstrb[0]`` is set, and a write with
+``wstrb[0]`` clear changes nothing. The two counters and the free-row count live in the core domain and are read
+across directly, since the clocks are synchronous. A read returns the value at one ``clk`` edge between the edge
+that accepts the read address and the edge that raises ``rvalid``. ``REPLAY_COUNT`` adds the number of ``exe_replay`` bits set in each cycle. ``STALL_COUNT`` counts the
+cycles in which the core is out of reset and ``sched_stall`` is high, and may include the last cycle of a core
+reset.
+
+==========================================  ========  ===================================
+access                                      response  effect
+==========================================  ========  ===================================
+read or write of a mapped register          OKAY      as the map gives
+write to ``REPLAY_COUNT``, ``STALL_COUNT``  SLVERR    none
+or ``STATUS``
+read of a counter during a core reset       SLVERR    read data 0
+write to a counter during a core reset      SLVERR    none
+read of ``STATUS`` during a core reset      OKAY      bit 0 is 1
+``LIMIT`` during a core reset               OKAY      as the map gives
+any address from 0x010 to 0xFFF             DECERR    none, read data 0
+==========================================  ========  ===================================
+
+One read and one write can be outstanding. The address and data of a write may arrive in either order or
+together. The write takes effect at the edge that completes the later of the two handshakes, and ``bvalid`` rises
+in the next cycle. ``rvalid`` rises in the cycle after the read address is accepted. ``awready`` and ``wready`` stay
+low from the acceptance of their half of a write until its response is taken, and ``arready`` stays low from the
+acceptance of a read address until its data is taken. The core uses a new ``LIMIT`` within two ``clk`` edges of the
+write taking effect.
+
+Resets
+------
+
+Each domain has its own reset and can be reset alone. A reset is asserted asynchronously, takes effect at the
+first rising edge of its clock, and is released through a two-flop synchronizer. It must stay low for at least four
+rising edges of its own clock (``clk`` for ``rst_n``, ``axi_clk`` for ``axi_rst_n``). The reset state is left at
+the third rising edge of the clock after the reset input rises, or the fourth where the release falls within the
+synchronizer's setup window. No port accepts a transfer while the logic behind it is in reset.
+
+A core reset (``rst_n``) empties the shadow, the queue, the read buffers and the outstanding slots, and clears both
+counters. Every captured or queued operation is lost, so the scheduler and the memory system are reset with the
+core. From the first edge of the reset until it is left, ``sched_stall`` is high, every ``exe_valid``,
+``exe_replay`` and ``sched_cancel_valid`` bit is low, and ``iss_*``, ``ld_*`` and ``fill_*`` are ignored.
+``sched_stall`` falls at the edge that leaves the reset, and the scheduler may present operations from the
+following cycle. The AXI slave keeps running, answers as the register table gives, and keeps ``LIMIT``.
+
+An AXI reset (``axi_rst_n``) holds ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` low and returns
+``LIMIT`` to 0xFF, which the core uses from the first edge of the reset. A transfer in progress is dropped without a
+response. The ready outputs may rise at the edge that leaves the reset, and a transfer can be accepted in the
+following cycle. The core keeps running.
+
+Requests that meet
+------------------
+
+==================================================  ===========================================================
+case                                                outcome
+==================================================  ===========================================================
+fill and miss on one slot in one cycle              The fill is applied first. It releases what waited for the
+                                                    slot, and the slot stays outstanding for the new miss,
+                                                    whose consumers wait for the next fill.
+two misses on one slot                              Both sets of consumers wait for the slot. One fill releases
+                                                    them all, in one cycle or in different cycles.
+fill in the cycle of a consumer's marking           The fill is applied first. The consumer is cancelled and
+                                                    replayed without waiting.
+SRAM read and write of one row                      Does not occur. A row is written in the cycle after it
+                                                    leaves the shadow and can be read from the next cycle.
+                                                    The SRAM model returns the old word if it did.
+AXI read and write of one register in one cycle     The read returns the value before the write.
+AXI write address and data in one cycle             Accepted together, one response.
+core register access during a core reset            SLVERR, read data 0, no effect. ``STATUS`` and ``LIMIT``
+                                                    answer OKAY.
+access in the first cycle after a reset             Accepted and answered as in normal operation.
+replayed load misses again                          Every queued operation still waiting also waits for the new
+                                                    slot. Operations already picked for replay (in the SRAM
+                                                    read or a read buffer) still leave, are marked as they
+                                                    enter the shadow and are cancelled in the cycle after they
+                                                    are on the ports, then wait for the new slot.
+fill of that slot while picked rows are poisoned    A row that reaches the merge after the fill's C1 loses that
+                                                    slot from its poison. Where the fill's C1 and the merge
+                                                    fall in one cycle the order is free, and either outcome is
+                                                    correct.
+more operations newly marked than lanes             Entering operations use the stage-1 lanes in the next
+                                                    cycle (cancel at C3), so every tag has a lane.
+new issue and replay needing queue space            Replays need no new rows. The space stall counts new issue
+                                                    only, and the oldest row can always be read.
+two eligible rows in one cycle, one per bank        The older goes first. Both go in one cycle only under the
+                                                    sharing rule.
+eligible row and new issue in one cycle             The replay announced three cycles earlier holds the ports,
+                                                    and the scheduler presented nothing for that cycle.
+==================================================  ===========================================================
