@@ -18,6 +18,10 @@ package rpq_pkg;
   localparam int LINK_DISTANCE = STAGES + LEFT_ROWS;
   localparam int SHADOW_OPS = STAGES * SLOTS;
 
+  // entry compares run while the op sits in stage 1, one cycle after it entered,
+  // so one more left row of tags is kept than the queue needs
+  localparam int LEFT_TAG_ROWS = LEFT_ROWS + 1;
+
   // load results and miss slots
   localparam int LOAD_PIPES = 3;
   localparam int MISS_SLOTS = 8;
