@@ -1,7 +1,7 @@
 module rpq
   import rpq_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 128
+  parameter int QUEUE_DEPTH = 96
 ) (
   // clocks and resets
   input  logic                               clk,

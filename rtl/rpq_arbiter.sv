@@ -189,10 +189,21 @@ module rpq_arbiter
       logic [POINTER_BITS-1:0] pointer;
       pointer = read_pointer[bank];
       head_valid[bank] = fifo_count[bank] != '0;
-      head_info[bank] = fifo_info[bank][pointer];
-      head_record[bank] = fifo_record[bank][pointer];
-      head_poison[bank] = (fifo_poison[bank][pointer] & ~fill_bits) | miss_bits;
-      head_ready[bank] = head_valid[bank] & ~fifo_hold[bank][pointer][0] & ~fifo_wait[bank][pointer][0];
+      head_info[bank] = fifo_info[bank][0];
+      head_record[bank] = fifo_record[bank][0];
+      head_poison[bank] = fifo_poison[bank][0];
+      head_ready[bank] = ~fifo_hold[bank][0][0] & ~fifo_wait[bank][0][0];
+      // constant indices, so that the unused pointer value selects nothing undefined
+      for (int entry = 1; entry < FIFO_ROWS; entry++) begin
+        if (pointer == POINTER_BITS'(entry)) begin
+          head_info[bank] = fifo_info[bank][entry];
+          head_record[bank] = fifo_record[bank][entry];
+          head_poison[bank] = fifo_poison[bank][entry];
+          head_ready[bank] = ~fifo_hold[bank][entry][0] & ~fifo_wait[bank][entry][0];
+        end
+      end
+      head_poison[bank] = (head_poison[bank] & ~fill_bits) | miss_bits;
+      head_ready[bank] = head_valid[bank] & head_ready[bank];
       head_far[bank] = head_valid[bank] & head_info[bank].far_link;
       head_age[bank] = (head_info[bank].row >= head) ? head_info[bank].row - head
                                                      : head_info[bank].row + ROW_BITS'(QUEUE_DEPTH) - head;
