@@ -4,7 +4,8 @@ Replay queue design review
 The plan was reviewed before any design work by reviewers who had no part in it and who worked concrete cases
 through it. Findings DR-1 to DR-10 come from that review. The later changes to the pipeline were reviewed in the
 same way, giving R2-1 to R2-6. Each fix is part of *Replay queue plan* and *Replay queue interface*. A test
-marked planned does not exist yet and covers nothing until it runs.
+marked planned does not exist yet and covers nothing until it runs, and a test marked failing exists but covers
+nothing until it passes. The testbench runs are those of *Testbench*, section Runs.
 
 .. list-table::
    :header-rows: 1
@@ -22,55 +23,56 @@ marked planned does not exist yet and covers nothing until it runs.
      - serious
      - Entering operations are compared with the 30 shadow destinations, the four left rows, the marks set in the
        same cycle and the misses of the last four cycles. The registered miss is applied to the new ancestor set.
-     - ``+test=dependent_chains`` (planned)
+     - ``+test=dependent_chains``
    * - DR-2
      - Replayed producer P misses again on another slot while its consumer D waits on a third slot. D replays when
        that slot fills and reads P's stale result.
      - serious
-     - A miss on a replayed load adds its slot to every waiting row's mask. Spacing uses the stamps and output
-       cycles of the last nine replay cycles.
-     - message model, ``+test=second_miss`` (both planned)
+     - A miss on a replayed load adds its slot to every waiting row's mask. Spacing uses the stamps of the rows
+       reinserted in the last seven cycles, the oldest that can still hold a row.
+     - ``+test=second_miss``, message model (planned)
    * - DR-3
      - With the replay stall one cycle ahead, the scheduler has already sent the six operations that the replay
        cycle displaces, and they are lost.
      - serious
      - A stall in cycle N stops issue in N+1. Each replay cycle is announced three cycles ahead, the first after a
        fill in C1, and fill to issue port stays five cycles.
-     - ``+test=fills_under_issue``, ``fill_to_replay_cycles``, placed timing of the C1 path (all planned)
+     - ``+test=fills_under_issue``, ``fill_to_replay_cycles`` of ``+test=workload``, placed timing of the C1
+       path (planned)
    * - DR-4
      - Four independent full rows become eligible on one fill. The second odd row's read data has nowhere to go,
        or a row freed only when sent is picked twice.
      - serious
      - Each bank has a three-row read buffer, and its picker reads only while the buffer has room, counting the
        read in flight.
-     - ``+test=many_eligible``, pipeline model (both planned)
+     - ``+test=many_eligible``, pipeline model (planned)
    * - DR-5
      - The merge sends a replayed load to a pipe without a load unit, or moves a producer to a pipe of another
        latency than its spacing assumed.
      - serious
      - Every record returns to its own slot's port. Rows share a cycle only with disjoint slots and are not split.
-     - ``+test=own_port`` (planned)
+     - ``+test=own_port``
    * - DR-6
      - The queue is full and the oldest row waits. Replayed rows that miss again need tail rows, but rows freed
        behind the head cannot be reused, so a write overwrites the head or is dropped.
      - serious
      - First fixed by a reservation for replays in flight. Replaced by the fix of R2-4, under which replays need
        no rows. The head row can always be read.
-     - message model, ``+test=queue_full`` (both planned)
+     - ``+test=queue_full`` (failing), message model (planned)
    * - DR-7
      - A fill arrives within four cycles of its miss. Consumers entering afterwards take the slot from the miss
        history and wait for a fill that has already come, which stops retirement.
      - serious
      - An outstanding-slot register (set by a miss, cleared by a fill, the miss winning in one cycle) is ANDed
        into every mask as it is formed.
-     - ``+test=early_fill`` (planned)
+     - ``+test=early_fill``
    * - DR-8
      - A row group whose clock gate stays closed through a core reset keeps stale valid rows, which replay after
        the reset. An AXI reset leaves the programmed starvation limit in place.
      - serious
      - The clock-gate wrapper ORs the synchronized reset into the enable, and the reset length counts those
        edges. An AXI reset restores ``LIMIT`` to 0xFF.
-     - ``+test=resets``, four-state reset check, gate-level runs from random states (all planned)
+     - ``+test=resets``, four-state reset check and gate-level runs from random states (both planned)
    * - DR-9
      - Six SRAMs with their pin channels need about 88 um, not the 57 um middle third. The keep-out then falls
        under the SRAM row, and an outline sized before scan misses about 630 um² of scan flops.
@@ -88,27 +90,27 @@ marked planned does not exist yet and covers nothing until it runs.
        first or shares the producer's cycle, so the consumer runs ahead of its producer.
      - serious
      - A row is eligible only when no linked producer row is waiting. A ``far`` row is eligible only when it is
-       the oldest waiting row.
-     - ``+test=many_eligible``, pipeline model (both planned)
+       the oldest row in the queue.
+     - ``+test=many_eligible``, pipeline model (planned)
    * - R2-2
      - A replayed producer that is marked again is written at the tail, behind its waiting consumer, which then
        replays first.
      - serious
      - A replayed row marked again is rewritten in place and keeps its age, stamp and links.
-     - ``+test=second_miss``, pipeline model (both planned)
+     - ``+test=second_miss``, pipeline model (planned)
    * - R2-3
      - A replayed load misses again while its consumers' rows are already in the read buffers. Those rows are
        not waiting, escape the added slot and go out with the stale value.
      - serious
      - Rows picked but not yet merged take the slot as poison, and their operations are marked as they enter the
        shadow.
-     - ``+test=second_miss`` with ``LIMIT`` at 1, message model (both planned)
+     - ``+test=second_miss`` with ``LIMIT`` at 1, message model (planned)
    * - R2-4
      - New issue and replays reserve the same free rows. A replayed row marked again and a new marked row both
        claim the last free row, and one is lost.
      - serious
      - Replays never need new rows, since they are rewritten in place. The reservation counts new issue only.
-     - ``+test=queue_full`` (planned)
+     - ``+test=queue_full`` (failing)
    * - R2-5
      - The A0 clock tree is built to the 150 ps limit. B0 must meet 100 ps with the tree frozen, which it cannot
        do.
@@ -120,4 +122,4 @@ marked planned does not exist yet and covers nothing until it runs.
        entering ones are newly marked, against 30 lanes.
      - serious
      - Operations marked on entry use their stage-1 lane in the next cycle and are cancelled at C3.
-     - ``+test=dependent_chains`` (planned)
+     - ``+test=dependent_chains``

@@ -63,8 +63,8 @@ The AXI4-Lite group holds ``awvalid``, ``awready``, ``awaddr`` (12), ``awprot`` 
 inputs are ignored. The scan ports are timed in shift mode only, with both clocks at 10 ns and 5 ns budgets, and
 ``scan_en`` is held at 0 in functional mode.
 
-The one parameter is ``QUEUE_DEPTH``, the number of queue rows over both banks (96 to 128). The value is chosen at
-the first synthesis, as *Replay queue plan* describes, and no port depends on it.
+The one parameter is ``QUEUE_DEPTH``, the number of queue rows over both banks (96 to 128). It is set to 96, as
+*Replay queue plan*, section Memories and sizing, describes, and no port depends on it.
 
 Packed buses and records
 ------------------------
@@ -121,8 +121,8 @@ know which.
 - The core is in reset (see Resets).
 
 Seen from the ports, every cycle X in which any ``exe_replay`` bit is high has ``sched_stall`` high in X−3 and no
-``iss_valid`` in X−2. A cycle announced for replay whose row is held back by the spacing rule carries nothing on
-the issue ports.
+``iss_valid`` in X−2. A cycle announced for replay can carry nothing on the issue ports, for example when the
+spacing rule holds back the row that it was announced for.
 
 Load results and cancel
 -----------------------
@@ -149,16 +149,16 @@ lane               tag carried in cycle X
 
 Lanes 3 to 8 belong to shadow stage 1, lanes 9 to 14 to stage 2, and so on to lanes 27 to 32 for stage 5. Stage k
 in a cycle holds what was on the issue ports k−1 cycles earlier. A marked operation appears on exactly one lane,
-once, in the cycle after the cycle in which it was first marked. A later miss that the same operation also
-consumed only adds that miss's slot to those it waits for. A replayed operation is a new instance and is cancelled
-again if it is marked again.
+once, in the cycle that the lane table gives. A later miss that the same operation also consumed only adds that
+miss's slot to those it waits for. A replayed operation is a new instance and is cancelled again if it is marked
+again.
 
 Operations keep issuing until the cancels reach the scheduler, and the unit also marks them. An operation is
 marked as it enters the shadow, in the cycle before it is on the issue ports, when it reads the tag of a miss
 registered in that cycle or the three before, or reads the destination of an operation in the shadow or in the
-four rows that left it last whose mark is set by the end of that cycle. Such an operation is on a stage-1 lane in the cycle after it is on the issue
-ports. Because of this rule, as many as 36 operations can be marked in one cycle (30 in the shadow and 6 entering)
-and none of them waits for a lane.
+four rows that left it last whose mark is set by the end of that cycle. Such an operation is on a stage-1 lane in
+the cycle after it is on the issue ports. Because of this rule, as many as 36 operations can be marked in one cycle
+(30 in the shadow and 6 entering) and none of them waits for a lane.
 
 A marked operation that was on the issue ports in cycle E is cancelled in cycle max(C2, E+1).
 
@@ -203,10 +203,11 @@ result of another replayed operation, that producer has been sent first. The rul
   when they are picked.
 - Spacing. An operation whose producer is also replayed leaves no earlier than the producer's replay cycle plus
   the distance between their first issue cycles. Where the producer was itself a replay that was marked again,
-  the operation leaves only when nothing older waits, and at least nine cycles after the previous replay cycle.
+  the operation leaves only when its row is the oldest row in the queue (see Queue space), which is more than nine
+  cycles after the producer's last replay.
 - Sharing. The operations of one issue cycle leave together, in one cycle. Two such groups share a cycle only when
-  their slots do not overlap, the younger does not depend on the older, and neither is held by the nine-cycle rule
-  above.
+  their slots do not overlap, neither reads a result of the other, and neither follows a producer that was marked
+  again.
 - Rate. Up to six operations leave per cycle, one group per cycle or two sharing.
 - Starvation. ``LIMIT`` (a register, 255 after reset, 0 acting as 1) bounds the consecutive cycles announced for
   replay. After ``LIMIT`` of them, ``sched_stall`` is low for at least one cycle unless the queue space stall holds
@@ -233,8 +234,8 @@ replay rate            6 per cycle  replayed operations per cycle over a drain o
 
 The fill-to-replay bound applies when the released row's operations left the issue ports at least six cycles
 before the fill, no other row is eligible, picked or waiting in a read buffer, the row has no producer that waits
-or was replayed within the last nine cycles, it is not held by the nine-cycle rule, and no starvation cycle is due.
-The replay then follows this sequence.
+or was replayed within the last nine cycles, no producer of the row was marked again, and no starvation cycle is
+due. The replay then follows this sequence.
 
 =====  ======================================================================
 cycle  fill to replay
@@ -252,13 +253,20 @@ With ``LIMIT`` at 255, a drain of the whole queue (at most 128 rows) meets no st
 Queue space
 -----------
 
-Only newly issued operations that are marked take new queue rows. A replayed row that is marked again is rewritten
-in place and keeps its age, and one that is not marked again is freed, so replays never need free rows. The unit
-raises ``sched_stall`` for space while ten or fewer rows are free. Ten is the number of new-issue rows that can
-still need a row after the free count is read: one for the registered count, one in each of the five shadow
-stages, one in the row leaving the shadow, one in the input register and one in each of the two issue cycles
-before the stall takes effect. The stall falls as replayed rows are freed. The oldest row can always be read, so a
-full queue drains as fills arrive.
+The marked operations of one issue cycle share a queue row, and only newly issued operations that are marked take
+new rows. A replayed row that is marked again is rewritten in place and keeps its age, and one that is not marked
+again is freed, so replays never need free rows. Rows are taken in a ring, so every row from the oldest row to the
+newest counts as used, including rows already freed between them. A new row counts from the sixth cycle after its
+operations were on the issue ports. The oldest row, with any freed rows directly behind it, stops counting seven
+cycles after its last replay was on the issue ports. ``STATUS`` reports the free rows.
+
+``sched_stall`` is high for space in the cycle after any cycle S in which 18 or fewer rows are free. Nine new-issue
+rows can still need a row after S: those presented in S and S+1, since the stall takes effect in S+2, the one in the
+input register, one in each of the five shadow stages and the one leaving the shadow. A further nine rows stay free
+between the newest row and the oldest, because a row names the rows of its producers by their offset of one to nine
+rows, and such a row must not be reused while it is named. The queue therefore holds at most ``QUEUE_DEPTH`` − 9
+rows. The stall falls as replayed rows are freed. The oldest row can always be read, so a full queue drains as fills
+arrive.
 
 Scheduler contract
 ------------------
@@ -292,15 +300,16 @@ offset  name              access  reset   meaning
 0x004   ``REPLAY_COUNT``  RO      0       operations sent with ``exe_replay`` high, wraps at 2\ :sup:`32`
 0x008   ``STALL_COUNT``   RO      0       ``clk`` cycles with ``sched_stall`` high, wraps at 2\ :sup:`32`
 0x00C   ``STATUS``        RO              bit 0 reads 1 while the core is in reset, bits 15:8 hold the free
-                                          queue rows (``QUEUE_DEPTH`` when the queue is empty)
+                                          queue rows (see Queue space), ``QUEUE_DEPTH`` when empty
 ======  ================  ======  ======  ================================================================
 
 Bits not listed read 0 and ignore writes. ``LIMIT`` takes byte lane 0 when ``wstrb[0]`` is set, and a write with
-``wstrb[0]`` clear changes nothing. The two counters and the free-row count live in the core domain and are read
-across directly, since the clocks are synchronous. A read returns the value at one ``clk`` edge between the edge
-that accepts the read address and the edge that raises ``rvalid``. ``REPLAY_COUNT`` adds the number of ``exe_replay`` bits set in each cycle. ``STALL_COUNT`` counts the
-cycles in which the core is out of reset and ``sched_stall`` is high, and may include the last cycle of a core
-reset.
+``wstrb[0]`` clear changes nothing. The two counters, the free-row count and the core reset state live in the core
+domain and are read across directly, since the clocks are synchronous. A read returns their values in the ``clk``
+cycle that ends at the edge accepting the read address. The last cycle of a core reset already reads as out of
+reset, so a read accepted at the edge that leaves a core reset is answered OKAY. ``REPLAY_COUNT`` adds the number
+of ``exe_replay`` bits set in each cycle. ``STALL_COUNT`` counts the cycles with ``sched_stall`` high outside a core
+reset, and also counts the last cycle of each core reset, in which ``sched_stall`` is still high.
 
 ==========================================  ========  ===================================
 access                                      response  effect
@@ -316,11 +325,11 @@ any address from 0x010 to 0xFFF             DECERR    none, read data 0
 ==========================================  ========  ===================================
 
 One read and one write can be outstanding. The address and data of a write may arrive in either order or
-together. The write takes effect at the edge that completes the later of the two handshakes, and ``bvalid`` rises
-in the next cycle. ``rvalid`` rises in the cycle after the read address is accepted. ``awready`` and ``wready`` stay
-low from the acceptance of their half of a write until its response is taken, and ``arready`` stays low from the
-acceptance of a read address until its data is taken. The core uses a new ``LIMIT`` within two ``clk`` edges of the
-write taking effect.
+together. The write takes effect at the edge that accepts the later of the two, and ``bvalid`` rises in the cycle
+after that edge, as ``rvalid`` rises in the cycle after the edge that accepts the read address. ``awready`` and
+``wready`` stay low from the acceptance of their half of a write until its response is taken, and ``arready`` stays
+low from the acceptance of a read address until its data is taken. The core uses a new ``LIMIT`` within two ``clk``
+edges of the write taking effect.
 
 Resets
 ------
@@ -357,8 +366,8 @@ two misses on one slot                              Both sets of consumers wait 
 fill in the cycle of a consumer's marking           The fill is applied first. The consumer is cancelled and
                                                     replayed without waiting.
 SRAM read and write of one row                      Does not occur. A row is written in the cycle after it
-                                                    leaves the shadow and can be read from the next cycle.
-                                                    The SRAM model returns the old word if it did.
+                                                    leaves the shadow and is read two cycles later at the
+                                                    earliest. The SRAM model returns the old word if it did.
 AXI read and write of one register in one cycle     The read returns the value before the write.
 AXI write address and data in one cycle             Accepted together, one response.
 core register access during a core reset            SLVERR, read data 0, no effect. ``STATUS`` and ``LIMIT``

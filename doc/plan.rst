@@ -16,8 +16,8 @@ Units
 ===================  =====================  ==========================================================================
 unit                 module                 contents
 ===================  =====================  ==========================================================================
-capture              ``rpq_capture``        input register, shadow stages 1 to 5 (six 64-bit records each), the four
-                                            left rows, row hand-off to the queue
+capture              ``rpq_capture``        input register, shadow stages 1 to 5 (six 64-bit records each), left row
+                                            1, the destination tags of left rows 2 to 5, row hand-off to the queue
 shadow marker        ``rpq_marker``         registered load results and fill, outstanding slots, miss history, tag
                                             compares, ancestor sets, marks and slot masks, poison on entry, cancel
                                             lanes
@@ -45,18 +45,18 @@ issue-port cycle, and it is either all new issue or all replay.
 cycle        new issue
 ===========  ====================================================================================================
 N            operation at ``iss_op``
-N+1          input register, merge, entry compares and entry marking
-N+2          output register drives ``exe_op``, shadow stage 1
+N+1          input register, merge
+N+2          output register drives ``exe_op``, shadow stage 1, entry compares and entry marking
 N+3 to N+6   shadow stages 2 to 5
 N+7          left row 1, written to the queue at the tail if any operation is marked, dropped otherwise
-N+8 to N+10  left rows 2 to 4, kept for the entry compares
+N+8 to N+11  left rows 2 to 5, destination tags kept for the entry compares
 ===========  ====================================================================================================
 
 ===========  ====================================================================================================
 cycle        miss and fill
 ===========  ====================================================================================================
 C0           load result at the port
-C1           result registered, shadow and entering operations marked, outstanding slot set, replayed-miss test
+C1           result registered, shadow operations marked, outstanding slot set, replayed-miss test
 C2           cancel lanes at the port
 C0           fill at the port
 C1           fill registered, slot bit cleared everywhere, rows whose mask becomes zero announced for replay
@@ -70,74 +70,95 @@ Marking
 ~~~~~~~
 
 Each shadow operation keeps an ancestor set, one bit for each older shadow position that it depends on, directly or
-through other operations. An operation at stage k has (5−k)·6 bits, so the five stages hold 6·(24+18+12+6+0) = 360
-flops. The set is formed at entry from the compares of the two sources against the destinations of stages 1 to 4
-(which become stages 2 to 5), ORed with those producers' own sets. A registered miss in C1 then marks every shadow
-operation that reads the tag directly, or whose ancestor set holds a direct reader. That is 3 tags against 60
-sources followed by one AND-OR level, so the five-stage chain does not ripple.
+through other operations. An operation at stage k has (5−k)·6 bits. The set of stage 1 is combinational, formed from
+the compares of the two sources against the destinations of stages 2 to 5, ORed with those producers' own sets. The
+sets of stages 2 to 4 are held in 6·(18+12+6) = 216 flops, and stage 5 needs none. A registered miss in C1 then
+marks every shadow operation, stage 1 included, that reads the tag directly, or whose ancestor set holds a direct
+reader. That is 3 tags against 60 sources followed by one AND-OR level, so the five-stage chain does not ripple.
 
-An entering operation is also compared with the 30 shadow destinations, the 24 of the four left rows (648
-compares of 9 bits for six operations) and a history of the misses registered in the three previous cycles. The
-entry marking rule is given in *Replay queue interface*, section Load results and cancel.
+The entry marking rule of *Replay queue interface*, section Load results and cancel, is applied one cycle late,
+while the operation sits in stage 1, so that no compare waits on the merge output. The two sources are compared with
+the 24 destinations of stages 2 to 5 and the 30 of left rows 1 to 5 (648 compares of 9 bits for six operations),
+which are the rows that the operation met on entry. A fifth left row of tags is kept for this. The marks and masks
+of those rows are taken as they stood at the end of the entry cycle, and the miss history is four cycles deep, the
+entry cycle and the three before it. A miss registered in the stage-1 cycle itself marks the operation through the
+shadow compares.
 
 The slot mask of a marked operation is the OR of the slots of the misses that marked it and the masks of the marked
 producers that it reads, ANDed with the outstanding-slot register. That register sets a bit on a registered miss
 and clears it on a registered fill, and a miss and a fill on one slot in one cycle leave it set. A registered fill
 clears its bit in every shadow operation, left row, queue row and read-buffer entry.
 
-The 33 cancel lanes are registered, one for each load pipe and each shadow position. The stage-1 lanes also carry
-the operations marked on entry in the previous cycle, so no two tags compete for a lane.
+The 33 cancel lanes are registered, one for each load pipe and each shadow position. The stage-1 lanes carry every
+mark made in stage 1, by a miss or by the entry rule, so no two tags compete for a lane.
 
 Queue
 ~~~~~
 
 Row r (0 to ``QUEUE_DEPTH``−1) lies in the even bank when r is even and the odd bank otherwise, at SRAM address
 r/2. SRAM (bank b, slot s) holds the slot-s records of bank b. Each row has flops for valid, picked, six marks, an
-eight-bit slot mask, an eight-bit stamp (the issue-port cycle counter at first issue), nine link bits and ``far``,
-which is 34 flops a row and 4,352 at a depth of 128.
+eight-bit slot mask, a four-bit stamp, nine link bits and ``far``, which is 30 flops a row and 2,880 at a depth of
+96. The stamp is the value of a free-running cycle counter when the row is written, a fixed time after its first
+issue, so the difference of two stamps is their issue distance (up to 9) modulo 16. Stamp, links and ``far`` are loaded only
+when the row is written at the tail, through a clock gate of their own.
 
-A marked new-issue row is written at the tail in left row 1, records into the six SRAMs of the tail's bank and
-state into flops. Links are recorded at entry by issue-port distance (1 to 9) and converted at the write into queue
-offsets, through a table of the last nine rows that left the shadow (whether each was written at the tail, and
-its row index). Bit j then names row r−j, modulo the depth. A producer in a replayed row that was rewritten in
-place cannot be named by an offset and sets ``far`` instead. A producer row that was dropped or freed needs no
-link.
+A marked new-issue row is written at the tail in left row 1, records into the six SRAMs of the tail's bank and state
+into flops. Links are recorded at entry by issue-port distance (1 to 9) and converted at the write into queue
+offsets. The queue keeps, for each of the last nine rows that left the shadow, whether it was written at the tail or
+rewritten in place, and the running count of tail writes among them, computed a cycle ahead. A producer row that was
+the j-th tail write before this one sets bit j, which names row r−j, modulo the depth. A producer in a replayed row
+that was rewritten in place cannot be named by an offset and sets ``far`` instead. A producer row that was dropped
+or freed needs no link.
 
 A replayed row is picked, so it is not waiting. When its operations leave the shadow, a row with any mark set again
 is rewritten in place. Its marks and mask are updated and picked is cleared, and the SRAM is not written, since the
 records are unchanged. A row with no mark is freed. The stamp and links stay. The head is the oldest valid row and
-advances over freed rows, and the tail is the next free row in allocation order. The free rows are ``QUEUE_DEPTH``
-less the rows from head to tail.
+advances over freed rows, and the tail is the next free row in allocation order. The head is found from the
+registered row state, so it follows freed rows one cycle late, which holds back only the free count and ``far``
+rows. The free rows are ``QUEUE_DEPTH`` less the rows from head to tail.
 
 Only new issue takes rows, so the space stall (*Replay queue interface*, section Queue space) counts new issue
-only.
+only. Its reserve of 18 rows is twice the link reach: nine rows that can still arrive behind the stall, and nine
+rows below the head that stay free, so that a row named by a link offset is never reused while the link stands.
 
 A miss on a replayed load is recognised in C1 when its tag equals the destination of a replayed operation in the
-shadow or the left rows. Its slot is then added to the mask of every waiting row, since the queue keeps no tags to
-find that load's consumers, and to the poison mask of every row picked but not yet merged (SRAM read in flight or in
-a read buffer). Operations of a poisoned row are marked with the poison slots as they enter the shadow, so a row
-already on its way out is caught and rewritten in place.
+shadow or left rows 1 to 4. Its slot is then added to the mask of every row, since the queue keeps no tags to find
+that load's consumers. Only the waiting rows are affected, because a picked row takes a new mask when it returns and
+a free row when it is written. The slot is also added to the poison mask of every row picked but not yet merged
+(SRAM read in flight or in a read buffer). Operations of a poisoned row are marked with the poison slots as they
+enter the shadow, so a row already on its way out is caught and rewritten in place. The eligibility registered at
+the end of C1 was computed without the added slot, so it is cleared and no row is picked in C2.
 
-A row is eligible when it is valid, not picked, its mask is zero, no link names a row that is waiting (valid and
-not picked), and, when ``far`` is set, no older row is waiting at all. Each picker takes the oldest eligible row of
-its bank from the head, every cycle while its three-row read buffer has room counting the read in flight. The
-find-first over 64 rows is a parallel prefix, because the pick drives the SRAM address in the same cycle.
+A row is eligible when it is valid, not picked, its mask is zero and no link names a row that is waiting (valid and
+not picked). A ``far`` row is eligible only as the head. Eligibility is registered, computed from the row state
+after the fills and picks of the cycle. A row does not become eligible at the edge that writes it, since its links
+are loaded at that edge. Each picker takes the oldest eligible row of its bank from the head, every cycle while its
+three-row read buffer has room counting the read in flight. The find-first over the rows of a bank is a parallel
+prefix, because the pick drives the SRAM address in the same cycle.
 
 Arbiter
 ~~~~~~~
 
-The older read-buffer head, by queue age from the head, goes first, and two rows share a cycle under the sharing
-rule of *Replay queue interface*. Every record returns to its own slot's port, so each port selects among three
-sources.
+The older read-buffer head, by queue age from the head, goes first. The younger goes with it when the two can share
+a cycle, which needs disjoint slots, neither row ``far`` and neither head linked to the other. The younger head may
+also pass an older head that is held, unless the older is ``far`` or the younger links to it. Without this the
+heads could deadlock, since a held head may wait for a producer that sits behind the younger head in the other
+buffer. Every record returns to its own slot's port, so each port selects among three sources.
 
-For spacing, the arbiter keeps the row index, stamp and output cycle of the rows reinserted in the last nine
-cycles. A row linked to one of them leaves no earlier than that row's output cycle plus the stamp difference, and a
-``far`` row leaves at least nine cycles after the previous reinsertion.
+For spacing, the arbiter keeps the row index and stamp of the rows reinserted in the last seven cycles. A row linked
+to one of them, or to a row merging in the cycle, leaves no earlier than that row's output cycle plus the stamp
+difference. The hold is set as a thermometer code when the row's SRAM read is in flight and shifts down each cycle.
+Older entries can never hold a row, because the row merges at least one cycle after its read, nine or more cycles
+after such an entry, and the stamp difference is at most nine. A row in a buffer also counts the pops of the other
+buffer that must come first when a linked producer is queued there.
 
 A replay merge in cycle M is announced by ``sched_stall`` registered at the end of M−3, so the input register is
-empty in M. The first replay after a fill is announced in C1 from the registered fill and the rows whose mask
-becomes zero with it, using a per-row term precomputed for each slot. A cycle announced for a row that spacing then
-holds goes out empty. After ``LIMIT`` consecutive announced replay cycles one cycle is left to new issue.
+empty in M. A cycle is announced when the rows on their way out outnumber the cycles already announced and not yet
+merged. Those rows are the read-buffer rows whose spacing lets them leave by the announced cycle, the SRAM reads in
+flight, the picks of the cycle and, for each bank, a row eligible in the next cycle. The first replay after a fill
+is so announced in C1, from the rows whose mask becomes zero with the registered fill. An announced cycle may go out
+empty, for example when spacing holds its row. After ``LIMIT`` consecutive announced replay cycles one cycle is
+left to new issue, and a ``LIMIT`` of 0 acts as 1.
 
 Memories and sizing
 -------------------
@@ -151,23 +172,24 @@ replaces the platform's.
 ``QUEUE_DEPTH`` counts rows over both banks. It may lie from 96 to 128, which uses 48 to 64 rows of each SRAM, and
 it sets the row-state flops and the picker widths. The rates and latencies do not depend on it.
 
-.. note::
-
-   The cell count and the chosen ``QUEUE_DEPTH`` are set by the first synthesis of the full RTL, at the depth
-   that comes nearest 48,000 cells, and are recorded here from that run. The figures below are estimates until
-   then.
+The depth is set by the first synthesis of the full RTL, at the depth that comes nearest 48,000 cells. That run
+(run record *First synthesis*) gave 58,147 cells at a depth of 128, with 11,184 um² of cell area and 12,217
+registers, and 53,146 cells at 96. ``QUEUE_DEPTH`` is therefore 96. Every register maps to a flop with an inverted
+output and an inverter, so a register costs about two cells, and the 12,217 registers at 128 account for about
+24,400 of its cells.
 
 ==========================  =======  ============================================
 item                        flops    derived from
 ==========================  =======  ============================================
 shadow records              1,920    5 stages x 6 slots x 64 bits
-ancestor sets               360      under Marking
-row state                   4,352    34 a row at a depth of 128
-read buffers                2,538    2 banks x 3 rows x 423 bits
-input and output registers  780      2 x 6 records of 64 bits and a valid bit
+ancestor sets               216      under Marking
+row state                   2,880    30 a row at a depth of 96
+read buffers                2,580    2 banks x 3 rows x 430 bits
+input and output registers  786      2 x 6 records of 64 bits, valid and replay bits
 ==========================  =======  ============================================
 
-A read-buffer row holds six records and its row index, stamp, marks, links, ``far`` and poison mask.
+A read-buffer row holds six records and its row index, stamp, marks, links, ``far``, poison mask, eight bits of
+spacing hold and three of wait on the other buffer.
 
 Floorplan
 ---------
@@ -244,7 +266,9 @@ buffer chains.
 
 Each reset is released through the two-flop ``rpq_reset_sync`` of its domain. Every other flop resets
 synchronously, since the ASAP7 scan flop has no reset pin, and the clock-gate wrapper ORs the synchronized reset
-into the enable so that gated flops see the edges that reset them.
+into the enable so that gated flops see the edges that reset them. The read-buffer entries, the stamp, links and
+``far`` of each row and the output records have no reset branch. They are cleared through the data path that they
+share, which is forced to zero in reset, to save a gate on every flop.
 
 =======  ==================================================  ==========================================
 mode     constraints                                         clocks
@@ -287,7 +311,7 @@ The SRAM has 218 ps clock to output and 50 ps setup and hold, which the 10% dera
 read data is registered in the read buffer, which leaves 1,071 − 240 − 32 = 799 ps for the wire to it, so the 480 ps
 output budget meets a flop and not the SRAM. The pick path has 1,071 − 55 − 32 = 984 ps from the row-state flops to
 the SRAM address pins. The other tight paths are the fill-to-announce path in C1, the mark from a registered miss
-across the ancestor sets in one cycle, and the 648 entry compares, whose merge-output operand is late in its cycle.
+across the ancestor sets in one cycle, and the 648 entry compares in stage 1 with the entry marking behind them.
 
 Verification
 ------------
