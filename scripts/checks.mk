@@ -1,0 +1,168 @@
+# Own checks of the targets that sign-off does not measure, each with a twin that must fail on a broken input.
+# They read the routed layout unless CHECK_DEF names another, and the extracted parasitics unless CLOCK_SPEF is empty.
+
+include tools/checks.mk
+
+CHECKS_DIR ?= $(BUILD)/checks
+CHECK_DEF ?= $(FINAL_DEF)
+CLOCK_SPEF ?= $(RESULTS)/6_final.spef
+MACRO_MODELS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+
+# limits
+SLVT_LIMIT_PCT := 35
+HOLD_LIMIT_PCT := 8
+PORT_SKEW_PCT := 5
+PORT_SKEW_PS := 30
+
+# The A0 tree is held 10 ps under the B0 limit of 100 ps, because the B0 ECO must meet it with the tree frozen.
+CLOCK_SLEW_PS := 90
+
+# resets reach only their synchronizers, and the scan ports are timed in shift mode
+SKIP_PORTS := rst_n axi_rst_n scan_*
+
+.PHONY: checks check-scan check-xprop check-cells check-clocks check-scan-bad check-xprop-bad check-cells-bad \
+	check-clocks-bad
+
+checks: check-scan check-xprop check-cells check-clocks check-scan-bad check-xprop-bad check-cells-bad check-clocks-bad
+
+# run-time copies of the kit's cell models, which exist for RVT only
+MODELS_DIR = $(CHECKS_DIR)/models
+KIT_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_,SIMPLE_RVT_TT_201020.v \
+	INVBUF_RVT_TT_201020.v AO_RVT_TT_201020.v OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
+CELL_MODELS = $(MODELS_DIR)/primitives.v $(MODELS_DIR)/cells_L.v $(MODELS_DIR)/cells_SL.v
+
+# every file of the kit defines the same primitives, so they are taken once
+$(MODELS_DIR)/primitives.v: $(KIT_MODELS)
+	@mkdir -p $(dir $@)
+	@awk '/^primitive/ {keep = 1} keep {print} /^endprimitive/ {keep = 0}' $(filter %_INVBUF_RVT_TT_201020.v,$^) > $@
+
+# Flop outputs get 20 ps in the copies, so that a tree of zero-delay clock buffers cannot race the next stage.
+$(MODELS_DIR)/cells_%.v: $(KIT_MODELS)
+	@mkdir -p $(dir $@)
+	@cat $^ | awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' \
+		| sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' \
+		| sed -E 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #0.02 (\2, \3);/' > $@
+	@grep -q '^module SDFHx1_ASAP7_75t_$* ' $@
+
+# scan shift through every chain of the layout
+SCAN_DIR = $(CHECKS_DIR)/scan
+SCAN_BAD_DIR = $(CHECKS_DIR)/scan_bad
+SCAN_MODELS = $(filter %_pkg.sv,$(RTL_FILES)) $(CELL_MODELS) $(MACRO_MODELS)
+
+# $(call trace_chains,DEF,FOLDER): chain table and netlist of a layout
+trace_chains = CHECK_DEF=$(1) CHECK_LEFS="$(LEFS)" NETLIST=$(2)/net.v CHAINS=$(2)/chains.f \
+	$(CHECK_ROUTER) scripts/scan_chains.tcl > $(2)/chains.log 2>&1
+
+# $(call shift_chains,FOLDER,CHAIN TABLE): shift simulation of the netlist in FOLDER
+shift_chains = $(call SIMULATE_FOUR_STATE,scan_shift_tb,$(SCAN_MODELS) $(1)/net.v tb/scan_shift_tb.sv,$(2)) \
+	> $(1)/shift.log 2>&1
+
+check-scan: $(CELL_MODELS)
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	@$(call trace_chains,$(CHECK_DEF),$(SCAN_DIR)) \
+		|| { grep -E '^(FAIL|Error)' $(SCAN_DIR)/chains.log || tail -5 $(SCAN_DIR)/chains.log; exit 1; }
+	@grep -E '^(chain|PASS)' $(SCAN_DIR)/chains.log
+	@$(call shift_chains,$(SCAN_DIR),$(SCAN_DIR)/chains.f) || { tail -25 $(SCAN_DIR)/shift.log; exit 1; }
+	@grep -E '^SCAN PASS' $(SCAN_DIR)/shift.log
+
+# the same layout with one link cut, the scan input of its 3000th scan flop left open
+check-scan-bad: $(CELL_MODELS)
+	@rm -rf $(SCAN_BAD_DIR) && mkdir -p $(SCAN_BAD_DIR)/good $(SCAN_BAD_DIR)/cut
+	@$(call trace_chains,$(CHECK_DEF),$(SCAN_BAD_DIR)/good) \
+		|| { echo "FAIL: the chains of $(CHECK_DEF) can't be traced"; exit 1; }
+	@awk -v target=3000 '/^NETS / {nets = 1} /^END NETS/ {nets = 0} \
+		nets && count < target { \
+			line = $$0; kept = ""; \
+			while (match(line, /\( [^ ]+ SI \)/)) { \
+				count++; \
+				if (count == target) { kept = kept substr(line, 1, RSTART - 1); line = substr(line, RSTART + RLENGTH); break } \
+				kept = kept substr(line, 1, RSTART + RLENGTH - 1); line = substr(line, RSTART + RLENGTH) \
+			} \
+			$$0 = kept line \
+		} {print}' $(CHECK_DEF) > $(SCAN_BAD_DIR)/cut.def
+	@if cmp -s $(CHECK_DEF) $(SCAN_BAD_DIR)/cut.def; then echo "FAIL: no scan link was cut"; exit 1; fi
+	@if $(call trace_chains,$(SCAN_BAD_DIR)/cut.def,$(SCAN_BAD_DIR)/cut); then \
+		echo "FAIL: scan_chains.tcl passed a cut chain"; exit 1; fi
+	@grep -m1 -E '^FAIL: chain' $(SCAN_BAD_DIR)/cut/chains.log | sed 's/^FAIL: /caught as expected: /'
+	@if $(call shift_chains,$(SCAN_BAD_DIR)/cut,$(SCAN_BAD_DIR)/good/chains.f); then \
+		echo "FAIL: the shift simulation passed a cut chain"; exit 1; fi
+	@grep -m1 -o 'SCAN FAIL.*' $(SCAN_BAD_DIR)/cut/shift.log | sed 's/^/caught as expected: /'
+
+# no control output unknown after both resets, from unknown registers
+XPROP_DIR = $(CHECKS_DIR)/xprop
+XPROP_BAD_DIR = $(CHECKS_DIR)/xprop_bad
+XPROP_MODELS = $(MACRO_MODELS) $(MODELS_DIR)/primitives.v $(MODELS_DIR)/cells_L.v
+
+# $(call xprop,RTL FILES,LOG)
+xprop = $(call SIMULATE_FOUR_STATE,xprop_tb,$(1) $(XPROP_MODELS) tb/xprop_tb.sv) > $(2) 2>&1
+
+check-xprop: $(CELL_MODELS)
+	@rm -rf $(XPROP_DIR) && mkdir -p $(XPROP_DIR)
+	@$(call xprop,$(RTL_FILES),$(XPROP_DIR)/sim.log) || { tail -25 $(XPROP_DIR)/sim.log; exit 1; }
+	@grep -E '^(resets|traffic|[0-9]+ operations)' $(XPROP_DIR)/sim.log
+	@grep -E '^XPROP PASS' $(XPROP_DIR)/sim.log
+
+# an RTL copy whose bvalid register has lost its reset
+check-xprop-bad: $(CELL_MODELS)
+	@rm -rf $(XPROP_BAD_DIR) && mkdir -p $(XPROP_BAD_DIR)/rtl
+	@cp $(RTL_FILES) $(XPROP_BAD_DIR)/rtl/
+	@sed -i "/^ *s_axi_bvalid <= 1'b0;$$/d" $(XPROP_BAD_DIR)/rtl/rpq_axi.sv
+	@if cmp -s rtl/rpq_axi.sv $(XPROP_BAD_DIR)/rtl/rpq_axi.sv; then echo "FAIL: no reset was removed"; exit 1; fi
+	@if $(call xprop,$(addprefix $(XPROP_BAD_DIR)/,$(RTL_FILES)),$(XPROP_BAD_DIR)/sim.log); then \
+		echo "FAIL: the four-state simulation passed a missing reset"; exit 1; fi
+	@grep -m1 -o 'XPROP FAIL.*' $(XPROP_BAD_DIR)/sim.log | sed 's/^/caught as expected: /'
+
+# SLVT share and hold-buffer area
+CELLS_DIR = $(CHECKS_DIR)/cells
+CELLS_BAD_DIR = $(CHECKS_DIR)/cells_bad
+
+# $(call check_cells,DEF,LOG)
+check_cells = CHECK_DEF=$(1) CHECK_LEFS="$(LEFS)" SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) HOLD_LIMIT_PCT=$(HOLD_LIMIT_PCT) \
+	HOLD_PREFIX=$(HOLD_PREFIX) $(CHECK_ROUTER) scripts/check_cells.tcl > $(2) 2>&1
+
+check-cells:
+	@rm -rf $(CELLS_DIR) && mkdir -p $(CELLS_DIR)
+	@$(call check_cells,$(CHECK_DEF),$(CELLS_DIR)/cells.log) \
+		|| { sed -n '/^measure/,$$p; /^Error/p' $(CELLS_DIR)/cells.log; exit 1; }
+	@sed -n '/^measure/,$$p' $(CELLS_DIR)/cells.log
+
+# copies with every LVT cell made SLVT, and with every hold buffer made a BUFx16f
+check-cells-bad:
+	@rm -rf $(CELLS_BAD_DIR) && mkdir -p $(CELLS_BAD_DIR)
+	@sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/_ASAP7_75t_L( |$$)/_ASAP7_75t_SL\1/' \
+		$(CHECK_DEF) > $(CELLS_BAD_DIR)/slvt.def
+	@sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/^( *- $(HOLD_PREFIX)[0-9]+ )BUF[^ ]+_ASAP7_75t_(L|SL) /\1BUFx16f_ASAP7_75t_\2 /' \
+		$(CHECK_DEF) > $(CELLS_BAD_DIR)/hold.def
+	@for case in slvt:'SLVT cells exceed' hold:'hold buffers exceed'; do \
+		name=$${case%%:*}; phrase=$${case#*:}; \
+		if cmp -s $(CHECK_DEF) $(CELLS_BAD_DIR)/$$name.def; then echo "FAIL: the $$name copy changes nothing"; exit 1; fi; \
+		if $(call check_cells,$(CELLS_BAD_DIR)/$$name.def,$(CELLS_BAD_DIR)/$$name.log); then \
+			echo "FAIL: check_cells.tcl passed the $$name copy"; exit 1; fi; \
+		grep -m1 "^FAIL: $$phrase" $(CELLS_BAD_DIR)/$$name.log | sed 's/^FAIL: /caught as expected: /' || exit 1; \
+	done
+
+# insertion delay, skew at the port registers and clock-pin transition at the slow corner
+CLOCKS_DIR = $(CHECKS_DIR)/clocks
+CLOCKS_BAD_DIR = $(CHECKS_DIR)/clocks_bad
+
+# $(call check_clocks,DEF,LOG): parasitics from CLOCK_SPEF, or estimated as the flow does when it is empty
+check_clocks = CHECK_DEF=$(1) CHECK_LEFS="$(LEFS)" CHECK_LIBS="$(SLOW_LIBS)" CHECK_SDC=$(FUNC_SDC) \
+	CHECK_SPEF=$(CLOCK_SPEF) CHECK_RC=flow/rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) SKIP_PORTS="$(SKIP_PORTS)" \
+	PORT_SKEW_PCT=$(PORT_SKEW_PCT) PORT_SKEW_PS=$(PORT_SKEW_PS) CLOCK_SLEW_PS=$(CLOCK_SLEW_PS) \
+	$(CHECK_ROUTER) scripts/check_clocks.tcl > $(2) 2>&1
+
+check-clocks:
+	@rm -rf $(CLOCKS_DIR) && mkdir -p $(CLOCKS_DIR)
+	@$(call check_clocks,$(CHECK_DEF),$(CLOCKS_DIR)/clocks.log) \
+		|| { sed -n '/^parasitics/,$$p; /^Error/p' $(CLOCKS_DIR)/clocks.log | grep -v '^\['; exit 1; }
+	@sed -n '/^parasitics/,$$p' $(CLOCKS_DIR)/clocks.log | grep -v '^\['
+
+# a copy with every second leaf buffer of the clock trees made the smallest delay cell
+check-clocks-bad:
+	@rm -rf $(CLOCKS_BAD_DIR) && mkdir -p $(CLOCKS_BAD_DIR)
+	@awk '/^ *- $(CLOCK_LEAF_PREFIX)/ && (++leaves % 2) {sub(/ BUF[^ ]+_ASAP7_75t_/, " HB1xp67_ASAP7_75t_")} {print}' \
+		$(CHECK_DEF) > $(CLOCKS_BAD_DIR)/skewed.def
+	@if cmp -s $(CHECK_DEF) $(CLOCKS_BAD_DIR)/skewed.def; then echo "FAIL: the skewed copy changes nothing"; exit 1; fi
+	@if $(call check_clocks,$(CLOCKS_BAD_DIR)/skewed.def,$(CLOCKS_BAD_DIR)/clocks.log); then \
+		echo "FAIL: check_clocks.tcl passed the skewed copy"; exit 1; fi
+	@grep -m1 -E '^FAIL: .*port register' $(CLOCKS_BAD_DIR)/clocks.log | sed 's/^FAIL: /caught as expected: /'
