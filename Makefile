@@ -20,19 +20,22 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 include tools/flow.mk
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-SLOW_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-	OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib, \
+corner_libs = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib, \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+SLOW_LIBS := $(call corner_libs,SS)
+TYPICAL_LIBS := $(call corner_libs,TT)
+FAST_LIBS := $(call corner_libs,FF)
 EQ_LIBS := $(SLOW_LIBS)
 LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
-FLOORPLAN_HOOKS := flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/layer_rc.tcl
+FLOORPLAN_HOOKS := flow/config.mk flow/rc.tcl flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_HOOKS := flow/config.mk flow/pins.tcl flow/scan_stitch.tcl
 PLACED_DEF := $(BUILD)/place.def
 DEF ?= $(PLACED_DEF)
 
-.PHONY: all synth floorplan place ci-flow equivalence early check-floorplan check-floorplan-bad check-stage-bad ci versions clean FORCE
+.PHONY: all synth floorplan place cts grt route final bumps check-bumps check-bumps-bad views picture ci-flow equivalence early check-floorplan check-floorplan-bad check-stage-bad ci versions clean FORCE
 all: place
 
 # sums of the named files; the stamp keeps its date unless they change
@@ -42,7 +45,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# tool commands and versions, so that a change to either redoes the steps that use them
+# tool commands and versions, so that a change to either redoes the steps that use them; the thread count is left out
 $(STAMPS)/synthesis_tool: FORCE
 	@mkdir -p $(dir $@)
 	@{ echo '$(SYNTHESIZE)'; $(TOOL_VERSIONS); } > $@.new
@@ -50,7 +53,7 @@ $(STAMPS)/synthesis_tool: FORCE
 
 $(STAMPS)/layout_tool: FORCE
 	@mkdir -p $(dir $@)
-	@{ echo '$(ORFS)'; echo '$(ROUTER)'; $(TOOL_VERSIONS); } > $@.new
+	@{ echo '$(filter-out NUM_CORES=%,$(ORFS))'; echo '$(filter-out -threads $(THREADS),$(ROUTER))'; $(TOOL_VERSIONS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # synthesis
@@ -100,6 +103,105 @@ $(PLACED_DEF): $(STAMPS)/place_def
 	@head -4 $(BUILD)/place_timing.txt
 
 place: $(PLACED_DEF)
+
+# clock tree, with the register files hung on the register tree and timing repaired against the tree
+CTS_HOOKS := flow/config.mk flow/rc.tcl flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_report.tcl
+
+$(STAMPS)/cts: $(RESULTS)/3_place.odb $(CTS_HOOKS) $(FUNC_SDC) $(STAMPS)/layout_tool FORCE
+	$(stamp)
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(ORFS) do-4_1_cts do-4_cts
+
+cts: $(RESULTS)/4_cts.odb
+
+# global route with repair, judged by its congestion report before detailed routing
+$(STAMPS)/grt: $(RESULTS)/4_cts.odb flow/config.mk flow/fastroute.tcl $(STAMPS)/layout_tool FORCE
+	$(stamp)
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
+	rm -f $(ORFS_DIR)/reports/asap7/rpq/base/congestion*.rpt
+	$(ORFS) do-5_1_grt
+	@grep -h -A11 'GRT-0096' $(ORFS_DIR)/logs/asap7/rpq/base/5_1_grt.log | tail -11
+	@ls $(ORFS_DIR)/reports/asap7/rpq/base/congestion_post_*.rpt 2> /dev/null \
+		&& echo "overflow after repair: see the reports above" || echo "no overflow after repair"
+
+grt: $(RESULTS)/5_1_grt.odb
+
+# detailed route and fill
+$(STAMPS)/route: $(RESULTS)/5_1_grt.odb flow/config.mk $(STAMPS)/layout_tool FORCE
+	$(stamp)
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(RESULTS)/5_route.odb
+
+# final database, DEF, netlist and the GDS with the register files as black boxes
+FINAL_DEF := $(BUILD)/final.def
+FINAL_GDS := $(BUILD)/final.gds
+
+$(STAMPS)/final: $(RESULTS)/5_route.odb flow/config.mk flow/layer_rc.tcl flow/final_report.tcl flow/clock_report.tcl $(STAMPS)/layout_tool FORCE
+	$(stamp)
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+$(FINAL_DEF): $(RESULTS)/6_final.gds
+	cp $(RESULTS)/6_final.def $@
+
+$(FINAL_GDS): $(RESULTS)/6_final.gds
+	cp $< $@
+
+final: $(FINAL_DEF) $(FINAL_GDS)
+
+# bump sites of the sign-off configuration, from the routed outline
+bumps: $(FINAL_DEF)
+	python3 scripts/bumps.py $(FINAL_DEF) signoff/rpq_common.toml
+
+check-bumps: $(FINAL_DEF)
+	python3 scripts/bumps.py $(FINAL_DEF) signoff/rpq_common.toml --check
+
+# the same check must fail on a configuration whose first bump has moved
+check-bumps-bad: $(FINAL_DEF)
+	@sed '0,/\["M9", \([0-9.]*\), /s//["M9", 1.00, /' signoff/rpq_common.toml > $(BUILD)/moved_bump.toml
+	@if python3 scripts/bumps.py $(FINAL_DEF) $(BUILD)/moved_bump.toml --check > $(LOG_DIR)/check_bumps_bad.log; then \
+		echo "check-bumps passed a moved bump"; exit 1; fi
+	@sed 's/^FAIL: /caught as expected: /' $(LOG_DIR)/check_bumps_bad.log
+
+# Hand-off views. Each corner is written in a session of its own, because with several corners loaded a view takes
+# the slow clock to output at the fast corner too. The Liberty views are timed without the driving cell of the
+# constraints, which would otherwise be counted into every arc from the clock port.
+VIEWS := $(BUILD)/views
+VIEW_SDC := $(BUILD)/views_func.sdc
+
+$(STAMPS)/views: $(RESULTS)/6_final.gds flow/views.tcl $(FUNC_SDC) FORCE
+	$(stamp)
+
+$(VIEWS)/done: $(STAMPS)/views
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEW_SDC)
+	@for corner in slow typical fast; do \
+		case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+		echo "views at the $$corner corner"; \
+		ODB=$(RESULTS)/6_final.odb LIBS="$$libs" SDC=$(VIEW_SDC) CORNER=$$corner VIEWS=$(VIEWS) \
+			PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER) flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/rpq.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/rpq.v
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
+	touch $@
+
+views: $(VIEWS)/done
+
+# layout picture for the documents
+doc/layout.png: $(FINAL_DEF) scripts/layout_picture.tcl
+	DEF=$(FINAL_DEF) LEFS="$(LEFS)" PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit \
+		scripts/layout_picture.tcl > $(LOG_DIR)/layout_picture.log 2>&1 || { tail -20 $(LOG_DIR)/layout_picture.log; exit 1; }
+	@ls -l $@
+
+picture: doc/layout.png
 
 # flow checks on the placed design, in both modes
 $(STAMPS)/ci_flow: $(RESULTS)/3_place.odb flow/check_stage.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
@@ -177,3 +279,8 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# own checks of what sign-off does not measure
+include scripts/checks.mk
+include eco/eco.mk
+-include model/model.mk

@@ -30,7 +30,6 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_DIR)pdn.tcl
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)layer_rc.tcl
 
 # pins and routing layers
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)pins.tcl
@@ -45,3 +44,28 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+
+# clock tree: clock wires on M5, register files hung on the register tree, axi_clk brought up to the core latency,
+# slew aim in ps at the slow corner; timing is repaired in the hook, once the port budgets follow the tree
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)rc.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_SLEW_AIM = 75
+export SRAM_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_BALANCE_PS = 10
+export PORT_BUFFER = BUFx4_ASAP7_75t_L
+export FUNC_SDC = $(PROJECT_DIR)/constraints/rpq_func.sdc
+
+# repair margins in ps, at both corners
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# global route
+export FASTROUTE_TCL = $(FLOW_DIR)fastroute.tcl
+
+# finish: the register files have no layout and stay black boxes in the GDS
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)final_report.tcl

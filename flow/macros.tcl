@@ -70,16 +70,35 @@ set band_x1 [snap [expr {($core_x1 + $core_x2 - $band_width) / 2}] $site_width $
 set north_y [snap [expr {$core_y2 - $sram_height}] $row_height $core_y1]
 set south_y $core_y1
 
-# the pins lie on the west edge of the master, so MY and R180 turn them east, toward each row's channel
+# The pins lie on the west edge of the master, so MY and R180 turn them east, toward each row's channel. The clock and
+# enable pins sit at the top of the master, so the north row is R180 and the south row MY to bring them next to the
+# rows of the band, where their clock drivers are placed.
 for {set index 0} {$index < 12} {incr index} {
   set name [lindex $srams $index]
   set x [expr {$band_x1 + ($index % 6) * $sram_pitch}]
   if {$index < 6} {
-    place_macro -macro_name $name -location [list $x $north_y] -orientation MY -exact
+    place_macro -macro_name $name -location [list $x $north_y] -orientation R180 -exact
   } else {
-    place_macro -macro_name $name -location [list $x $south_y] -orientation R180 -exact
+    place_macro -macro_name $name -location [list $x $south_y] -orientation MY -exact
   }
-  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# The router reaches the M4 pins only on M4 tracks, so each row moves toward the band by less than one track pitch
+# until the pins lie on them.
+set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$grid getGridPatternY 0] track_origin track_count track_step
+for {set index 0} {$index < 12} {incr index} {
+  set inst [$block findInst [lindex $srams $index]]
+  set pin [[$inst findITerm rclk] getBBox]
+  set offset [expr {(([$pin yMin] + [$pin yMax]) / 2 - $track_origin) % $track_step}]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  if {$index < 6} {
+    $inst setLocation $x [expr {$y - $offset}]
+  } else {
+    $inst setLocation $x [expr {$y + ($track_step - $offset) % $track_step}]
+  }
+  $inst setPlacementStatus FIRM
 }
 
 # pin channels stay free of rows, for the escape of the register file pins

@@ -24,7 +24,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # register files: M5 across their M4 supply pins, M6 and M7 over the rows, joined to M8 of the core grid
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo 2.0
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.504 -pitch 2.16 -offset 0.5
 add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.64 -pitch 4.32 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}

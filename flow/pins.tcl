@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set band_x1 [expr {min($band_x1, double([$box xMin]) / $dbu)}]
   set band_x2 [expr {max($band_x2, double([$box xMax]) / $dbu)}]
-  if {[$inst getOrient] eq "MY"} {
+  if {[$box yMin] > [$die dy] / 2} {
     lappend channels [expr {double([$box xMax]) / $dbu + $::env(SRAM_CHANNEL_UM) / 2.0}]
   }
 }

@@ -41,3 +41,25 @@ functional mode; hold is at the fast corner unless stated.
      - 72,850
      - 10,500 (cells)
      - `First placement <first_placement.rst>`_
+   * - first clock tree, register file rows MY and R180
+     - 663321e
+     - clock tree
+     - +38.5 (flow, placement parasitics)
+     - 0
+     - +15.0 (flow, with its margin)
+     - not reached
+     - not reached
+     - not recorded
+     - not recorded
+     - `First clock tree <first_clock_tree.rst>`_
+   * - first route, rows R180 and MY, M6 and M7 at 10% reserve
+     - 663321e
+     - GDS
+     - +55.0 (flow's final report)
+     - 0
+     - +10.9 (flow's final report)
+     - 0, and 1 track on one edge after repair
+     - 0 (router)
+     - 75,659
+     - 10,661 (cells)
+     - `First route <first_route.rst>`_

@@ -64,7 +64,7 @@ if {[lsort $blocked_layers] ne {M1 M2 M3 M4}} {
   fail "keep-out blocks routing on [lsort $blocked_layers], expected M1 M2 M3 M4"
 }
 
-# register files: twelve, upright, north row MY and south row R180 so that the pins face the band between them
+# register files: twelve, upright, north row R180 and south row MY so that the pins face east and the clock pins face the band
 set macro_area 0.0
 set cell_area 0.0
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
@@ -76,7 +76,7 @@ foreach inst [$block getInsts] {
     incr macros
     set macro_area [expr {$macro_area + [area $box]}]
     set orient [$inst getOrient]
-    set expected [expr {[$box yMin] > $middle ? "MY" : "R180"}]
+    set expected [expr {[$box yMin] > $middle ? "R180" : "MY"}]
     if {$orient ne $expected} {
       fail "register file [$inst getName] has orientation $orient, expected $expected"
     }
