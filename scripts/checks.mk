@@ -166,3 +166,24 @@ check-clocks-bad:
 	@if $(call check_clocks,$(CLOCKS_BAD_DIR)/skewed.def,$(CLOCKS_BAD_DIR)/clocks.log); then \
 		echo "FAIL: check_clocks.tcl passed the skewed copy"; exit 1; fi
 	@grep -m1 -E '^FAIL: .*port register' $(CLOCKS_BAD_DIR)/clocks.log | sed 's/^FAIL: /caught as expected: /'
+
+# random seeds beyond the sign-off runs; seed 100 shows an operation that reads a cancelled value and is never
+# cancelled, which stays a listed miss until the rtl is fixed
+PROBE_SEEDS := 3 10 26 100
+PROBE_DIR = $(CHECKS_DIR)/probe
+PROBE_FILES = $(RTL_FILES) $(MACRO_MODELS) $(MODELS_DIR)/primitives.v $(MODELS_DIR)/cells_L.v tb/rpq_ref_model.sv tb/rpq_tb.sv
+
+probe-seeds: $(CELL_MODELS)
+	@rm -rf $(PROBE_DIR) && mkdir -p $(PROBE_DIR)
+	@echo "+test=random" > $(PROBE_DIR)/test.f
+	@failed=""; for seed in $(PROBE_SEEDS); do \
+		echo "+seed=$$seed" > $(PROBE_DIR)/seed_$$seed.f; \
+		$(call SIMULATE_FOUR_STATE,rpq_tb,$(PROBE_FILES) -f $(PROBE_DIR)/test.f,$(PROBE_DIR)/seed_$$seed.f) \
+			> $(PROBE_DIR)/seed_$$seed.log 2>&1; \
+		if grep -q '^BENCH PASS' $(PROBE_DIR)/seed_$$seed.log && ! grep -q 'BENCH FAIL' $(PROBE_DIR)/seed_$$seed.log; then \
+			echo "seed $$seed: pass"; else echo "seed $$seed: fail"; grep -m2 'BENCH FAIL' $(PROBE_DIR)/seed_$$seed.log; \
+			failed="$$failed $$seed"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL: seeds$$failed"; exit 1; fi
+
+.PHONY: probe-seeds
