@@ -3,9 +3,11 @@ Replay queue design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and who worked concrete cases
 through it. Findings DR-1 to DR-10 come from that review. The later changes to the pipeline were reviewed in the
-same way, giving R2-1 to R2-6. Each fix is part of *Replay queue plan* and *Replay queue interface*. A test
-marked planned does not exist yet and covers nothing until it runs, and a test marked failing exists but covers
-nothing until it passes. The testbench runs are those of *Testbench*, section Runs.
+same way, giving R2-1 to R2-6. R3-1 was found later by a random seed beyond those of sign-off. Each fix is part of
+*Replay queue plan* and *Replay queue interface*. A check marked planned does not exist yet and covers nothing
+until it runs, and one marked failing exists but covers nothing until it passes. A model or check marked run not
+recorded exists, but covers nothing until a passing run of it is recorded. The testbench runs are those of *Testbench*,
+section Runs, and the make targets and sign-off checks are those of *Replay queue plan*, section Sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -30,22 +32,22 @@ nothing until it passes. The testbench runs are those of *Testbench*, section Ru
      - serious
      - A miss on a replayed load adds its slot to every waiting row's mask. Spacing uses the stamps of the rows
        reinserted in the last seven cycles, the oldest that can still hold a row.
-     - ``+test=second_miss``, message model (planned)
+     - ``+test=second_miss``, message model (run not recorded)
    * - DR-3
      - With the replay stall one cycle ahead, the scheduler has already sent the six operations that the replay
        cycle displaces, and they are lost.
      - serious
      - A stall in cycle N stops issue in N+1. Each replay cycle is announced three cycles ahead, the first after a
        fill in C1, and fill to issue port stays five cycles.
-     - ``+test=fills_under_issue``, ``fill_to_replay_cycles`` of ``+test=workload``, placed timing of the C1
-       path (planned)
+     - ``+test=fills_under_issue``, ``fill_to_replay_cycles`` of ``+test=workload``, sign-off ``slack`` on the
+       routed layout
    * - DR-4
      - Four independent full rows become eligible on one fill. The second odd row's read data has nowhere to go,
        or a row freed only when sent is picked twice.
      - serious
      - Each bank has a three-row read buffer, and its picker reads only while the buffer has room, counting the
        read in flight.
-     - ``+test=many_eligible``, pipeline model (planned)
+     - ``+test=many_eligible``, pipeline model (run not recorded)
    * - DR-5
      - The merge sends a replayed load to a pipe without a load unit, or moves a producer to a pipe of another
        latency than its spacing assumed.
@@ -58,7 +60,7 @@ nothing until it passes. The testbench runs are those of *Testbench*, section Ru
      - serious
      - First fixed by a reservation for replays in flight. Replaced by the fix of R2-4, under which replays need
        no rows. The head row can always be read.
-     - ``+test=queue_full`` (failing), message model (planned)
+     - ``+test=queue_full``, message model (run not recorded)
    * - DR-7
      - A fill arrives within four cycles of its miss. Consumers entering afterwards take the slot from the miss
        history and wait for a fill that has already come, which stops retirement.
@@ -72,54 +74,63 @@ nothing until it passes. The testbench runs are those of *Testbench*, section Ru
      - serious
      - The clock-gate wrapper ORs the synchronized reset into the enable, and the reset length counts those
        edges. An AXI reset restores ``LIMIT`` to 0xFF.
-     - ``+test=resets``, four-state reset check and gate-level runs from random states (both planned)
+     - ``+test=resets``, ``make check-xprop``, sign-off ``gatesim`` from random states (run not recorded)
    * - DR-9
      - Six SRAMs with their pin channels need about 88 um, not the 57 um middle third. The keep-out then falls
        under the SRAM row, and an outline sized before scan misses about 630 um² of scan flops.
      - serious
-     - SRAM rows in a central band of about 88 um, the keep-out east of the north row and 4 um from the edges,
-       the outline (about 177 x 118 um) sized from the scan netlist.
-     - floorplan check and global-route overflow of the first placement (planned)
+     - SRAM rows in a central band of 86 um, the keep-out east of the north row and 4 um from the edges, the
+       outline (195.37 x 130.14 um at a depth of 96) sized from the scan netlist.
+     - ``make check-floorplan``, global-route overflow of *First route*
    * - DR-10
      - An SRAM fed through 28 um of M5 from one end drops 3.3% on each rail from that run alone, against 2%.
      - serious
-     - M6 straps at about 5.4 um pitch and M7 straps over both SRAM rows, with vias to M8.
-     - ``signoff`` ir check on the first routed layout (planned)
+     - M6 straps at 5.4 um pitch and M7 straps over both SRAM rows, with vias to M8. Sign-off counts each SRAM
+       at 6.4 mW, so the M5 straps over them are 0.216 um wide and the bumps lie on a 21.6 um checkerboard.
+     - sign-off ``ir``, 1.42% on VDD and 1.49% on VSS in *First sign-off*
    * - R2-1
      - Producer and consumer rows wait on one slot. When it fills, the consumer's row in the other bank is picked
        first or shares the producer's cycle, so the consumer runs ahead of its producer.
      - serious
      - A row is eligible only when no linked producer row is waiting. A ``far`` row is eligible only when it is
        the oldest row in the queue.
-     - ``+test=many_eligible``, pipeline model (planned)
+     - ``+test=many_eligible``, pipeline model (run not recorded)
    * - R2-2
      - A replayed producer that is marked again is written at the tail, behind its waiting consumer, which then
        replays first.
      - serious
      - A replayed row marked again is rewritten in place and keeps its age, stamp and links.
-     - ``+test=second_miss``, pipeline model (planned)
+     - ``+test=second_miss``, pipeline model (run not recorded)
    * - R2-3
      - A replayed load misses again while its consumers' rows are already in the read buffers. Those rows are
        not waiting, escape the added slot and go out with the stale value.
      - serious
      - Rows picked but not yet merged take the slot as poison, and their operations are marked as they enter the
        shadow.
-     - ``+test=second_miss`` with ``LIMIT`` at 1, message model (planned)
+     - ``+test=second_miss`` with ``LIMIT`` at 1, message model (run not recorded)
    * - R2-4
      - New issue and replays reserve the same free rows. A replayed row marked again and a new marked row both
        claim the last free row, and one is lost.
      - serious
      - Replays never need new rows, since they are rewritten in place. The reservation counts new issue only.
-     - ``+test=queue_full`` (failing)
+     - ``+test=queue_full``
    * - R2-5
      - The A0 clock tree is built to the 150 ps limit. B0 must meet 100 ps with the tree frozen, which it cannot
        do.
      - serious
-     - The A0 tree is built to 100 ps at SS with margin.
-     - clock-transition check on the routed A0 database before A0 is frozen (planned)
+     - The A0 tree is built to a slew aim of 75 ps at SS and must stay under 90 ps once routed.
+     - ``make check-clocks`` on the routed A0 layout
    * - R2-6
      - Six operations in each of six consecutive cycles read one load. At the miss, 30 shadow operations and 6
        entering ones are newly marked, against 30 lanes.
      - serious
      - Operations marked on entry use their stage-1 lane in the next cycle and are cancelled at C3.
      - ``+test=dependent_chains``
+   * - R3-1
+     - A producer row is replayed and marked again, by poison or at entry, and is rewritten in place. Its reader's
+       row has already been picked and leaves more than nine cycles later, ahead of the producer's second replay
+       and beyond the reach of the entry compares. The reader consumes a cancelled value and is never cancelled.
+     - serious
+     - Not made. A fix is to poison a row that is picked or in a read buffer when its link names a row that is
+       rewritten in place.
+     - ``make probe-seeds`` (failing at seed 100)

@@ -173,9 +173,9 @@ replaces the platform's.
 it sets the row-state flops and the picker widths. The rates and latencies do not depend on it.
 
 The depth is set by the first synthesis of the full RTL, at the depth that comes nearest 48,000 cells. That run
-(run record *First synthesis*) gave 58,147 cells at a depth of 128, with 11,184 um² of cell area and 12,217
+(run record *First synthesis*) gave 57,971 cells at a depth of 128, with 11,162 um² of area and 12,178
 registers, and 53,146 cells at 96. ``QUEUE_DEPTH`` is therefore 96. Every register maps to a flop with an inverted
-output and an inverter, so a register costs about two cells, and the 12,217 registers at 128 account for about
+output and an inverter, so a register costs about two cells, and the 12,178 registers at 128 account for about
 24,400 of its cells.
 
 ==========================  =======  ============================================
@@ -194,29 +194,45 @@ spacing hold and three of wait on the other buffer.
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle, wider than tall, with the data flowing west to east. Its starting utilization is
-50%, counted as cell and macro area over the core area less the keep-out, from the scan netlist, since a scan flop
-is 25% larger than a plain one. With about 6,800 um² of cells and 12 x 8.36 x 28.0 = 2,809 um² of SRAM, the core
-needs 19,218 um² outside the keep-out. With the keep-out at 8% of the outline, the core is 19,218 / 0.92 = 20,889
-um², so W = √(1.5 x 20,889) = 177 um and H = 118 um. The keep-out is then 1,671 um², for example 38 x 44 um.
+The outline is a 3:2 rectangle, wider than tall, with the data flowing west to east. It is sized from the scan
+netlist, since a scan flop is 25% larger than a plain one, for a starting utilization of 50%, counted as cell and
+macro area over the core area less the keep-out. At a depth of 96 the scan netlist holds 8,547 um² of standard
+cells, and the twelve SRAMs take 12 x 8.36 x 28.0 = 2,809 um², so the core needs (8,547 + 2,809) / 0.5 = 22,711 um²
+outside the keep-out. The core lies 1.08 um inside the die on each side and the keep-out takes 8% of the outline,
+so W = 1.5 H and (W − 2.16)(H − 2.16) − 0.08·W·H = 22,711 um². With the core rounded to whole sites and an even
+number of rows, the outline is 195.37 x 130.14 um.
+
+The keep-out is 8% of the outline, 2,039 um², in the proportions 38 to 44 of the first estimate, which makes it
+41.96 x 48.60 um (x 149.36 to 191.32 um, y 77.49 to 126.09 um). It lies 4 um from the north and east edges. The
+rows stop two rows short of it above and below and 0.216 um short at its sides, so that no rail or tap straddles
+its routing blockage.
 
 The six SRAMs of a bank stand in a row, the even bank along the north edge and the odd bank along the south edge,
-in a central band. Each SRAM faces a pin channel of about 6 um, so the band is 6 x (8.36 + 6) = 86 um, which is
-88 um with the placement grid and halos. A channel of 6 um holds 166 vertical M3 tracks (36 nm pitch) and 125 M5
-tracks (48 nm), which is room for the 208 pins with the M5 straps. The SRAMs stand upright only (R0, MY and their
-flips), because their pins are on a vertical edge. The north row is MY and the south row R180, so the pins face
-east on both rows, toward the channels.
+in a central band. Each SRAM faces a pin channel of 6 um, so the band is 6 x (8.36 + 6) = 86.16 um, centred on the
+core from x 54.59 to 140.75 um, with 8.6 um left between its east end and the keep-out. The SRAMs keep a halo of
+2 um, and the channels hold no rows. A channel of 6 um holds 166 vertical M3 tracks (36 nm pitch) and 125 M5
+tracks (48 nm), which is room for the 208 pins with the M5 straps.
+
+The SRAMs stand upright only (R0, MY and their flips), because their signal pins lie on the west edge of the
+master. The clock and enable pins lie at its top, 25.7 um from the lower edge. The north row is R180 and the south
+row MY, so the signal pins face east into the channels on both rows and the clock pins face the band, where their
+drivers stand. The rows were first the other way round, with the clock pins toward the die edge and their drivers
+25 to 28 um away, which gave the worst clock slew of the block (run record *First clock tree*).
+
+The router reaches the M4 pins only on M4 tracks (48 nm pitch from an offset of 12 nm), and the rows are placed on
+the row grid. Each row is therefore moved toward the band by less than one track pitch until its pins lie on the
+tracks (run record *First route*), which puts the north row at y 100.952 um and the south row at y 1.104 um.
 
 =============================  ========================================================================
 region                         place
 =============================  ========================================================================
 capture and marker             west quarter and the west end of the band between the SRAM rows
-even bank SRAMs                row of six along the north edge, in the central band of about 88 um
-odd bank SRAMs                 row of six along the south edge, in the same band
+even bank SRAMs                row of six along the north edge, R180, in the central band of 86 um
+odd bank SRAMs                 row of six along the south edge, MY, in the same band
 row state and pickers          between the SRAM rows, each bank's half beside its SRAMs
 read buffers, arbiter, merge   east of the band and its east end, beside the issue-port pins
 AXI slave                      south-east corner, beside the AXI pins
-keep-out                       east of the north SRAM row, 38 x 44 um, at least 4 um from the north and
+keep-out                       east of the north SRAM row, 41.96 x 48.60 um, 4 um from the north and
                                east edges
 =============================  ========================================================================
 
@@ -228,25 +244,53 @@ edge   pins     ports
 =====  =======  ======================================================================
 west   721      ``iss_*`` in, ``sched_*`` out
 east   396      ``exe_*`` out, below the keep-out
-north  48       ``ld_*``, ``fill_*``, and ``clk`` with ``rst_n`` at the middle in a channel
-south  147      ``s_axi_*``, ``axi_clk``, ``axi_rst_n``, ``scan_*``
+north  48       ``ld_*`` and ``fill_*`` west of the band, ``clk`` and ``rst_n`` on M5 in the pin channel
+                nearest the middle of the edge
+south  147      ``s_axi_*``, ``axi_clk`` and ``axi_rst_n`` east of the band, ``scan_*`` west of it
 =====  =======  ======================================================================
+
+Signals route on M2 to M7 and clocks on M4 to M7. The global router keeps 25% of each layer from M2 to M5 in
+reserve and 10% of M6 and M7. M6 is the only horizontal layer over an SRAM, and the nets from the capture unit to
+the issue ports and the odd bank's read data cross the south row on it. With 25% kept on M6 and M7, the global
+route overflowed by 79 tracks over the west end of that row, and with 10% it had none (run record *First route*).
 
 Power grid
 ----------
 
-Signals route on M1 to M7, and M8 and M9 carry supply only. The grid has M1 and M2 rails, M5 and M6 straps over the
-cells, sparse M7 straps up to M8, and M8 and M9 across the block, fed at bump sites on M9. Over each SRAM, M5
-straps cross its M4 supply pins, and M6 and M7 straps over both SRAM rows take the current up to M8.
+M8 and M9 carry supply only. The grid has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of 0.288 um every
+5.4 um over the cells, M7 straps every 21.6 um, and M8 and M9 straps of 1.6 um every 10.8 um across the block. Over
+each SRAM, within its halo, M5 straps of 0.216 um every 2.16 um cross its M4 supply pins, M6 straps every 5.4 um
+take the current up to M7 straps every 4.32 um, and these join M8.
 
-Each SRAM draws 1.2 mW / 0.7 V = 1.71 mA. The 8.36 um width holds four M5 straps of each rail, so each carries
-0.43 mA, drawn evenly along its 28 um from the M4 pins every 1.54 um. M5 of 0.12 um has 19.3 Ω/um x 0.024 / 0.12 =
-3.86 Ω/um, so a strap is 108 Ω. Fed from one end, its drop is I·R/2 = 0.43 mA x 108 Ω / 2 = 23 mV, which is 3.3% of
-0.7 V from this run alone, against a 2% limit. With M6 straps every 5.4 um, each M5 segment is fed from both ends
-over 5.4 um, and its drop is I·R/8 = 0.083 mA x 20.8 Ω / 8 = 0.2 mV, under 0.1%. The M6 straps carry their share
-over at most 4.32 um to the M7 straps, so the local SRAM drop is negligible and the 2% is left to the M8 and M9
-mesh and the cell rails. The design is flat, so the whole 2% of each rail is its own, and static drop is judged
-at the workload's power with 1.2 mW for each SRAM.
+Sign-off counts each SRAM at 6.4 mW, its Liberty clock power (1.345 pJ for each edge of ``rclk`` and ``wclk``)
+and the 1.2 mW of the limits together. The twelve SRAMs then draw 76 of the block's 102 mW, and the drop budget is
+held at that power, not at the 1.2 mW first assumed. An SRAM draws 6.4 mW / 0.7 V = 9.1 mA. The 8.36 um width
+holds four M5 straps of each rail, so each carries 2.3 mA, drawn evenly along its 28 um from the M4 pins. M5 of
+0.216 um has 19.3 Ω/um x 0.024 / 0.216 = 2.14 Ω/um. Fed from one end, a strap of 28 um (60 Ω) would drop
+2.3 mA x 60 Ω / 2 = 69 mV. With M6 straps every 5.4 um, each M5 segment is fed from both ends and carries
+2.3 x 5.4 / 28 = 0.44 mA, so its drop is I·R/8 = 0.44 mA x 11.6 Ω / 8 = 0.6 mV, under 0.1% of 0.7 V.
+
+The block is fed at bump sites on M9, which ``scripts/bumps.py`` writes into the sign-off configuration from the
+M9 straps of the routed layout (``make bumps``). VDD and VSS bumps alternate on a 21.6 um checkerboard with both
+rails in every row, 27 for each rail, and each bump feeds the nearest M9 strap at three points 6 um apart under
+its 16 um pad. This pitch is finer than the 43.2 um first assumed and must be confirmed with the package.
+``make check-bumps`` fails when the configuration no longer matches the layout.
+
+The design is flat, so the whole 2% of each rail (14 mV) is its own, and static drop is judged at the workload's
+power. The measured drops are those of run record *First sign-off*.
+
+===============================================  =============  ========  ========
+bump sites                                       M5 over SRAMs  VDD       VSS
+===============================================  =============  ========  ========
+43.2 um checkerboard, rows alternating           0.12 um        2.54%     4.37%
+43.2 um checkerboard, six rows                   0.12 um        3.09%     3.30%
+43.2 um checkerboard, six rows                   0.216 um       2.86%     3.08%
+21.6 um checkerboard, both rails in every row    0.216 um       1.42%     1.49%
+===============================================  =============  ========  ========
+
+With the first bumps the worst points lay on the SRAMs, 8 to 10 mV worse than the cells around them, and the west
+of the block lay far from any VSS bump. The wider straps took about 0.2 points off each rail and the finer bumps
+the rest. The last row is the layout as built, measured with sign-off's drop script on the same powers.
 
 Clocks, resets and modes
 ------------------------
@@ -260,9 +304,7 @@ clock          period                  notes
 
 Both clocks enter as ports, so the AXI port has its own clock at the boundary. The constraints declare ``axi_clk``
 as generated from ``clk`` by two, so every path between the domains is timed as synchronous and needs no
-synchronizer. The AXI clock tree is balanced to the insertion delay of the core tree. The SRAM clock pins are
-connected to the register tree after clock tree synthesis, which meets the 50 ps hold into the SRAMs without long
-buffer chains.
+synchronizer. This holds only while the two trees have the same insertion delay (see Clock tree).
 
 Each reset is released through the two-flop ``rpq_reset_sync`` of its domain. Every other flop resets
 synchronously, since the ASAP7 scan flop has no reset pin, and the clock-gate wrapper ORs the synchronized reset
@@ -283,15 +325,39 @@ placement. No chain ends on a synchronizer's first stage, and the synchronizer f
 (ASAP7 ICG, test enable on ``scan_en``) sit on the shadow stages, the row-state groups, the read buffers, the output
 register and the AXI registers.
 
-The A0 clock tree is built to a transition of 100 ps at SS with margin, rather than to the 150 ps limit of A0,
-because the B0 ECO must meet 100 ps with the tree frozen.
+Clock tree
+~~~~~~~~~~
+
+The tree is built at SS with its wires priced on M5, where they are routed, to a slew aim of 75 ps rather than to
+the 150 ps limit of A0. The routed tree must stay under 90 ps at SS, because the B0 ECO must meet 100 ps with the
+tree frozen. The worst clock slew came to 66.7 ps after the tree and 65.4 ps on the routed layout, both with
+extracted parasitics (run records *First clock tree* and *First route*).
+
+The SRAM clock pins are 25 fF each, and the tree builder would give the twelve SRAMs a tree of their own, clocked
+well before the registers. They are therefore taken off the clock before the tree is built. Afterwards each SRAM
+gets a BUFx16f driver on the row next to its clock pins, fed from the net that feeds the nearest leaf buffer of the
+core tree, so the SRAMs are clocked with the registers around them. The drivers of those nets are sized up to
+BUFx16f as well, to keep their slew within the aim.
+
+The ``axi_clk`` tree holds 72 registers and comes out about 150 ps shorter than the core tree. BUFx4 delay
+buffers are added at its root until its mean latency is within 10 ps of the core's, and six are needed. Timing is
+repaired at SS and FF only after the tree, once the port budgets follow it.
+
+=====================================  ======================
+latency at SS, placement parasitics    mean (range)
+=====================================  ======================
+core registers                         244 ps (228 to 257)
+SRAM clock pins                        248 ps (235 to 261)
+``axi_clk`` registers                  241 ps (235 to 247)
+=====================================  ======================
 
 Timing
 ------
 
 Setup is closed at SS (0.63 V, 100 C) with 32 ps of setup uncertainty and 5% OCV on cells and nets, and hold at SS
-and FF with 5 ps (10 ps in B0). The maximum transition is 150 ps in A0 and 100 ps in B0. LVT is the main threshold.
-SLVT is held to 35% of the cells, and hold buffers use RVT and are held under 8% of the cell area.
+and FF with 5 ps (10 ps in B0). The maximum transition is 150 ps in A0 and 100 ps in B0. The layout uses LVT and SLVT
+cells only, so hold buffers are LVT. SLVT is held to 35% of the cells and hold buffers under 8% of the cell area.
+The flow repairs setup and hold at both corners with margins of 10 ps and 15 ps.
 
 Port budgets count from the mean clock arrival at the port registers. What is left inside is the period less the
 budget and the setup uncertainty, before the register's own setup or clock to output.
@@ -312,6 +378,10 @@ read data is registered in the read buffer, which leaves 1,071 − 240 − 32 = 
 output budget meets a flop and not the SRAM. The pick path has 1,071 − 55 − 32 = 984 ps from the row-state flops to
 the SRAM address pins. The other tight paths are the fill-to-announce path in C1, the mark from a registered miss
 across the ancestor sets in one cycle, and the 648 entry compares in stage 1 with the entry marking behind them.
+
+On the routed layout sign-off measured +72.6 ps of setup slack at SS and +8.7 ps of hold slack at FF, which also
+covers the 10 ps hold uncertainty of B0 with 3.7 ps to spare (run record *First sign-off*). The layout has 8,456
+hold buffers, 6.4% of the cell area, and 1,344 SLVT cells, 1.8% (run record *First route*).
 
 Verification
 ------------
@@ -376,57 +446,114 @@ figure                       measured
 ===========================  ============================================================================
 
 Two Murphi models, one of the messages and one of the pick and reinsertion pipeline, check the replay rules before
-the queue and arbiter RTL. *Replay rule models* gives their sizes, omissions and findings, and each counterexample
-becomes a directed testbench case.
+the queue and arbiter RTL, and ``make model`` runs them. *Replay rule models* gives their sizes, omissions and
+findings, and each counterexample becomes a directed testbench case.
+
+One case is known to fail. With random seed 100 (``make probe-seeds``) the testbench finds an operation that reads
+a cancelled value and is never cancelled. A producer row is replayed and marked again, by poison or at entry, and
+is rewritten in place. Its reader's row has already been picked, and it leaves more than nine cycles later but
+ahead of the producer's second replay, which is beyond the reach of the entry compares. A fix is to poison a row
+that is picked or in a read buffer when its link names a row that is rewritten in place. The fix is not made, and
+the finding is R3-1 of *Replay queue design review*.
 
 Sign-off
 --------
 
-Sign-off is the ``signoff`` command with ``signoff/rpq.toml`` for A0 and ``signoff/rpq_b0.toml`` for B0, both
-including the locked ``signoff/rpq.limits.toml``. The command judges function, logic, timing in both modes at the
-slow and fast corners, layout, static drop, DRC and LVS. The design is flat, so no script of flat timing across
-levels is needed. The project's own scripts cover the targets that the command does not measure.
+Sign-off is the ``signoff`` command with ``signoff/rpq.toml`` for A0 and ``signoff/rpq_b0.toml`` for B0. Both
+include the locked ``signoff/rpq.limits.toml`` and ``signoff/rpq_common.toml``, which holds what the revisions
+share: the SRAM views, the reset crossings, the scan ports inserted in layout, the unread AXI inputs and the bump
+sites. The command judges function, logic, timing in both modes at the slow and fast corners, layout, static drop,
+DRC and LVS. The design is flat, so no script of flat timing across levels is needed.
 
-=================  ================================================================================
-own check          target
-=================  ================================================================================
-hold buffers       hold-buffer area under 8% of the cell area
-SLVT share         at most 35% of the cells
-floorplan          utilization near 50% at start, keep-out near 8% with its layers, pin edges, SRAM
-                   orientation, no signal above M7, 16 chains each in one domain
-clock balance      AXI tree insertion delay matched to the core tree's, skew at the port registers
-scan shift         a pattern shifted through every chain in shift mode
-four-state reset   no control output unknown after each reset
-=================  ================================================================================
+The project's own checks cover the targets that the command does not measure. Each is a make target, and each has
+a twin of the same name ending in ``-bad`` that must fail on the broken input given, except the seed probe, which
+fails as it stands. ``make checks`` runs the first four with their twins.
 
-CI runs on every landing and aims at 20 minutes. It runs ``signoff run signoff/rpq.toml --only lock,design,bench``
-(with mutants from the first landing whose testbench passes and coverage from RTL freeze), the flow through global
-placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply, an equivalence proof of that netlist against the RTL, ``signoff run --early`` on the placed
-DEF, and the floorplan check. ``make signoff`` rebuilds both revisions from a clean checkout to GDS and runs the
-command and the own checks outside CI. Each miss stands in ``signoff/pending`` with its figure until it is fixed.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - target
+     - passes when
+     - broken input of the twin
+   * - ``check-scan``
+     - every chain traced through the routed layout runs from ``scan_in`` to ``scan_out`` in one clock domain,
+       and a pattern shifted through every chain in four-state simulation comes out intact
+     - the scan input of one flop left open
+   * - ``check-xprop``
+     - no control output is unknown after both resets, starting from unknown registers, and through 700 cycles of
+       traffic after them
+     - an RTL copy whose ``s_axi_bvalid`` register has lost its reset
+   * - ``check-cells``
+     - SLVT cells are at most 35% of the logic cells and hold buffers under 8% of the cell area
+     - every LVT cell made SLVT, and every hold buffer made BUFx16f
+   * - ``check-clocks``
+     - at SS with extracted parasitics, the port registers of each clock lie within 5% of its period (at least
+       30 ps) of the mean of their own group and of all its registers, and no clock pin's transition exceeds 90 ps
+     - every second leaf buffer of the trees made the smallest delay cell
+   * - ``check-floorplan``
+     - on the placed layout, utilization is 48 to 56%, the keep-out is 8% of the outline with its routing
+       blockages and lies 4 um from the edges, the SRAMs stand R180 in the north row and MY in the south, the
+       ports are on their edges, no signal is above M7, and the 16 chains each stay in one domain
+     - an SRAM turned R90
+   * - ``check-bumps``
+     - the bump sites of the sign-off configuration are those that ``scripts/bumps.py`` derives from the routed
+       layout
+     - the first bump moved
+   * - ``b0-disturbance``
+     - the B0 layout keeps to the disturbance limits of the B0 ECO
+     - one cell moved 3 um
+   * - ``probe-seeds``
+     - the random test passes at seeds 3, 10, 26 and 100, beyond the seeds 1 and 2 of sign-off
+     - none, since seed 100 fails
+
+CI runs on every landing and aims at 20 minutes (``make ci``). It runs ``signoff run signoff/rpq.toml --only
+lock,design,bench,coverage,mutants``, the flow through placement with its stage checks in both modes, an
+equivalence proof of the placed netlist against the RTL, ``signoff run --early`` on the placed DEF, the floorplan
+check, and the failing twins of the floorplan and stage checks. The stage checks fail on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. ``make signoff`` rebuilds
+both revisions from a clean checkout to GDS with the hand-off views, runs the command on each and then every own
+check above. Each miss stands in ``signoff/pending`` with its figure until it is fixed.
 
 B0 ECO
 ------
 
-B0 adopts the revised fast-corner hold guidance and the aging transition rule. A0 RTL and scripts stay as they
-are, so the build remakes the A0 database. The ECO is a script on the routed A0 database that meets 10 ps of hold
-uncertainty and a 100 ps transition limit by sizing and added buffers, with unchanged cells locked during
-legalization and the touched nets rerouted incrementally.
+B0 adopts the revised fast-corner hold guidance, which raises the hold uncertainty to 10 ps, and the aging
+transition rule, which lowers the transition limit to 100 ps. A0 RTL and scripts stay as they are, so the build
+remakes the A0 database, and ``make b0`` runs the ECO on it. A0 already meets the new hold uncertainty (see
+Timing), so the ECO is driven by the transition limit.
 
 =============  ===========================================================================================
 rule           limit
 =============  ===========================================================================================
-frozen         clock tree and macros
-disturbance    at most 4% of instances added or resized (about 1,900 of 48,000), no existing cell moved
-               more than 2 um
+frozen         clock tree, SRAMs, ports, pins and outline
+disturbance    at most 4% of the instances added or resized (about 3,000 of the 75,659 cells of A0), no
+               instance removed, no existing cell moved more than 2 um
 setup          slack not negative
 SLVT           at most 35% of the cells
-logic          equivalent to the unchanged RTL
+logic          equivalent to the unchanged RTL, changed only by sizing and buffers
 =============  ===========================================================================================
 
-The B0 configuration has the same limits, a ``[frozen]`` table with the routed A0 database as its start, and its own
-hold uncertainty and transition limit. Its measured disturbance, the cells added, resized and moved, is recorded
-with the run. The ECO changes no RTL, so no patch is applied. A frozen tree can meet 100 ps only if A0 already
-does, so before A0 is frozen a check on the routed A0 database confirms that every clock net's transition at SS is
-below 100 ps with margin.
+The ECO script reads the routed A0 database at both corners with the B0 constraints and the parasitics extracted
+from its wires, and reports setup, hold and transition before it starts. Every clock net, every driver on one and
+every SRAM is marked as not to be touched. The fill is removed and an incremental global route is opened.
+
+Transition is repaired first, 5% inside the limit, because sign-off's extraction reads slews up to 1% above the
+router's. Hold is then repaired with setup kept non-negative, against a margin of −0.01 ps. A margin just under
+zero fixes only true hold misses. With a margin of zero or more the repair also pads every endpoint that meets
+hold narrowly, which on the first B0 run touched 3.99% of the instances with no miss to fix.
+
+Every cell that kept its name and master is locked, and the new and resized cells are legalized within 2 um. The
+wires of every net that reaches a new or resized cell are removed, and those nets alone are routed again, globally
+and in detail. The fill is put back, and the layout is extracted and reported again. The flow's report and GDS
+steps then run on the result as a variant of the A0 flow, so B0 has the same reports and a GDS of its own.
+
+``scripts/eco_disturbance.py`` compares the placed instances of the B0 layout with those of A0, leaving out taps,
+fill and decap, and fails when the disturbance limits are exceeded (``make b0-disturbance``). It is seen to fail
+on a copy of the layout with one cell moved 3 um.
+
+The B0 configuration of sign-off has the same limits, its own constraints with 10 ps of hold uncertainty, and a
+transition limit of 100 ps. Its ``[frozen]`` table starts from the routed A0 layout and keeps the logic, the clock
+tree, the ports, the pins and their order, and the outline. The ECO changes no RTL, so the A0 synthesis netlist
+stays the reference for equivalence and no patch is applied. A frozen tree can meet 100 ps only if A0 already
+does, so ``make check-clocks`` holds the A0 tree to 90 ps.
