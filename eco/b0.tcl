@@ -79,8 +79,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# transition first, then hold against the raised margin, setup kept non-negative
-repair_design
+# transition first, 5% inside the limit since sign-off's extraction reads slews up to 1% above the router's;
+# then hold against the raised margin, setup kept non-negative
+repair_design -slew_margin 5
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 
 # only new and resized cells may move, and no further than 2 um
