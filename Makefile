@@ -35,7 +35,7 @@ PLACE_HOOKS := flow/config.mk flow/pins.tcl flow/scan_stitch.tcl
 PLACED_DEF := $(BUILD)/place.def
 DEF ?= $(PLACED_DEF)
 
-.PHONY: all synth floorplan place cts grt route final bumps check-bumps check-bumps-bad views picture ci-flow equivalence early check-floorplan check-floorplan-bad check-stage-bad ci versions clean FORCE
+.PHONY: all synth floorplan place cts grt route final bumps check-bumps check-bumps-bad views picture ci-flow equivalence early check-floorplan check-floorplan-bad check-stage-bad ci signoff versions clean FORCE
 all: place
 
 # sums of the named files; the stamp keeps its date unless they change
@@ -266,7 +266,7 @@ check-stage-bad: $(RESULTS)/3_place.odb
 	done
 
 ci: versions
-	signoff run signoff/rpq.toml --only lock,design,bench --out build/signoff-ci
+	signoff run signoff/rpq.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -274,6 +274,12 @@ ci: versions
 
 versions:
 	@$(TOOL_VERSIONS)
+
+# both revisions from the sources to GDS, then the sign-off command on each and the own checks
+signoff: final views b0
+	signoff run signoff/rpq.toml --out build/signoff-a0
+	signoff run signoff/rpq_b0.toml --out build/signoff-b0
+	$(MAKE) checks check-bumps check-bumps-bad b0-disturbance b0-disturbance-bad probe-seeds
 
 clean:
 	rm -rf $(BUILD)
