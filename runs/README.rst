@@ -53,7 +53,7 @@ functional mode; hold is at the fast corner unless stated.
      - not recorded
      - `First clock tree <first_clock_tree.rst>`_
    * - first route, rows R180 and MY, M6 and M7 at 10% reserve
-     - 663321e
+     - 90f98da
      - GDS
      - +55.0 (flow's final report)
      - 0
@@ -63,3 +63,25 @@ functional mode; hold is at the fast corner unless stated.
      - 75,659
      - 10,661 (cells)
      - `First route <first_route.rst>`_
+   * - first sign-off, port buffers, bumps on a 21.6 um checkerboard
+     - 90f98da
+     - sign-off
+     - +64.1 (sign-off, SS)
+     - 0
+     - +11.1 (sign-off, FF)
+     - 0, and 1 track on one edge after repair
+     - 0 (sign-off)
+     - 75,659
+     - 10,661 (cells)
+     - `First sign-off <first_signoff.rst>`_
+   * - B0 eco on the first sign-off layout, margin -0.01 ps and 5% slew
+     - 2f5e985
+     - B0 GDS
+     - +64.1 (sign-off, SS)
+     - 0
+     - +5.8 (sign-off, FF, 10 ps uncertainty)
+     - not run (incremental)
+     - 0 (router)
+     - 75,739
+     - 0.17% of instances touched
+     - `B0 eco <b0_eco.rst>`_

@@ -34,8 +34,8 @@ axi_clk register latency               237 ps (233 to 240)     241 ps (235 to 24
 hold buffers after the tree            8,510                   7,494
 =====================================  ======================  ======================
 
-After extraction the final report reads 66.7 ps as the worst clock slew at SS, under the 90 ps that the A0 tree is
-built to. The hold buffers serve mostly the scan links, whose SI pins are timed in the functional mode with
-``scan_en`` free. With those of global route they come to 8,868 cells and 6.7% of the cell area.
+On the final layout, after extraction, the flow reads 65.4 ps as the worst clock slew at SS, under the 90 ps that
+the A0 tree is built to, and sign-off reads 43.7 ps at TT against its limit of 60 ps. The hold buffers serve mostly
+the scan links, whose SI pins are timed in the functional mode with ``scan_en`` free. With those of global route
+they come to 8,456 cells and 6.4% of the cell area.
 
-Not checked at this stage: the clock slew at the typical corner, which sign-off limits to 60 ps.

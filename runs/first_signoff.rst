@@ -8,12 +8,13 @@ Timing
 
 ``signoff run signoff/rpq.toml --only slack,electrical,clocks`` passed every slack and clock item. Setup at SS had
 +72.6 ps and hold at FF +8.7 ps, which also covers the 10 ps hold uncertainty of B0 with 3.7 ps to spare. The clock
-check took 33 minutes of the 35. One electrical item failed::
+check took 33 of the run's 35 minutes. One electrical item failed::
 
     fail port_buffers: 30 ports meet logic with no buffer or pad between: fill_slot[1], iss_op[10], ...
 
-The setup repair had rebuilt the logic behind these inputs and folded their port buffers into AND gates. The clock-tree step now puts a buffer back on every data port that lacks one and keeps every port
-buffer out of later repairs. Its first version moved each output port onto a new net and left the old net with the
+The setup repair had rebuilt the logic behind these inputs and folded their port buffers into AND gates. The
+clock-tree step now puts a buffer back on every data port that lacks one and keeps every port buffer out of later
+repairs. Its first version moved each output port onto a new net and left the old net with the
 port's name, which the netlist then merged with the port (98 loops and 98 nets with fighting drivers in the
 structure check). The port now keeps its own net, and the logic moves to the new one.
 
@@ -55,3 +56,25 @@ Other items
 The same run failed items that the layout does not decide: the testbench's new ``many_eligible`` test stopped at its
 12,000-cycle watchdog (bench, and the coverage run that needs it), and the mutants caught 83.3% of all mutants
 (limit 85%) and 60% of the control mutants (limit 70%).
+
+Whole run
+---------
+
+The whole run on the layout with port buffers, wider M5 straps and the new bump sites passed every layout, timing
+and deck check. Only the mutants and the record remained open, and they stand in ``signoff/pending``.
+
+============================  ==========================  ======================
+figure                        before the fixes            final layout
+============================  ==========================  ======================
+setup slack, SS               +72.6 ps                    +64.1 ps
+hold slack, FF                +8.7 ps                     +11.1 ps
+clock slew, TT                40.9 ps                     43.7 ps
+clock skew                    31.0 ps                     29.7 ps
+port_buffers                  30 ports unbuffered         0
+IR drop, VDD / VSS            2.54% / 4.37%               1.42% / 1.48%
+DRC, LVS, routing             pass                        pass
+mutants, all / control        83.3% / 60%                 80% / 65%
+============================  ==========================  ======================
+
+The mutants are the testbench's share of the sign-off, and their count moves with each draw. The record needs a
+whole run with ``--record``, which takes about 50 minutes here, and the file it writes must be committed.
