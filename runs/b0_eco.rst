@@ -46,5 +46,22 @@ sign-off electrical               not run         2 slews over    pass
 ================================  ==============  ==============  ==============
 
 The disturbance comes from ``make b0-disturbance``, which compares the A0 and B0 DEFs (fill, taps and decap
-aside). Sign-off's ``frozen`` check passed the logic, clock tree, ports, pins and outline on the second run. The
-whole B0 sign-off is recorded in *B0 sign-off*, or is listed as not run in the README.
+aside). Sign-off's ``frozen`` check passed the logic, clock tree, ports, pins and outline on the second run.
+
+Whole run
+---------
+
+The whole B0 sign-off run (``signoff run signoff/rpq_b0.toml``) on the third layout passed every check but the
+mutants, which are the same RTL and testbench as A0, and the record, which has no B0 row yet::
+
+    PASS  slack        42 of 42 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    FAIL  mutants      0 of 2 items passed
+    ERROR record       0 of 1 items passed
+
+Sign-off's own disturbance figures: 68 cells added, 58 resized, none removed, 1 moved, 227 nets rerouted. Setup
+slack +64.1 ps, hold slack +5.8 ps with 10 ps of uncertainty, drop 1.48%, clock skew 29.7 ps.
