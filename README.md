@@ -17,11 +17,11 @@ something in [runs/](runs/README.rst).
 ## Status
 
 **Not signed off.** Neither revision has a SIGNOFF PASS. A0 and B0 both reach a routed database and GDS from the
-committed files. The whole A0 run passes every check but mutants and record; the open items are listed below and in
-[signoff/pending](signoff/pending). The RTL is not frozen,
+committed files. The whole A0 run and the whole B0 run each pass every check but mutants and record;
+the open items are listed below and in [signoff/pending](signoff/pending). The RTL is not frozen,
 because of the open fault R3-1.
 
-A0 figures come from the whole sign-off run of *First sign-off* on the layout of commit 90f98da, B0 figures from the B0 run of *B0 eco* (commit 2f5e985), and the rates from the testbench's workload run, unless a row names another run record (runs/).
+A0 figures come from the whole sign-off run of *First sign-off* on the layout of commit 90f98da, B0 figures from the whole B0 sign-off run of *B0 eco* (commit 2f5e985), and the rates from the testbench's workload run, unless a row names another run record (runs/).
 
 | target | specification | A0 measured | B0 measured |
 |---|---|---|---|
@@ -33,9 +33,9 @@ A0 figures come from the whole sign-off run of *First sign-off* on the layout of
 | starting utilization | 50%, 3:2 outline | 50% of 195.4 x 130.1 um | frozen |
 | keep-out | about 8% of the outline, placement and M1-M4 | 8.02%, 42.0 x 48.6 um | frozen |
 | signal layers | M1-M7, supply M8/M9 | routed M2-M7 | rerouted M2-M7 |
-| static IR drop per rail | at most 2% | VDD 1.42%, VSS 1.48% | whole B0 run not finished |
+| static IR drop per rail | at most 2% | VDD 1.42%, VSS 1.48% | VDD 1.42%, VSS 1.48% |
 | cells | about 48,000 | 53,146 synthesized at depth 96 (*First synthesis*) | same netlist, 127 cells resized or added |
-| ECO disturbance | at most 4% of instances, no cell moved over 2 um | - | 0.17%, 0.27 um |
+| ECO disturbance | at most 4% of instances, no cell moved over 2 um | - | 0.17% (68 added, 59 resized), 0.27 um; sign-off's frozen check passes |
 | capture rate | 6 operations per cycle | 6.00 | same RTL |
 | replay rate during a drain | 6 operations per cycle | 6.00 | same RTL |
 | miss to cancel | at most 3 cycles | 3 | same RTL |
@@ -47,8 +47,8 @@ A0 figures come from the whole sign-off run of *First sign-off* on the layout of
   reader leaving ahead of its producer's second replay and reading a cancelled value. It is not fixed; the plan's
   Verification section describes it and a fix.
 - Mutants: the testbench catches 24 of 30 (bar 26) and 13 of 20 control mutants (bar 14).
-- Record: runs/signoff.csv is not written yet; it needs a whole run with `--record` (about 50 minutes).
-- The whole B0 sign-off run is not finished in this revision; its slack, electrical and frozen checks pass.
+- Record: runs/signoff.csv is not written yet for either revision; it needs a whole run with `--record` (about 50
+  minutes each).
 - The bump sites of the IR-drop analysis sit on a 21.6 um checkerboard, finer than the plan assumed; the package
   must confirm that pitch.
 - Sign-off counts each register file at 6.4 mW (its Liberty clock power plus the specification's 1.2 mW), so the
