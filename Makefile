@@ -289,4 +289,4 @@ FORCE:
 # own checks of what sign-off does not measure
 include scripts/checks.mk
 include eco/eco.mk
--include model/model.mk
+include model/model.mk

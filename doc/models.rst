@@ -1,0 +1,248 @@
+Replay rule models
+==================
+
+Two Murphi models check the replay rules of ``rpq`` before the queue and arbiter RTL is written. The message
+model follows operations, tags and miss slots through marking, cancel, queueing and replay. The pipeline model
+follows queue rows through the pick, read, merge and shadow-exit pipeline with all of its tables. Both models fire
+one rule per clock cycle, so every rule below is stated at cycle accuracy, and both check the same four kinds of
+property: ownership, data, order and deadlock freedom.
+
+The models are checked with rumur. ``make model`` generates the verifiers in ``build/model/``, compiles them with
+``-O2 -mcx16`` and runs them with eight threads. It runs outside CI and fails when rumur is missing, when a model
+reports an error, or when a run exceeds five minutes. On a 15-core machine the message model takes about three and
+a half minutes and the pipeline model about four and a half, compiling included.
+
+Message model
+-------------
+
+``model/rpq_messages.m`` holds a program of four operations, of which operation 0 and one other are loads. Each
+operation reads up to two older operations, so a program is a small dependency graph, and a load that reads
+another load stands for an address that depends on a loaded value. The start state chooses the program.
+
+=====================  ==============================================================================
+state                  contents
+=====================  ==============================================================================
+operation              place (not issued, in flight, queued, picked, done), cycles since it was last on
+                       the issue ports, replay flag, mark, mark on entry, slot mask, ancestor set, queue
+                       row, how it last left the shadow (dropped, at the tail, in place)
+load                   result due, the slot whose fill brings its value, miss history of four cycles
+scheduler              per tag, a block from a consumer lane and a block from a miss lane
+queue row              phase (free, waiting, picked, in the shadow), operations, slot mask, poison,
+                       requeue flag, links with their first distance, far flag, cycles since its last
+                       reinsertion
+queue                  head, allocated count, outstanding-slot register, registered fill
+memory system          slots outstanding at the memory side
+checking               per operation, whether it read a wrong value on its last issue and whether its
+                       destination holds the right value
+=====================  ==============================================================================
+
+In each cycle the model applies the registered fill and then the registered misses, marks the shadow from the
+misses through direct reads and ancestor sets, marks the operations that enter the shadow, writes, rewrites or
+frees the row in left row 1, and lets each bank pick its oldest eligible row from the state at the start of the
+cycle. The surroundings follow the scheduler contract in *Replay queue interface*, section Scheduler contract. The
+scheduler issues the next one or two independent operations, never reads a blocked tag, and leaves at most two
+cycles unused while it may issue. Each load returns its result from one to seven cycles after it was on the issue
+ports, and no later than three cycles after the first operation that read it. A miss names either slot, and a fill
+names an outstanding slot, at most one per cycle.
+
+The model reduces the pick and merge pipeline. A picked row can merge two cycles after its pick, the oldest row
+that may merge takes the cycle, and a replay cycle carries one row and no new issue. Read buffers, sharing,
+announcement and the starvation limit are left to the pipeline model. The space stall is modelled as its exact
+condition, one free row for every new-issue cycle in flight.
+
+===========================================  ===================================================================
+check                                        how it is made
+===========================================  ===================================================================
+no operation retires with a wrong value      error when an unmarked operation that read a wrong value leaves
+                                             the shadow, and an invariant that every destination is right
+                                             once the queue drains
+order and distance                           error when a replayed consumer enters unmarked while its producer
+                                             waits, or closer to its replayed producer than at first issue
+messages that a state does not expect        errors for a fill of a slot that the unit holds free, a tail row
+                                             still in use, a marked row with no free row, a pick of a row
+                                             that does not wait, and a replayed row that leaves the shadow
+                                             without a row in flight
+ownership                                    invariants that each queued, picked or replayed operation is held
+                                             by exactly the row that it names
+deadlock freedom                             from every state with no miss, result or fill pending, the queue
+                                             drains within 80 cycles when the oldest row that may merge always
+                                             does
+===========================================  ===================================================================
+
+The model has 81 programs. ``make model`` checks fourteen of them, chosen to cover a load that reads a load, two
+independent loads, consumers of both loads, chains three deep and a second load late in the program, in 2,080,622
+states and 157 seconds. All 81 programs run with ``MESSAGES_ALL=1
+MODEL_TIMEOUT=1800``; that run had not finished when this revision was written, so it is not a result.
+
+Pipeline model
+--------------
+
+``model/rpq_pipeline.m`` holds three queue rows, rows 0 and 2 in the even bank and row 1 in the odd bank, two
+issue slots and two miss slots. Operations are not modelled. A new row leaving the shadow is unmarked or marked on
+one issue slot, waits for at most one slot and reads at most one producer row, either the row written last at the
+tail or the row rewritten last in place. A replayed row leaving the shadow is freed or marked again.
+
+=====================  ==============================================================================
+state                  contents
+=====================  ==============================================================================
+queue row              phase, marks, slot mask, links with their distance, far flag, cycles since its
+                       tail write, its last rewrite in place and its last reinsertion
+bank                   row being read with its poison and requeue flag, read buffer of three entries
+pipeline               input register, merge output, shadow stages 1 to 5 and left row 1, each holding
+                       new issue or up to two replayed rows with their marks on entry
+arbiter                announcements for the next three merges, count of consecutive announced cycles,
+                       ``sched_stall`` register and the value that the scheduler saw a cycle earlier,
+                       cycles since the last reinsertion
+queue                  head, allocated count, outstanding-slot register, registered fill, registered miss
+                       of a replayed load
+checking               per row, its producer row, their distance, whether the producer has been reinserted
+                       since it was last marked, whether the row must be marked again, and the slots that
+                       must fill before it may leave
+=====================  ==============================================================================
+
+The scheduler issues a row only in a cycle that follows a cycle with ``sched_stall`` low. Fills arrive in any
+cycle for an outstanding slot. A replayed load misses again while its row
+is in shadow stages 2 to 5 or in left row 1.
+
+The model keeps the rules of the plan with three scaled numbers. The link window, the spacing history and the wait
+of a far row are four cycles instead of nine, the starvation limit is two, and the space stall compares the free
+rows with the new-issue rows in flight plus two instead of the fixed ten, which is that count's worst case. Each
+run limits the new rows issued, the rows marked again by choice and the replayed-load misses, and ``make model``
+runs the model three times. In a queue of three rows the space stall holds the scheduler whenever a row is queued,
+so the announce run leaves the space stall out, marks a new row only while a queue row is free, and lets the
+scheduler issue in any cycle. The other two runs leave the scheduler at most one idle cycle while it may issue.
+
+=========  ==========  ===============  =============  ===========  ==========  ==========
+run        new rows    marked again     load misses    space stall  states      seconds
+=========  ==========  ===============  =============  ===========  ==========  ==========
+queue      5           1                0              yes          829,097     56
+misses     4           1                1              yes          2,346,510   113
+announce   3           0                0              no           531,330     24
+=========  ==========  ===============  =============  ===========  ==========  ==========
+
+===========================================  ===================================================================
+check                                        how it is made
+===========================================  ===================================================================
+no loss or duplication                       errors when a replay merges while the input register holds new
+                                             issue, a read finds its buffer full, a picked row was not waiting,
+                                             or a marked row finds no free row
+order, distance and fill                     errors when a row leaves before its producer row, closer to it than
+                                             their first distance, or before a fill that it needs, unless it
+                                             is marked as it enters
+ownership                                    invariants that every picked or replayed row is in exactly one read,
+                                             buffer entry or stage, that a bank buffers only its own rows, and
+                                             that valid rows lie between head and tail
+deadlock freedom                             from every state with no fill or miss pending, the queue drains
+                                             within 60 cycles without new issue
+===========================================  ===================================================================
+
+What the models leave out
+-------------------------
+
+Neither model holds the six issue slots, tag reuse, the AXI registers, resets or the SRAM timing beyond its
+one-cycle read. The message model does not check the cancel lane numbers, only their cycles, and leaves the
+scheduler at most two idle cycles while it may issue, so longer distances between an operation and its producer
+arise only from cancels. The pipeline model never fills a read buffer, because a bank holds at most two rows, so the
+room rule that counts the read in flight is not exercised. It chooses the masks and producers of new rows freely
+instead of deriving them from tags, so it covers more cases than the marker produces but does not check the
+marking. It checks new issue against replays only in the announce run, and the space stall only with a
+scheduler that idles at most one cycle. Queue rows with two producer rows and the 67 programs outside the default
+list are not checked by ``make model``. The testbench covers these.
+
+Findings
+--------
+
+The first runs, with the rules as the plan stated them, failed in four ways. Each case is a directed testbench
+case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - case
+     - rule that the models now hold
+   * - A row is picked in the cycle in which a replayed load's miss is registered. The slot goes into its mask,
+       which is not used while it is picked, and its consumer replays before the fill.
+     - A row picked in that cycle takes the slot as poison. The rows written or rewritten in that cycle take it
+       into their masks.
+   * - A fill is registered in the cycle in which a row is written at the tail or rewritten in place. The row
+       keeps the filled slot and waits forever.
+     - The registered fill also clears its slot in the rows written or rewritten in its cycle.
+   * - A consumer row at one buffer head leaves while its producer row is still in the other bank's buffer
+       behind a younger row, since spacing sees only rows that have been reinserted.
+     - A buffer head leaves only when no row that it links to is still being read or buffered. When the older
+       head is held, the younger head may leave alone.
+   * - A producer row is marked again while its consumer waits in a read buffer. The consumer leaves after the
+       producer's marks have left the four left rows.
+     - A picked row whose linked producer, or for a far row any older row, is rewritten in place before the
+       consumer merges is marked as it enters and returns to the queue.
+
+Two further rules came from deadlocks that the models showed in the fixes themselves. A head that will be marked as
+it enters, because it is poisoned or requeued, is never held by spacing or by its producer, or it can block its
+own producer behind it in one buffer. A far row is requeued only when an older row is rewritten, or two far rows can
+return each other to the queue without end.
+
+Rules the specification must state
+----------------------------------
+
+Writing the models needed these rules, which the plan left open or stated only in part. Each belongs in *Replay
+queue interface*. The models were finished after the RTL, and the specification and the RTL have not yet been
+checked rule by rule against this list. One gap is known: the RTL does not return a picked row to the queue when its
+linked producer row is rewritten in place, which is review finding R3-1, seen by the testbench at random seed 100.
+
+- In one cycle the registered fill is applied before the registered misses, so a new miss on the filled slot keeps
+  it outstanding, and the rows and operations that it marks wait for the next fill.
+- A miss of a replayed load adds its slot to every waiting row, to the rows written or rewritten in its cycle and,
+  as poison, to every row that is picked and not yet merged, including a row picked in its cycle.
+- A registered fill clears its slot in every row, buffer entry and shadow operation, including the rows written in
+  its cycle.
+- A link counts only while the row that it names lies between the head and the linking row. Spacing uses the
+  counted links.
+- A far row is eligible only when no older row waits, and leaves only when no older row is picked and not yet
+  merged and nine cycles after the previous reinsertion.
+- The scheduler frees a tag that was on a consumer lane when its writer is on the issue ports again, and a tag that
+  was on a miss lane when the fill arrives. A tag that was on both waits for both. A miss-lane cancel that reaches
+  the scheduler after the fill for that miss blocks nothing.
+- The bound on load results, no reader on the issue ports before R−3, holds for replayed loads and their replayed
+  readers too. Spacing keeps each replayed reader at least as far from its producer as at first issue, so the bound
+  holds when a load's result latency is no longer on replay than on first issue.
+- The miss history keeps every registered miss of the last four cycles, and one tag can appear in it twice, when a
+  replayed load misses again within four cycles of its previous miss.
+- The space stall is high while the free rows are no more than the new-issue rows between the input register and
+  left row 1 plus the two issue cycles before the stall takes effect.
+
+Deliberate faults
+-----------------
+
+Each model can be run with one wrong rule switched on, and each then reports a counterexample. ``make model
+MESSAGES_BUG=n`` or ``make model PIPELINE_BUG=n`` selects the rule.
+
+======================  ===========================================  ==========================================
+setting                 wrong rule                                   report
+======================  ===========================================  ==========================================
+``MESSAGES_BUG=1``      the fill is applied after a miss on its      a fill named a slot that the unit holds
+                        slot in one cycle                            free
+``MESSAGES_BUG=2``      a replayed row marked again is written at    a consumer was reinserted while its
+                        the tail                                     producer still waits
+``MESSAGES_BUG=3``      picked rows are not poisoned                 an operation left the shadow unmarked after
+                                                                     reading a wrong value
+``MESSAGES_BUG=4``      a row picked in the cycle of a replayed-     an operation left the shadow unmarked after
+                        load miss takes the slot into its mask       reading a wrong value
+``PIPELINE_BUG=1``      a replayed row marked again is written at    a consumer row was reinserted before its
+                        the tail                                     producer row (queue run)
+``PIPELINE_BUG=2``      a consumer row is eligible while its         a consumer row was reinserted before its
+                        linked producer waits                        producer row (queue run)
+``PIPELINE_BUG=3``      a replay is announced two cycles ahead       a replay displaced new issue from the input
+                                                                     register (announce run)
+``PIPELINE_BUG=4``      the space stall is one row short             a marked row found no free queue row
+                                                                     (queue run)
+``PIPELINE_BUG=5``      spacing is not applied                       a consumer row was reinserted closer to its
+                                                                     producer than their first distance (queue
+                                                                     run)
+``PIPELINE_BUG=6``      a fill does not clear the rows written in    the queue does not drain (queue run)
+                        its cycle
+``PIPELINE_BUG=7``      a picked row stays picked when its           a consumer row was reinserted before its
+                        producer row is marked again                 producer row (queue run)
+``PIPELINE_BUG=8``      a buffer head leaves while its producer      a consumer row was reinserted before its
+                        row is still being read or buffered          producer row (announce run)
+======================  ===========================================  ==========================================

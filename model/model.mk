@@ -1,0 +1,67 @@
+MODEL_DIR := build/model
+RUMUR ?= rumur
+MODEL_CC ?= cc
+MODEL_THREADS ?= 8
+MODEL_TIMEOUT ?= 300
+
+# a nonzero value switches on one deliberately wrong rule, listed at the BUG constant of each model
+MESSAGES_BUG ?= 0
+PIPELINE_BUG ?= 0
+MESSAGES_ALL ?= 0
+
+PIPELINE_RUNS := rpq_pipeline_queue rpq_pipeline_misses rpq_pipeline_announce
+
+.PHONY: model model-messages model-pipeline
+
+model: model-messages model-pipeline
+
+# model_source: name, source, constant settings as NAME=VALUE
+# Every setting must match one constant line of the source, so a renamed constant fails instead of being ignored.
+define model_source
+	@command -v $(RUMUR) > /dev/null || { echo "$(1): $(RUMUR) not found, install the rumur package"; exit 1; }
+	@mkdir -p $(MODEL_DIR)
+	@cp $(2) $(MODEL_DIR)/$(1).m
+	@for setting in $(3); do \
+	  name=$${setting%%=*}; value=$${setting#*=}; \
+	  grep -q "^  $$name: [0-9]*;$$" $(MODEL_DIR)/$(1).m || { echo "$(1): no constant $$name"; exit 1; }; \
+	  sed -i "s/^  $$name: [0-9]*;$$/  $$name: $$value;/" $(MODEL_DIR)/$(1).m; \
+	done
+	$(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection off --output $(MODEL_DIR)/$(1).c $(MODEL_DIR)/$(1).m
+endef
+
+# model_compile: names; the verifiers compile side by side, and any failure stops the target
+define model_compile
+	@pids=""; for name in $(1); do \
+	  $(MODEL_CC) -O2 -mcx16 -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c -lpthread & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+endef
+
+# model_check: name; a time-out, an error or a missing summary fails
+define model_check
+	@timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).log 2>&1; status=$$?; \
+	  summary=$$(grep -h "states, " $(MODEL_DIR)/$(1).log | tr -s ' \t' ' '); \
+	  if [ $$status -eq 0 ] && grep -q "No error found" $(MODEL_DIR)/$(1).log; then \
+	    echo "$(1): pass,$$summary"; \
+	  else \
+	    echo "$(1): FAIL (exit $$status),$$summary"; \
+	    grep -h -A2 "error trace for" $(MODEL_DIR)/$(1).log | tail -n 1; \
+	    echo "$(1): trace in $(MODEL_DIR)/$(1).log"; \
+	    exit 1; \
+	  fi
+endef
+
+model-messages:
+	$(call model_source,rpq_messages,model/rpq_messages.m,BUG=$(MESSAGES_BUG) ALL_PROGRAMS=$(MESSAGES_ALL))
+	$(call model_compile,rpq_messages)
+	$(call model_check,rpq_messages)
+
+# The pipeline model runs three times: five new rows with no second miss, four new rows with one, and three new
+# rows issued at any time without the space stall, so that new issue meets replays in a queue of three rows.
+model-pipeline:
+	$(call model_source,rpq_pipeline_queue,model/rpq_pipeline.m,BUG=$(PIPELINE_BUG) ISSUES=5 MISSES=0)
+	$(call model_source,rpq_pipeline_misses,model/rpq_pipeline.m,BUG=$(PIPELINE_BUG))
+	$(call model_source,rpq_pipeline_announce,model/rpq_pipeline.m,BUG=$(PIPELINE_BUG) ISSUES=3 REMARKS=0 MISSES=0 SPACE=0 FREE_ISSUE=1)
+	$(call model_compile,$(PIPELINE_RUNS))
+	$(call model_check,rpq_pipeline_queue)
+	$(call model_check,rpq_pipeline_misses)
+	$(call model_check,rpq_pipeline_announce)
