@@ -55,7 +55,8 @@ A0 figures come from the whole sign-off run of *First sign-off* on the layout of
   drop is judged at a higher power than the specification states.
 - The size limit in the sign-off limits is 96,000 cells, twice the specification's 48,000; the design's 53,146
   cells are checked against it as locked.
-- The Murphi models of the replay rules are in model/ (`make model`, outside CI); no passing run of them is recorded yet.
+- The Murphi models of the replay rules (`make model`, outside CI) pass at their stated sizes (doc/models.rst); the
+  run over all 81 message programs is not finished. One of their rules is not yet in the RTL (R3-1).
 
 ## Building
 
@@ -65,7 +66,7 @@ project's sign-off: only its SIGNOFF PASS signs a revision off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its stage checks, equivalence of the placed netlist with the RTL, sign-off's early checks on the placed DEF, and the floorplan check with its failing twins (`.ci/run` calls it) |
+| `make ci` | the test command (about 18 minutes in a fresh checkout): sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its stage checks, equivalence of the placed netlist with the RTL, sign-off's early checks on the placed DEF, and the floorplan check with its failing twins (`.ci/run` calls it) |
 | `make final` | A0 from the RTL to the routed database, DEF and GDS |
 | `make views` | hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC in build/rpq/views |
 | `make b0` | the B0 hold and transition ECO on the routed A0 database, with its DEF and GDS |
