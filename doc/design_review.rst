@@ -32,7 +32,7 @@ section Runs, and the make targets and sign-off checks are those of *Replay queu
      - serious
      - A miss on a replayed load adds its slot to every waiting row's mask. Spacing uses the stamps of the rows
        reinserted in the last seven cycles, the oldest that can still hold a row.
-     - ``+test=second_miss``, message model (run not recorded)
+     - ``+test=second_miss``, message model (``make model``)
    * - DR-3
      - With the replay stall one cycle ahead, the scheduler has already sent the six operations that the replay
        cycle displaces, and they are lost.
@@ -47,7 +47,7 @@ section Runs, and the make targets and sign-off checks are those of *Replay queu
      - serious
      - Each bank has a three-row read buffer, and its picker reads only while the buffer has room, counting the
        read in flight.
-     - ``+test=many_eligible``, pipeline model (run not recorded)
+     - ``+test=many_eligible``, pipeline model (``make model``)
    * - DR-5
      - The merge sends a replayed load to a pipe without a load unit, or moves a producer to a pipe of another
        latency than its spacing assumed.
@@ -60,7 +60,7 @@ section Runs, and the make targets and sign-off checks are those of *Replay queu
      - serious
      - First fixed by a reservation for replays in flight. Replaced by the fix of R2-4, under which replays need
        no rows. The head row can always be read.
-     - ``+test=queue_full``, message model (run not recorded)
+     - ``+test=queue_full``, message model (``make model``)
    * - DR-7
      - A fill arrives within four cycles of its miss. Consumers entering afterwards take the slot from the miss
        history and wait for a fill that has already come, which stops retirement.
@@ -74,7 +74,7 @@ section Runs, and the make targets and sign-off checks are those of *Replay queu
      - serious
      - The clock-gate wrapper ORs the synchronized reset into the enable, and the reset length counts those
        edges. An AXI reset restores ``LIMIT`` to 0xFF.
-     - ``+test=resets``, ``make check-xprop``, sign-off ``gatesim`` from random states (run not recorded)
+     - ``+test=resets``, ``make check-xprop``, sign-off ``gatesim`` from random states (passes in the whole runs of *First sign-off* and *B0 eco*)
    * - DR-9
      - Six SRAMs with their pin channels need about 88 um, not the 57 um middle third. The keep-out then falls
        under the SRAM row, and an outline sized before scan misses about 630 um² of scan flops.
@@ -94,20 +94,20 @@ section Runs, and the make targets and sign-off checks are those of *Replay queu
      - serious
      - A row is eligible only when no linked producer row is waiting. A ``far`` row is eligible only when it is
        the oldest row in the queue.
-     - ``+test=many_eligible``, pipeline model (run not recorded)
+     - ``+test=many_eligible``, pipeline model (``make model``)
    * - R2-2
      - A replayed producer that is marked again is written at the tail, behind its waiting consumer, which then
        replays first.
      - serious
      - A replayed row marked again is rewritten in place and keeps its age, stamp and links.
-     - ``+test=second_miss``, pipeline model (run not recorded)
+     - ``+test=second_miss``, pipeline model (``make model``)
    * - R2-3
      - A replayed load misses again while its consumers' rows are already in the read buffers. Those rows are
        not waiting, escape the added slot and go out with the stale value.
      - serious
      - Rows picked but not yet merged take the slot as poison, and their operations are marked as they enter the
        shadow.
-     - ``+test=second_miss`` with ``LIMIT`` at 1, message model (run not recorded)
+     - ``+test=second_miss`` with ``LIMIT`` at 1, message model (``make model``)
    * - R2-4
      - New issue and replays reserve the same free rows. A replayed row marked again and a new marked row both
        claim the last free row, and one is lost.
