@@ -55,8 +55,10 @@ A0 figures come from the whole sign-off run of *First sign-off* on the layout of
   drop is judged at a higher power than the specification states.
 - The size limit in the sign-off limits is 96,000 cells, twice the specification's 48,000; the design's 53,146
   cells are checked against it as locked.
-- The Murphi models of the replay rules (`make model`, outside CI) pass at their stated sizes (doc/models.rst); the
-  run over all 81 message programs is not finished. One of their rules is not yet in the RTL (R3-1).
+- The Murphi models of the replay rules (`make model`, outside CI) pass at their stated sizes (doc/models.rst), and all 81
+  message programs pass in 689 s. One of their rules is not yet in the RTL (R3-1), and two more findings (a row picked
+  in the cycle of a replayed load's second miss, and a fill registered in the cycle a row is written) may also apply
+  to the RTL; neither has been checked against it yet.
 
 ## Building
 
