@@ -35,7 +35,7 @@ PLACE_HOOKS := flow/config.mk flow/pins.tcl flow/scan_stitch.tcl
 PLACED_DEF := $(BUILD)/place.def
 DEF ?= $(PLACED_DEF)
 
-.PHONY: all synth floorplan place cts grt route final bumps check-bumps check-bumps-bad views picture ci-flow equivalence early check-floorplan check-floorplan-bad check-stage-bad ci signoff versions clean FORCE
+.PHONY: all synth floorplan place cts grt route final bumps check-bumps check-bumps-bad views picture ci-flow equivalence early check-floorplan check-floorplan-bad check-floorplan-routed check-floorplan-routed-bad check-stage-bad ci signoff versions clean FORCE
 all: place
 
 # sums of the named files; the stamp keeps its date unless they change
@@ -249,6 +249,16 @@ check-floorplan-bad: $(DEF)
 		echo "check_floorplan passed a register file turned R90"; exit 1; fi
 	@grep -m1 -F 'orientation' $(LOG_DIR)/check_turned.log | sed 's/^FAIL: /caught as expected: /'
 
+# the routed layout, and a copy with a wire drawn across the keep-out that must fail
+check-floorplan-routed: $(FINAL_DEF)
+	DEF=$(FINAL_DEF) LEFS="$(LEFS)" $(ROUTER) scripts/check_floorplan.tcl
+
+check-floorplan-routed-bad: $(FINAL_DEF)
+	@python3 tests/cases/wire_over_keepout.py $(FINAL_DEF) $(BUILD)/wire_over_keepout.def
+	@if DEF=$(BUILD)/wire_over_keepout.def LEFS="$(LEFS)" $(ROUTER) scripts/check_floorplan.tcl > $(LOG_DIR)/check_wire.log 2>&1; then \
+		echo "check_floorplan passed a wire across the keep-out"; exit 1; fi
+	@grep -m1 -F 'crosses the keep-out' $(LOG_DIR)/check_wire.log | sed 's/^FAIL: /caught as expected: /'
+
 # and the stage checks on a constraint that names a missing port, outputs left without a delay, a register file cut
 # from VDD and one moved onto its neighbour
 check-stage-bad: $(RESULTS)/3_place.odb
@@ -279,7 +289,7 @@ versions:
 signoff: final views b0
 	signoff run signoff/rpq.toml --out build/signoff-a0
 	signoff run signoff/rpq_b0.toml --out build/signoff-b0
-	$(MAKE) checks check-bumps check-bumps-bad b0-disturbance b0-disturbance-bad probe-seeds
+	$(MAKE) checks check-bumps check-bumps-bad check-floorplan-routed check-floorplan-routed-bad b0-disturbance b0-disturbance-bad probe-seeds
 
 clean:
 	rm -rf $(BUILD)

@@ -1,4 +1,4 @@
-# Holds a placed DEF and the flow's settings to the floorplan and scan targets. Environment: DEF, LEFS.
+# Holds a placed or routed DEF and the flow's settings to the floorplan and scan targets. Environment: DEF, LEFS.
 foreach lef $env(LEFS) {
   read_lef $lef
 }
@@ -9,6 +9,15 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set failures {}
+
+# the final report drops the routing blockages from a routed DEF, so its wires are checked instead
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 
 proc fail {text} {
   lappend ::failures $text
@@ -60,7 +69,7 @@ foreach obstruction [$block getObstructions] {
   }
   lappend blocked_layers $layer
 }
-if {[lsort $blocked_layers] ne {M1 M2 M3 M4}} {
+if {(!$routed || $blocked_layers ne {}) && [lsort $blocked_layers] ne {M1 M2 M3 M4}} {
   fail "keep-out blocks routing on [lsort $blocked_layers], expected M1 M2 M3 M4"
 }
 
@@ -97,7 +106,9 @@ if {$macros != 12} {
 # utilization over the core less the keep-out; port buffers and repair add a few points to the start
 set utilization [expr {($cell_area + $macro_area) / ([area $core] - $keepout_area)}]
 set start [dict get $settings START_UTILIZATION]
-if {$utilization < $start - 0.02 || $utilization > $start + 0.06} {
+if {$routed} {
+  puts [format "utilization %.1f%% after routing, with the clock tree and hold buffers, not judged" [expr {100 * $utilization}]]
+} elseif {$utilization < $start - 0.02 || $utilization > $start + 0.06} {
   fail [format "utilization %.1f%%, expected %.0f%% at the start and at most 6 points more once placed" [expr {100 * $utilization}] [expr {100 * $start}]]
 }
 
@@ -151,18 +162,35 @@ foreach bterm [$block getBTerms] {
 if {[dict get $settings MAX_ROUTING_LAYER] ne "M7"} {
   fail "flow/config.mk routes signals up to [dict get $settings MAX_ROUTING_LAYER], expected M7"
 }
+# keep-out: no signal wire on M1 to M4 over it
 set top_level [[[ord::get_db_tech] findLayer M7] getRoutingLevel]
+set keepout_level [[[ord::get_db_tech] findLayer M4] getRoutingLevel]
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+set wires 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
     if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-      fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+    incr wires
+    set layer [$shape getTechLayer]
+    set level [$layer getRoutingLevel]
+    if {$level > $top_level} {
+      fail "net [$net getName] is routed on [$layer getName]"
+      break
+    }
+    if {$level <= $keepout_level && [$shape xMax] > [$keepout xMin] && [$shape xMin] < [$keepout xMax]
+        && [$shape yMax] > [$keepout yMin] && [$shape yMin] < [$keepout yMax]} {
+      fail "net [$net getName] crosses the keep-out on [$layer getName]"
       break
     }
   }
+}
+if {$routed} {
+  puts "$wires wire segments checked against the keep-out and the top signal layer"
 }
 
 # scan chains: sixteen, each from scan_in to scan_out through SDFH flops of one clock
