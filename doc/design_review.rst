@@ -3,7 +3,8 @@ Replay queue design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and who worked concrete cases
 through it. Findings DR-1 to DR-10 come from that review. The later changes to the pipeline were reviewed in the
-same way, giving R2-1 to R2-6. R3-1 was found later by a random seed beyond those of sign-off. Each fix is part of
+same way, giving R2-1 to R2-6. R3-1 was found later by a random seed beyond those of sign-off, and its fix was reviewed in the same way, giving
+R4-1 to R4-5. Each fix is part of
 *Replay queue plan* and *Replay queue interface*. A check marked planned does not exist yet and covers nothing
 until it runs, and one marked failing exists but covers nothing until it passes. A model or check marked run not
 recorded exists, but covers nothing until a passing run of it is recorded. The testbench runs are those of *Testbench*,
@@ -131,6 +132,39 @@ section Runs, and the make targets and sign-off checks are those of *Replay queu
        row has already been picked and leaves more than nine cycles later, ahead of the producer's second replay
        and beyond the reach of the entry compares. The reader consumes a cancelled value and is never cancelled.
      - serious
-     - Not made. A fix is to poison a row that is picked or in a read buffer when its link names a row that is
-       rewritten in place.
-     - ``make probe-seeds`` (failing at seed 100)
+     - A picked row not yet merged whose links name a row rewritten in place takes a requeue bit. It is marked
+       as it enters, returns to the queue and waits for the producer again. A requeued buffer head is not held
+       for producers that have not left, and keeps its spacing.
+     - ``make probe-seeds`` (seed 100), ``+test=second_miss`` (return to queue)
+   * - R4-1
+     - A producer row P is rewritten in place in the cycle in which the fill that clears its reader row R also
+       clears P. If R were registered eligible in that cycle, it would be picked after the rewrite without a
+       requeue bit and leave beyond the entry compares.
+     - serious
+     - None needed in the RTL. Eligibility is computed from the row state after the rewrites of the cycle, so P
+       counts as waiting and R is not eligible. The plan now says so.
+     - ``+test=second_miss`` (return to queue)
+   * - R4-2
+     - A reader row that merges before its producer's rewrite is marked by the entry compares on its readers of
+       the producer only, while the interface said every operation of the group is marked.
+     - minor
+     - The interface now says the whole group can be marked, and that readers of a cancelled result always are.
+     - testbench reference model
+   * - R4-3
+     - A reader row links to a producer issue cycle through an operation that was not queued. The interface named
+       only the groups that the reader read from.
+     - minor
+     - The interface defines producer groups by the issue cycles read at first issue.
+     - testbench reference model
+   * - R4-4
+     - The spacing and sharing rules named any producer marked again, which would forbid a requeued row from
+       sharing a cycle after its producer's clean replay.
+     - minor
+     - Both rules now name a producer that, at the reader's first issue, was a replay later marked again.
+     - testbench ``far spacing`` and ``sharing`` checks
+   * - R4-5
+     - The pipeline model exempts marked heads from spacing, requeues ``far`` rows and uses another requeue
+       window than the RTL, so ``make model`` does not check the RTL's own rule.
+     - minor
+     - Not made. The difference is listed in *Replay rule models*. The testbench checks the RTL's rule.
+     - testbench (``+test=second_miss``, random seeds)

@@ -202,16 +202,28 @@ result of another replayed operation, that producer has been sent first. The rul
 - Order. Eligible operations leave oldest first, by the cycle in which they were first issued, among those eligible
   when they are picked.
 - Spacing. An operation whose producer is also replayed leaves no earlier than the producer's replay cycle plus
-  the distance between their first issue cycles. Where the producer was itself a replay that was marked again,
-  the operation leaves only when its row is the oldest row in the queue (see Queue space), which is more than nine
-  cycles after the producer's last replay.
+  the distance between their first issue cycles. Where the producer, at the operation's first issue, was itself a
+  replay that was later marked again, the operation leaves only when its row is the oldest row in the queue (see
+  Queue space), which is more than nine cycles after the producer's last replay.
 - Sharing. The operations of one issue cycle leave together, in one cycle. Two such groups share a cycle only when
-  their slots do not overlap, neither reads a result of the other, and neither follows a producer that was marked
-  again.
+  their slots do not overlap, neither reads a result of the other, and neither read at first issue a replay that
+  was later marked again.
 - Rate. Up to six operations leave per cycle, one group per cycle or two sharing.
 - Starvation. ``LIMIT`` (a register, 255 after reset, 0 acting as 1) bounds the consecutive cycles announced for
   replay. After ``LIMIT`` of them, ``sched_stall`` is low for at least one cycle unless the queue space stall holds
   it.
+
+A group, the queued operations of one issue cycle, is chosen for replay a few cycles before it leaves. Its producer
+groups are the queued operations of the issue cycles, one to nine cycles before its own, whose operations it read
+at first issue, whether or not the operation read was itself queued. When a producer group is replayed in the
+meantime and one of its operations is marked again, the chosen group can be marked as it enters the shadow, every
+operation of it on its stage-1 lane, and then waits in the queue again. It leaves once more after that producer
+group's next replay, under the rules above. While it leaves marked, it is not held for producer groups that have
+not yet left and may share a cycle with one of them, but it keeps the spacing behind those that have. Seen at the
+ports, a replayed group may be marked as it enters whenever one of its producer groups has had an operation marked
+again since the group was last on the issue ports, and its readers of a cancelled result are always marked. Without
+this rule such a group could leave more than nine cycles after its producer's cancelled replay, where the entry
+compares no longer see the producer, and consume a cancelled value.
 
 Example, continuing the one above with the fill for slot 3 in cycle 40: A leaves on port 0 in cycle 45 at the
 latest, C on port 4 no earlier than one cycle after A, and B on port 1 no earlier than three cycles after A. B and C

@@ -129,9 +129,22 @@ a free row when it is written. The slot is also added to the poison mask of ever
 enter the shadow, so a row already on its way out is caught and rewritten in place. The eligibility registered at
 the end of C1 was computed without the added slot, so it is cleared and no row is picked in C2.
 
+A picked row can also be overtaken by its producer. When a row is rewritten in place, every picked row not yet
+merged (picked in that cycle, SRAM read in flight or in a read buffer) whose links name it takes a requeue bit.
+A requeued row is marked as it enters the shadow, every operation of it, with no slot added to its mask, so it
+returns to the queue and is rewritten in place there. Its links still name the producer, which is waiting again, so
+it stays ineligible until the producer is picked, and spacing then applies as at first replay. Without this the
+row could leave more than nine cycles after the producer's cancelled replay, beyond the entry compares, and consume
+a cancelled value. A row merging in the cycle of the rewrite needs no bit, since its entry compares still see the
+producer in the left rows. A ``far`` row needs none either: it is picked only as the head, when no older row is left
+to be rewritten. A requeued buffer head is not held by the wait bits or by a linked row at the other buffer head,
+because that producer may have been picked again after it and can itself wait for a row behind it in its buffer.
+It may therefore share a cycle with that producer. It keeps its spacing hold.
+
 A row is eligible when it is valid, not picked, its mask is zero and no link names a row that is waiting (valid and
 not picked). A ``far`` row is eligible only as the head. Eligibility is registered, computed from the row state
-after the fills and picks of the cycle. A row does not become eligible at the edge that writes it, since its links
+after the fills, picks and rewrites of the cycle, so a row whose producer is rewritten in place is not eligible in
+the next cycle. A row does not become eligible at the edge that writes it, since its links
 are loaded at that edge. Each picker takes the oldest eligible row of its bank from the head, every cycle while its
 three-row read buffer has room counting the read in flight. The find-first over the rows of a bank is a parallel
 prefix, because the pick drives the SRAM address in the same cycle.
@@ -184,12 +197,12 @@ item                        flops    derived from
 shadow records              1,920    5 stages x 6 slots x 64 bits
 ancestor sets               216      under Marking
 row state                   2,880    30 a row at a depth of 96
-read buffers                2,580    2 banks x 3 rows x 430 bits
+read buffers                2,586    2 banks x 3 rows x 431 bits
 input and output registers  786      2 x 6 records of 64 bits, valid and replay bits
 ==========================  =======  ============================================
 
-A read-buffer row holds six records and its row index, stamp, marks, links, ``far``, poison mask, eight bits of
-spacing hold and three of wait on the other buffer.
+A read-buffer row holds six records and its row index, stamp, marks, links, ``far``, poison mask, requeue bit,
+eight bits of spacing hold and three of wait on the other buffer.
 
 Floorplan
 ---------
@@ -449,12 +462,9 @@ Two Murphi models, one of the messages and one of the pick and reinsertion pipel
 the queue and arbiter RTL, and ``make model`` runs them. *Replay rule models* gives their sizes, omissions and
 findings, and each counterexample becomes a directed testbench case.
 
-One case is known to fail. With random seed 100 (``make probe-seeds``) the testbench finds an operation that reads
-a cancelled value and is never cancelled. A producer row is replayed and marked again, by poison or at entry, and
-is rewritten in place. Its reader's row has already been picked, and it leaves more than nine cycles later but
-ahead of the producer's second replay, which is beyond the reach of the entry compares. A fix is to poison a row
-that is picked or in a read buffer when its link names a row that is rewritten in place. The fix is not made, and
-the finding is R3-1 of *Replay queue design review*.
+Random seed 100 (``make probe-seeds``) found a reader row that was picked before its producer row was marked again
+and rewritten in place, and then left beyond the reach of the entry compares. The requeue bit above is the fix,
+R3-1 of *Replay queue design review*.
 
 Sign-off
 --------

@@ -96,6 +96,7 @@ module rpq
   logic [ROW_BITS-1:0]                     enter_odd_row;
   logic [SLOTS*2-1:0]                      enter_source;
   logic [SLOTS*MISS_SLOTS-1:0]             enter_poison;
+  logic [SLOTS-1:0]                        enter_requeue;
 
   // shadow tags
   logic [SHADOW_OPS-1:0]                   stage_valid;
@@ -162,6 +163,10 @@ module rpq
   logic                                    next_eligible_odd;
   logic [ROW_BITS-1:0]                     head;
   logic                                    space_low;
+  logic                                    rewrite_even_valid;
+  logic [ROW_BITS-1:0]                     rewrite_even_row;
+  logic                                    rewrite_odd_valid;
+  logic [ROW_BITS-1:0]                     rewrite_odd_row;
   logic [FREE_BITS-1:0]                    free_rows;
 
   // counters and limit
@@ -215,6 +220,7 @@ module rpq
     .fill_valid          (fill_valid),
     .fill_slot           (fill_slot),
     .enter_poison        (enter_poison),
+    .enter_requeue       (enter_requeue),
     .stage_valid         (stage_valid),
     .stage_replay        (stage_replay),
     .stage_source_a      (stage_source_a),
@@ -287,7 +293,11 @@ module rpq
     .next_eligible_odd   (next_eligible_odd),
     .head                (head),
     .space_low           (space_low),
-    .free_rows           (free_rows)
+    .free_rows           (free_rows),
+    .rewrite_even_valid  (rewrite_even_valid),
+    .rewrite_even_row    (rewrite_even_row),
+    .rewrite_odd_valid   (rewrite_odd_valid),
+    .rewrite_odd_row     (rewrite_odd_row)
   );
 
   rpq_picker #(
@@ -343,6 +353,10 @@ module rpq
     .next_eligible_odd   (next_eligible_odd),
     .head                (head),
     .space_low           (space_low),
+    .rewrite_even_valid  (rewrite_even_valid),
+    .rewrite_even_row    (rewrite_even_row),
+    .rewrite_odd_valid   (rewrite_odd_valid),
+    .rewrite_odd_row     (rewrite_odd_row),
     .fill_valid          (fill_valid_q),
     .fill_slot           (fill_slot_q),
     .replayed_miss_valid (replayed_miss_valid),
@@ -360,6 +374,7 @@ module rpq
     .enter_odd_row       (enter_odd_row),
     .enter_source        (enter_source),
     .enter_poison        (enter_poison),
+    .enter_requeue       (enter_requeue),
     .replay_count        (replay_count),
     .stall_count         (stall_count)
   );

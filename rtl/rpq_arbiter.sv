@@ -38,6 +38,12 @@ module rpq_arbiter
   input  logic [ROW_BITS-1:0]           head,
   input  logic                          space_low,
 
+  // replayed rows marked again, rewritten in place this cycle
+  input  logic                          rewrite_even_valid,
+  input  logic [ROW_BITS-1:0]           rewrite_even_row,
+  input  logic                          rewrite_odd_valid,
+  input  logic [ROW_BITS-1:0]           rewrite_odd_row,
+
   // registered fill and misses of replayed loads
   input  logic                          fill_valid,
   input  logic [MISS_SLOT_BITS-1:0]     fill_slot,
@@ -60,6 +66,7 @@ module rpq_arbiter
   output logic [ROW_BITS-1:0]           enter_odd_row,
   output logic [SLOTS*2-1:0]            enter_source,
   output logic [SLOTS*MISS_SLOTS-1:0]   enter_poison,
+  output logic [SLOTS-1:0]              enter_requeue,
 
   // counters
   output logic [COUNTER_BITS-1:0]       replay_count,
@@ -117,6 +124,14 @@ module rpq_arbiter
     end
   endfunction
 
+  // a picked row whose producer row is rewritten in place goes back to the queue: it is
+  // marked as it enters and waits there for the producer's next replay. A far row needs no
+  // such rule, since it is picked only as the head and no older row is left to rewrite.
+  function automatic logic requeued(input row_info_t info);
+    requeued = (rewrite_even_valid & linked(info.row, info.links, rewrite_even_row))
+             | (rewrite_odd_valid & linked(info.row, info.links, rewrite_odd_row));
+  endfunction
+
   function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
     advance = (pointer == POINTER_BITS'(FIFO_ROWS - 1)) ? '0 : pointer + 1'b1;
   endfunction
@@ -146,11 +161,13 @@ module rpq_arbiter
   logic                  flight_valid [BANKS];
   row_info_t             flight_info [BANKS];
   logic [MISS_SLOTS-1:0] flight_poison [BANKS];
+  logic                  flight_requeue [BANKS];
 
   // read fifos
   row_info_t             fifo_info [BANKS][FIFO_ROWS];
   row_record_t           fifo_record [BANKS][FIFO_ROWS];
   logic [MISS_SLOTS-1:0] fifo_poison [BANKS][FIFO_ROWS];
+  logic                  fifo_requeue [BANKS][FIFO_ROWS];
   logic [HOLD_BITS-1:0]  fifo_hold [BANKS][FIFO_ROWS];
   logic [FIFO_ROWS-1:0]  fifo_wait [BANKS][FIFO_ROWS];
   logic [FILL_BITS-1:0]    fifo_count [BANKS];
@@ -158,6 +175,7 @@ module rpq_arbiter
   logic [POINTER_BITS-1:0] write_pointer [BANKS];
 
   logic [MISS_SLOTS-1:0] fifo_poison_next [BANKS][FIFO_ROWS];
+  logic                  fifo_requeue_next [BANKS][FIFO_ROWS];
   logic [HOLD_BITS-1:0]  fifo_hold_next [BANKS][FIFO_ROWS];
   logic [FIFO_ROWS-1:0]  fifo_wait_next [BANKS][FIFO_ROWS];
   logic [FILL_BITS-1:0]  fifo_count_next [BANKS];
@@ -181,6 +199,7 @@ module rpq_arbiter
   row_info_t             head_info [BANKS];
   row_record_t           head_record [BANKS];
   logic [MISS_SLOTS-1:0] head_poison [BANKS];
+  logic                  head_requeue [BANKS];
   logic [ROW_BITS-1:0]   head_age [BANKS];
   logic                  merge [BANKS];
 
@@ -192,14 +211,16 @@ module rpq_arbiter
       head_info[bank] = fifo_info[bank][0];
       head_record[bank] = fifo_record[bank][0];
       head_poison[bank] = fifo_poison[bank][0];
-      head_ready[bank] = ~fifo_hold[bank][0][0] & ~fifo_wait[bank][0][0];
+      head_requeue[bank] = fifo_requeue[bank][0];
+      head_ready[bank] = ~fifo_hold[bank][0][0] & (~fifo_wait[bank][0][0] | fifo_requeue[bank][0]);
       // constant indices, so that the unused pointer value selects nothing undefined
       for (int entry = 1; entry < FIFO_ROWS; entry++) begin
         if (pointer == POINTER_BITS'(entry)) begin
           head_info[bank] = fifo_info[bank][entry];
           head_record[bank] = fifo_record[bank][entry];
           head_poison[bank] = fifo_poison[bank][entry];
-          head_ready[bank] = ~fifo_hold[bank][entry][0] & ~fifo_wait[bank][entry][0];
+          head_requeue[bank] = fifo_requeue[bank][entry];
+          head_ready[bank] = ~fifo_hold[bank][entry][0] & (~fifo_wait[bank][entry][0] | fifo_requeue[bank][entry]);
         end
       end
       head_poison[bank] = (head_poison[bank] & ~fill_bits) | miss_bits;
@@ -227,9 +248,11 @@ module rpq_arbiter
   // the older head goes first, and the younger goes with it when the two can share a cycle
   // the younger may also pass an older head that is held, unless that one is far, because
   // the older may wait for a producer that sits behind the younger in the other fifo
-  assign merge[0] = replay_now & head_ready[0] & ~even_follows
+  // a requeued head will be marked as it enters, so it waits for no producer row in the other
+  // fifo, where a row picked again after it may be held by a producer behind it
+  assign merge[0] = replay_now & head_ready[0] & (~even_follows | head_requeue[0])
                   & (~head_valid[1] | even_older | (head_ready[1] & share) | (~head_ready[1] & ~head_far[1]));
-  assign merge[1] = replay_now & head_ready[1] & ~odd_follows
+  assign merge[1] = replay_now & head_ready[1] & (~odd_follows | head_requeue[1])
                   & (~head_valid[0] | ~even_older | (head_ready[0] & share) | (~head_ready[0] & ~head_far[0]));
 
   // 18 to 6 merge, forced to zero in reset so that the record registers need no reset gate
@@ -250,6 +273,7 @@ module rpq_arbiter
       enter_source[slot*2 +: 2] = {select_odd[slot], select_even[slot]};
       enter_poison[slot*MISS_SLOTS +: MISS_SLOTS] = ({MISS_SLOTS{select_even[slot]}} & head_poison[0])
                                                   | ({MISS_SLOTS{select_odd[slot]}} & head_poison[1]);
+      enter_requeue[slot] = (select_even[slot] & head_requeue[0]) | (select_odd[slot] & head_requeue[1]);
     end
   end
 
@@ -302,6 +326,7 @@ module rpq_arbiter
           fifo_hold_next[bank][entry] = flight_hold[bank];
           fifo_wait_next[bank][entry] = flight_wait[bank];
           fifo_poison_next[bank][entry] = (flight_poison[bank] & ~fill_bits) | miss_bits;
+          fifo_requeue_next[bank][entry] = flight_requeue[bank] | requeued(flight_info[bank]);
         end else begin
           fifo_hold_next[bank][entry] = fifo_hold[bank][entry] >> 1;
           for (int source = 0; source < BANKS; source++) begin
@@ -311,6 +336,7 @@ module rpq_arbiter
           end
           fifo_wait_next[bank][entry] = merge[other] ? fifo_wait[bank][entry] >> 1 : fifo_wait[bank][entry];
           fifo_poison_next[bank][entry] = (fifo_poison[bank][entry] & ~fill_bits) | miss_bits;
+          fifo_requeue_next[bank][entry] = fifo_requeue[bank][entry] | requeued(fifo_info[bank][entry]);
         end
       end
 
@@ -328,11 +354,13 @@ module rpq_arbiter
         flight_valid[bank] <= 1'b0;
         flight_info[bank] <= '0;
         flight_poison[bank] <= '0;
+        flight_requeue[bank] <= 1'b0;
         fifo_count[bank] <= '0;
         read_pointer[bank] <= '0;
         write_pointer[bank] <= '0;
         for (int entry = 0; entry < FIFO_ROWS; entry++) begin
           fifo_poison[bank][entry] <= '0;
+          fifo_requeue[bank][entry] <= 1'b0;
           fifo_hold[bank][entry] <= '0;
           fifo_wait[bank][entry] <= '0;
         end
@@ -347,6 +375,7 @@ module rpq_arbiter
         flight_valid[bank] <= pick_valid[bank];
         flight_info[bank] <= pick_info[bank];
         flight_poison[bank] <= miss_bits;
+        flight_requeue[bank] <= requeued(pick_info[bank]);
         fifo_count[bank] <= fifo_count_next[bank];
         if (merge[bank]) begin
           read_pointer[bank] <= advance(read_pointer[bank]);
@@ -356,6 +385,7 @@ module rpq_arbiter
         end
         for (int entry = 0; entry < FIFO_ROWS; entry++) begin
           fifo_poison[bank][entry] <= fifo_poison_next[bank][entry];
+          fifo_requeue[bank][entry] <= fifo_requeue_next[bank][entry];
           fifo_hold[bank][entry] <= fifo_hold_next[bank][entry];
           fifo_wait[bank][entry] <= fifo_wait_next[bank][entry];
         end

@@ -16,6 +16,7 @@ module rpq_marker
 
   // entering operations
   input  logic [SLOTS*MISS_SLOTS-1:0]             enter_poison,
+  input  logic [SLOTS-1:0]                        enter_requeue,
 
   // shadow tags from capture
   input  logic [SHADOW_OPS-1:0]                   stage_valid,
@@ -198,6 +199,7 @@ module rpq_marker
   logic [LINK_DISTANCE-1:0]  distance_q [1:STAGES-1][SLOTS];
   logic [ANCESTOR_FLOPS-1:0] ancestor_q;
   logic [MISS_SLOTS-1:0]     poison_q [SLOTS];
+  logic [SLOTS-1:0]          requeue_q;
   logic [LINK_DISTANCE-1:0]  links_q;
 
   // The entry rules are applied while the op sits in stage 1, a cycle after the merge,
@@ -295,13 +297,14 @@ module rpq_marker
     end
   end
 
-  // entry marks from marked producers, the miss history and poison
+  // entry marks from marked producers, the miss history, poison and requeue
   logic [SLOTS-1:0]      entry_mark;
   logic [MISS_SLOTS-1:0] entry_mask [SLOTS];
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      entry_mark[s] = |(poison_q[s] & outstanding_q);
+      // a requeued op is marked with no slot of its own: its row waits for its producer row
+      entry_mark[s] = (|(poison_q[s] & outstanding_q)) | requeue_q[s];
       entry_mask[s] = poison_q[s];
       for (int d = 1; d <= LINK_DISTANCE; d++) begin
         entry_mark[s] = entry_mark[s] | (|(reads[s][d] & mark_q[d]));
@@ -380,6 +383,7 @@ module rpq_marker
       for (int s = 0; s < SLOTS; s++) begin
         poison_q[s] <= '0;
       end
+      requeue_q <= '0;
       links_q <= '0;
     end else begin
       for (int a = 1; a <= LINK_DISTANCE; a++) begin
@@ -404,6 +408,7 @@ module rpq_marker
       for (int s = 0; s < SLOTS; s++) begin
         poison_q[s] <= enter_poison[s*MISS_SLOTS +: MISS_SLOTS];
       end
+      requeue_q <= enter_requeue;
       links_q <= links_next;
     end
   end

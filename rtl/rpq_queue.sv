@@ -64,7 +64,13 @@ module rpq_queue
   output logic                           next_eligible_odd,
   output logic [ROW_BITS-1:0]            head,
   output logic                           space_low,
-  output logic [FREE_BITS-1:0]           free_rows
+  output logic [FREE_BITS-1:0]           free_rows,
+
+  // replayed rows marked again, rewritten in place this cycle
+  output logic                           rewrite_even_valid,
+  output logic [ROW_BITS-1:0]            rewrite_even_row,
+  output logic                           rewrite_odd_valid,
+  output logic [ROW_BITS-1:0]            rewrite_odd_row
 );
 
   localparam int GROUP_ROWS = 8;
@@ -147,6 +153,11 @@ module rpq_queue
   assign odd_return = exit_valid & exit_replay & exit_odd_valid;
   assign even_keep = even_return & (|even_marks);
   assign odd_keep = odd_return & (|odd_marks);
+
+  assign rewrite_even_valid = even_keep;
+  assign rewrite_even_row = exit_even_row;
+  assign rewrite_odd_valid = odd_keep;
+  assign rewrite_odd_row = exit_odd_row;
 
   assign fill_bits = fill_valid ? MISS_SLOTS'(1) << fill_slot : '0;
   assign miss_bits = replayed_miss_valid ? replayed_miss_slots : '0;
