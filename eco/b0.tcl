@@ -1,8 +1,8 @@
 # b0 hold and transition eco on the routed a0 database
-# env: A0_ODB, B0_ODB, B0_DEF, B0_SDC, SLOW_LIBS, FAST_LIBS, RCX_RULES, SETRC_TCL, HOLD_MARGIN_PS, FILL_CELLS,
-#      REPORT_DIR
+# env: A0_ODB, B0_ODB, B0_DEF, B0_SDC, B0_TREE_SDC, SLOW_LIBS, FAST_LIBS, RCX_RULES, SETRC_TCL, HOLD_MARGIN_PS,
+#      FILL_CELLS, REPORT_DIR
 
-foreach name {A0_ODB B0_ODB B0_DEF B0_SDC SLOW_LIBS FAST_LIBS RCX_RULES SETRC_TCL HOLD_MARGIN_PS FILL_CELLS REPORT_DIR} {
+foreach name {A0_ODB B0_ODB B0_DEF B0_SDC B0_TREE_SDC SLOW_LIBS FAST_LIBS RCX_RULES SETRC_TCL HOLD_MARGIN_PS FILL_CELLS REPORT_DIR} {
   if {![info exists ::env($name)]} {
     puts "ERROR: $name is not set"
     exit 1
@@ -25,6 +25,9 @@ set ::clock_tree_built 1
 read_sdc $::env(B0_SDC)
 source $::env(SETRC_TCL)
 set_propagated_clock [all_clocks]
+
+# the report stage reads this copy, with the built tree's port budgets and propagated clocks
+write_sdc $::env(B0_TREE_SDC)
 
 set block [ord::get_db_block]
 

@@ -22,11 +22,11 @@ $(STAMPS)/b0: $(RESULTS)/6_final.gds eco/b0.tcl eco/eco.mk $(B0_FUNC_SDC) $(FUNC
 $(B0_RESULTS)/6_1_fill.odb: $(STAMPS)/b0
 	rm -rf $(B0_RESULTS) $(B0_REPORTS) && mkdir -p $(B0_RESULTS) $(B0_REPORTS) $(ORFS_DIR)/logs/asap7/rpq/b0
 	A0_ODB=$(RESULTS)/6_final.odb B0_ODB=$@ B0_DEF=$(B0_REPORTS)/eco.def B0_SDC=$(B0_FUNC_SDC) \
+		B0_TREE_SDC=$(B0_RESULTS)/6_1_fill.sdc \
 		SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 		SETRC_TCL=flow/rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) HOLD_MARGIN_PS=$(B0_HOLD_MARGIN_PS) FILL_CELLS="$(B0_FILL_CELLS)" \
 		REPORT_DIR=$(B0_REPORTS) $(ROUTER) eco/b0.tcl > $(LOG_DIR)/b0_eco.log 2>&1 \
 		|| { tail -40 $(LOG_DIR)/b0_eco.log; exit 1; }
-	cp $(B0_FUNC_SDC) $(B0_RESULTS)/6_1_fill.sdc
 
 $(B0_BUILD)/final.def: $(B0_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=b0 do-6_report do-gds
