@@ -4,10 +4,10 @@ foreach lef $env(LEFS) {
 }
 read_def $env(DEF)
 
-# register files, keep-out and the M7 signal wires; the lower layers would make the file too large
-save_image -width 560 \
-  -display_option {Layers/* false} \
-  -display_option {Layers/M7 true} \
+# register files, keep-out and the routed clock nets; signal and supply wiring would hide them
+save_image -width 640 \
+  -display_option {Nets/Signal false} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} \
   $env(PICTURE)

@@ -7,7 +7,7 @@ two-port SRAMs until the fill returns. It then reinserts them into their own iss
 new issue. An AXI4-Lite port at half the core clock sets the starvation limit and reads the replay and stall
 counters. The block is built in ASAP7 for 933 MHz, flat, at a queue depth of 96 rows.
 
-![Routed A0 layout: register-file rows north and south of the centre band, keep-out in the north-east](doc/layout.png)
+![Routed A0 layout with its clock nets: register-file rows north and south of the centre band, keep-out in the north-east](doc/layout.png)
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports, registers, timing, the scheduler contract) and
 [doc/plan.rst](doc/plan.rst) (units, pipeline, floorplan, clocking, power, sign-off plan and the B0 ECO). The review
