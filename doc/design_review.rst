@@ -3,12 +3,12 @@ Replay queue design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and who worked concrete cases
 through it. Findings DR-1 to DR-10 come from that review. The later changes to the pipeline were reviewed in the
-same way, giving R2-1 to R2-6. R3-1 was found later by a random seed beyond those of sign-off, and its fix was reviewed in the same way, giving
-R4-1 to R4-5. Each fix is part of
-*Replay queue plan* and *Replay queue interface*. A check marked planned does not exist yet and covers nothing
-until it runs, and one marked failing exists but covers nothing until it passes. A model or check marked run not
-recorded exists, but covers nothing until a passing run of it is recorded. The testbench runs are those of *Testbench*,
-section Runs, and the make targets and sign-off checks are those of *Replay queue plan*, section Sign-off.
+same way, giving R2-1 to R2-6. R3-1 was found later by a random seed beyond those of sign-off, and its fix was
+reviewed in the same way, giving R4-1 to R4-5. Each fix is part of *Replay queue plan* and *Replay queue interface*.
+A check marked planned does not exist yet and covers nothing until it runs, and one marked failing exists but covers
+nothing until it passes. A model or check marked run not recorded exists, but covers nothing until a passing run of
+it is recorded. The testbench runs are those of *Testbench*, section Runs, and the make targets and sign-off checks
+are those of *Replay queue plan*, section Sign-off.
 
 .. list-table::
    :header-rows: 1

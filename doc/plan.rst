@@ -418,8 +418,9 @@ states.
      - chains two and three deep, miss at every offset 0 to 9, 36 operations marked in one cycle
      - DR-1, R2-6
    * - ``+test=second_miss``
-     - replayed load misses again, with a consumer queued, a producer marked again, rows in the read buffers
-     - DR-2, R2-2, R2-3
+     - replayed load misses again, with a consumer queued, a producer marked again, rows in the read buffers,
+       a picked row returned to the queue
+     - DR-2, R2-2, R2-3, R3-1
    * - ``+test=fills_under_issue``
      - fills under full issue, every issued operation seen exactly once
      - DR-3
@@ -477,7 +478,8 @@ DRC and LVS. The design is flat, so no script of flat timing across levels is ne
 
 The project's own checks cover the targets that the command does not measure. Each is a make target, and each has
 a twin of the same name ending in ``-bad`` that must fail on the broken input given, except the seed probe, which
-fails as it stands. ``make checks`` runs the first four with their twins.
+has no twin. It was seen to fail at seed 100 on the RTL before the requeue bit (commit 219829d). ``make checks``
+runs the first four with their twins.
 
 .. list-table::
    :header-rows: 1
@@ -515,7 +517,7 @@ fails as it stands. ``make checks`` runs the first four with their twins.
      - one cell moved 3 um
    * - ``probe-seeds``
      - the random test passes at seeds 3, 10, 26 and 100, beyond the seeds 1 and 2 of sign-off
-     - none, since seed 100 fails
+     - none, seen to fail at seed 100 on the RTL of commit 219829d
 
 CI runs on every landing and aims at 20 minutes (``make ci``). It runs ``signoff run signoff/rpq.toml --only
 lock,design,bench,coverage,mutants``, the flow through placement with its stage checks in both modes, an

@@ -167,8 +167,7 @@ check-clocks-bad:
 		echo "FAIL: check_clocks.tcl passed the skewed copy"; exit 1; fi
 	@grep -m1 -E '^FAIL: .*port register' $(CLOCKS_BAD_DIR)/clocks.log | sed 's/^FAIL: /caught as expected: /'
 
-# random seeds beyond the sign-off runs; seed 100 shows an operation that reads a cancelled value and is never
-# cancelled, which stays a listed miss until the rtl is fixed
+# random seeds beyond the sign-off runs; seed 100 failed on the rtl before the requeue bit (review finding R3-1)
 PROBE_SEEDS := 3 10 26 100
 PROBE_DIR = $(CHECKS_DIR)/probe
 PROBE_FILES = $(RTL_FILES) $(MACRO_MODELS) $(MODELS_DIR)/primitives.v $(MODELS_DIR)/cells_L.v tb/rpq_ref_model.sv tb/rpq_tb.sv
