@@ -271,7 +271,7 @@ Power grid
 ----------
 
 M8 and M9 carry supply only. The grid has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of 0.288 um every
-5.4 um over the cells, M7 straps every 21.6 um, and M8 and M9 straps of 1.6 um every 10.8 um across the block. Over
+5.4 um over the cells, M7 straps every 21.6 um, and M8 and M9 straps of 1.2 um every 5.4 um across the block. Over
 each SRAM, within its halo, M5 straps of 0.216 um every 2.16 um cross its M4 supply pins, M6 straps every 5.4 um
 take the current up to M7 straps every 4.32 um, and these join M8.
 
@@ -303,7 +303,13 @@ bump sites                                       M5 over SRAMs  VDD       VSS
 
 With the first bumps the worst points lay on the SRAMs, 8 to 10 mV worse than the cells around them, and the west
 of the block lay far from any VSS bump. The wider straps took about 0.2 points off each rail and the finer bumps
-the rest. The last row is the layout as built, measured with sign-off's drop script on the same powers.
+the rest. The last row was measured with sign-off's drop script on the same powers, with M8 and M9 straps of 1.6 um
+every 10.8 um.
+
+The outline of the requeue RTL moved the bump rows by 0.27 um, and VSS then dropped 2.53% at an SRAM of the south
+row (run record *Requeue*). Widening the VSS straps of M8 and M9 to 2.8 um in the same script gave 1.75%, so the
+top straps set the drop. M8 and M9 allow at most 2 um of width and need 1 um of spacing once wider than 1 um, so
+the straps are now 1.2 um every 5.4 um, 22% of each layer for each rail in place of 15%.
 
 Clocks, resets and modes
 ------------------------
