@@ -166,5 +166,7 @@ are those of *Replay queue plan*, section Sign-off.
      - The pipeline model exempts marked heads from spacing, requeues ``far`` rows and uses another requeue
        window than the RTL, so ``make model`` does not check the RTL's own rule.
      - minor
-     - Not made. The difference is listed in *Replay rule models*. The testbench checks the RTL's rule.
-     - testbench (``+test=second_miss``, random seeds)
+     - The pipeline model gains the RTL's rule (``RTL_RULES=1``), and ``make model`` runs it in four
+       configurations without an error. Deliberate fault 9 (no requeue bit in the rewrite cycle) is found;
+       fault 10 (a requeued head that waits for its producer) is not reached at the model's scale.
+     - ``make model`` (``rtl_*`` runs), testbench (``+test=second_miss``, random seeds)

@@ -9,8 +9,8 @@ property: ownership, data, order and deadlock freedom.
 
 The models are checked with rumur. ``make model`` generates the verifiers in ``build/model/``, compiles them with
 ``-O2 -mcx16`` and runs them with eight threads. It runs outside CI and fails when rumur is missing, when a model
-reports an error, or when a run exceeds five minutes. On a 15-core machine the message model takes about three and
-a half minutes and the pipeline model about four and a half, compiling included.
+reports an error, or when a run exceeds five minutes. On a 15-core machine ``make model MODEL_THREADS=8`` took 16
+minutes, compiling included. The state counts and times below come from that run.
 
 Message model
 -------------
@@ -71,7 +71,7 @@ deadlock freedom                             from every state with no miss, resu
 
 The model has 81 programs. ``make model`` checks fourteen of them, chosen to cover a load that reads a load, two
 independent loads, consumers of both loads, chains three deep and a second load late in the program, in 2,080,622
-states and 157 seconds. All 81 programs run with ``MESSAGES_ALL=1 MODEL_TIMEOUT=1800`` and take 11,272,318 states and
+states and 166 seconds. All 81 programs run with ``MESSAGES_ALL=1 MODEL_TIMEOUT=1800`` and take 11,272,318 states and
 689 seconds without an error.
 
 Pipeline model
@@ -87,14 +87,15 @@ state                  contents
 =====================  ==============================================================================
 queue row              phase, marks, slot mask, links with their distance, far flag, cycles since its
                        tail write, its last rewrite in place and its last reinsertion
-bank                   row being read with its poison and requeue flag, read buffer of three entries
+bank                   row being read with its poison and requeue flag, read buffer of three entries,
+                       each with its poison, requeue flag and wait bit
 pipeline               input register, merge output, shadow stages 1 to 5 and left row 1, each holding
                        new issue or up to two replayed rows with their marks on entry
 arbiter                announcements for the next three merges, count of consecutive announced cycles,
                        ``sched_stall`` register and the value that the scheduler saw a cycle earlier,
                        cycles since the last reinsertion
-queue                  head, allocated count, outstanding-slot register, registered fill, registered miss
-                       of a replayed load
+queue                  head, the registered head of the last two cycles, allocated count,
+                       outstanding-slot register, registered fill, registered miss of a replayed load
 checking               per row, its producer row, their distance, whether the producer has been reinserted
                        since it was last marked, whether the row must be marked again, and the slots that
                        must fill before it may leave
@@ -104,21 +105,71 @@ The scheduler issues a row only in a cycle that follows a cycle with ``sched_sta
 cycle for an outstanding slot. A replayed load misses again while its row
 is in shadow stages 2 to 5 or in left row 1.
 
-The model keeps the rules of the plan with three scaled numbers. The link window, the spacing history and the wait
-of a far row are four cycles instead of nine, the starvation limit is two, and the space stall compares the free
-rows with the new-issue rows in flight plus two instead of the fixed ten, which is that count's worst case. Each
-run limits the new rows issued, the rows marked again by choice and the replayed-load misses, and ``make model``
-runs the model three times. In a queue of three rows the space stall holds the scheduler whenever a row is queued,
-so the announce run leaves the space stall out, marks a new row only while a queue row is free, and lets the
-scheduler issue in any cycle. The other two runs leave the scheduler at most one idle cycle while it may issue.
+The model keeps the rules of the plan with three scaled numbers. The link window, the spacing history and, under the
+model's own rule, the wait of a far row are four cycles instead of nine, the starvation limit is two, and the space
+stall compares the free rows with the new-issue rows in flight plus two instead of the fixed ten, which is that
+count's worst case. The pipeline from the merge to left row 1 keeps its length, so the entry compares keep their
+reach of three cycles after a rewrite in place.
 
-=========  ==========  ===============  =============  ===========  ==========  ==========
-run        new rows    marked again     load misses    space stall  states      seconds
-=========  ==========  ===============  =============  ===========  ==========  ==========
-queue      5           1                0              yes          829,097     56
-misses     4           1                1              yes          2,346,510   113
-announce   3           0                0              no           531,330     24
-=========  ==========  ===============  =============  ===========  ==========  ==========
+The constant ``RTL_RULES`` selects how a picked row goes back to the queue when a row that it links to is rewritten
+in place. With 0 the model keeps the rule that it was written with, the fourth finding below. With 1 it follows
+the RTL (*Replay queue plan*, sections Queue and Arbiter). The two rules differ as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - item
+     - model's own rule (``RTL_RULES=0``)
+     - RTL's rule (``RTL_RULES=1``)
+   * - requeue bit
+     - taken in the rewrite cycle by every picked row not yet merged, the heads merging in that cycle
+       included, and by a far row when any older row is rewritten
+     - registered at the end of the rewrite cycle by every picked row not yet merged, the row picked in that
+       cycle included, so a head merging in that cycle takes none, and never taken by a far row
+   * - entry compares
+     - not modelled
+     - a replayed row merging in the rewrite cycle of its producer row or up to three cycles later is marked as
+       it enters
+   * - far row
+     - eligible when no older row waits, and leaves four cycles after the last reinsertion and when no older row
+       is being read or buffered
+     - eligible only as the registered head, the oldest valid row as the rows stood a cycle earlier
+   * - new row
+     - eligible in the cycle after its tail write
+     - eligible from the second cycle after its tail write
+   * - buffer head
+     - held by spacing and while a producer row is being read or buffered in either bank, and never held when
+       poisoned or requeued
+     - held by spacing and by a wait bit, set when its read lands behind a producer row in the other buffer and
+       cleared when that row merges. A requeued head is exempt from the wait bit and from the head link check. A
+       poisoned head is held like any other.
+
+Each run limits the new rows issued, the rows marked again by choice and the replayed-load misses. ``make model``
+runs three configurations under each rule, and one more under the RTL's rule. In a queue of three rows the space
+stall holds the scheduler whenever a row is queued, so the announce run leaves the space stall out, marks a new row
+only while a queue row is free, and lets the scheduler issue in any cycle. The queue and misses runs leave the
+scheduler at most one idle cycle while it may issue.
+
+In the queue, misses and announce runs a row picked in the rewrite cycle of its producer row always merges within
+three cycles of the rewrite, where the entry compares mark it, so those runs cannot tell whether the RTL takes a
+requeue bit in that cycle. The requeue run lets such a row merge later. It starts the empty queue at row 1, as after
+a wrap, so that a producer row and its reader can lie in one bank, and it sets the starvation limit to 1, a legal
+``LIMIT`` value. It also leaves out the space stall and lets the scheduler issue in any cycle.
+
+============  ====  ========  ============  ===========  ===========  =====  =========  =======
+run           rule  new rows  marked again  load misses  space stall  limit  states     seconds
+============  ====  ========  ============  ===========  ===========  =====  =========  =======
+queue         own   5         1             0            yes          2      829,097    45
+misses        own   4         1             1            yes          2      2,346,510  118
+announce      own   3         0             0            no           2      531,330    31
+rtl_queue     RTL   5         1             0            yes          2      877,017    55
+rtl_misses    RTL   4         1             1            yes          2      2,463,004  151
+rtl_announce  RTL   3         0             0            no           2      558,066    35
+rtl_requeue   RTL   3         1             0            no           1      1,458,789  96
+============  ====  ========  ============  ===========  ===========  =====  =========  =======
+
+The run names in ``build/model/`` carry the prefix ``rpq_pipeline_``, and ``PIPELINE_RUNS`` selects a subset.
 
 ===========================================  ===================================================================
 check                                        how it is made
@@ -148,6 +199,23 @@ instead of deriving them from tags, so it covers more cases than the marker prod
 marking. It checks new issue against replays only in the announce run, and the space stall only with a
 scheduler that idles at most one cycle. Queue rows with two producer rows and the 67 programs outside the default
 list are not checked by ``make model``. The testbench covers these.
+
+Under the RTL's rule the pipeline model still announces a replay cycle whenever a row is eligible, being read or
+buffered, within the starvation limit, while the RTL announces only as long as the rows on their way out outnumber
+the cycles already announced. The entry compares are modelled per row through its producer row, so a row is marked
+as a whole when that row was rewritten in place up to three cycles before, and the marks of single operations are
+not modelled. In the RTL a row picked in the rewrite cycle can be held beyond the compares by its spacing behind a
+second producer. The model has one producer per row, and the requeue run reaches that delay through an older row in
+the other buffer and a starved cycle instead.
+
+The requeued head's exemption from its wait bit and from the head link check avoids a deadlock in a chain of three
+rows, each reading the one before. The first two rows are rewritten in place while the third is picked, so the
+third is requeued. When the first two are picked again after the third, the first sits behind the third in one
+buffer and the second waits for it at the other buffer head. The third, if it waited for the second, would never
+leave. For this the third row must stay buffered from before the second row's rewrite until the second row has
+been read again. No run reaches such a state, so deliberate fault 10 is not found. A run of four rows with fault
+10 (``ROWS=4 ISSUES=4 MISSES=0 SPACE=0 RTL_RULES=1``, one idle cycle, starvation limit 2) passed in 13,977,795
+states and 1,213 seconds, and is too large for ``make model``.
 
 Findings
 --------
@@ -182,13 +250,28 @@ it enters, because it is poisoned or requeued, is never held by spacing or by it
 own producer behind it in one buffer. A far row is requeued only when an older row is rewritten, or two far rows can
 return each other to the queue without end.
 
+Both rules belong to the model's own requeue rule. The RTL holds a poisoned head like any other and takes no requeue
+bit for a far row. Its wait bit covers only the producer rows that were already in the other buffer when the read
+landed, so a head never waits for a row picked after it, and a far row is picked only as the head. The runs under
+the RTL's rule pass, with no deadlock and no error, so the model finds no fault in the RTL's requeue rule at its
+scale. The bit on a row picked in the rewrite cycle is needed, as deliberate fault 9 shows in the requeue run.
+
 Rules the specification must state
 ----------------------------------
 
 Writing the models needed these rules, which the plan left open or stated only in part. Each belongs in *Replay
 queue interface*. The models were finished after the RTL, and the specification and the RTL have not yet been
-checked rule by rule against this list. One gap is known: the RTL does not return a picked row to the queue when its
-linked producer row is rewritten in place, which is review finding R3-1, seen by the testbench at random seed 100.
+checked rule by rule against this list.
+
+The four findings were checked against the RTL by reading it. A row picked in the cycle of a replayed load's miss
+takes that miss as poison in its SRAM read stage, and the masks of rows leaving the shadow are cleared by the
+registered fill before they are written, so the first two findings do not apply to it. The third was already held by
+the wait bits and the link check between the two buffer heads. The fourth was missing and is review finding R3-1,
+seen by the testbench at random seed 100. The RTL now returns such a row to the queue with a requeue bit, which
+exempts the buffer head from its wait bits and the head link check but not from its spacing hold. The spacing hold
+only counts down from rows that have already left, so it cannot wait for a row behind the head. The pipeline
+model's own rule exempts such a head from spacing too, and ``RTL_RULES=1`` checks the RTL's rule instead. The
+directed testbench cases for all four are listed in *Testbench*.
 
 - In one cycle the registered fill is applied before the registered misses, so a new miss on the filled slot keeps
   it outstanding, and the rows and operations that it marks wait for the next fill.
@@ -198,8 +281,12 @@ linked producer row is rewritten in place, which is review finding R3-1, seen by
   its cycle.
 - A link counts only while the row that it names lies between the head and the linking row. Spacing uses the
   counted links.
-- A far row is eligible only when no older row waits, and leaves only when no older row is picked and not yet
-  merged and nine cycles after the previous reinsertion.
+- A far row is eligible only as the head, which the queue finds a cycle late. No older row is then left to be
+  rewritten in place, so the row needs no requeue bit. The pipeline model's own rule, under which a far row is
+  eligible when no older row waits and leaves nine cycles after the previous reinsertion, passes as well.
+- A replayed row that merges in the cycle in which its producer row is rewritten in place, or in the three cycles
+  after it, is marked by the entry compares. The requeue bits can therefore be registered at the end of the rewrite
+  cycle, but a row picked in that cycle must take one.
 - The scheduler frees a tag that was on a consumer lane when its writer is on the issue ports again, and a tag that
   was on a miss lane when the fill arrives. A tag that was on both waits for both. A miss-lane cancel that reaches
   the scheduler after the fill for that miss blocks nothing.
@@ -214,8 +301,11 @@ linked producer row is rewritten in place, which is review finding R3-1, seen by
 Deliberate faults
 -----------------
 
-Each model can be run with one wrong rule switched on, and each then reports a counterexample. ``make model
-MESSAGES_BUG=n`` or ``make model PIPELINE_BUG=n`` selects the rule.
+Each model can be run with one wrong rule switched on. ``make model MESSAGES_BUG=n`` or ``make model
+PIPELINE_BUG=n`` selects the rule, and ``PIPELINE_RUNS`` can name the run that shows it, since the first failing
+run stops the target. Every wrong rule except pipeline fault 10 gives a counterexample. Faults 1 to 8 are given
+under the model's own rule and were not run under the RTL's. Fault 9 was run under both rules, and fault 10 under
+the RTL's rule only, since the model's own rule exempts a requeued head from everything anyway.
 
 ======================  ===========================================  ==========================================
 setting                 wrong rule                                   report
@@ -245,4 +335,16 @@ setting                 wrong rule                                   report
                         producer row is marked again                 producer row (queue run)
 ``PIPELINE_BUG=8``      a buffer head leaves while its producer      a consumer row was reinserted before its
                         row is still being read or buffered          producer row (announce run)
+``PIPELINE_BUG=9``      a row picked in the rewrite cycle of its     a consumer row was reinserted before its
+                        producer row takes no requeue bit            producer row (rtl_requeue run, 309,520
+                                                                     states, and queue run)
+``PIPELINE_BUG=10``     a requeued head keeps its wait bit and the   none, every run under the RTL's rule
+                        head link check                              passes
 ======================  ===========================================  ==========================================
+
+With fault 9 the rtl_requeue run fails in the drain that the deadlock invariant runs from its last state. Row 1 has
+been marked again by choice and waits for a slot, row 2 reads it and is in left row 1 with its mark, and row 0 reads
+row 2. The fill frees rows 1 and 0, and both are picked in the cycle in which row 2 is rewritten in place, row 0
+without a requeue bit. Row 1 is older and marked on the same issue slot, so it merges alone, the next cycle is
+left to new issue by the starvation limit, and row 0 merges unmarked more than three cycles after the rewrite,
+ahead of row 2, which was picked again behind it in the even buffer.

@@ -9,7 +9,11 @@ MESSAGES_BUG ?= 0
 PIPELINE_BUG ?= 0
 MESSAGES_ALL ?= 0
 
-PIPELINE_RUNS := rpq_pipeline_queue rpq_pipeline_misses rpq_pipeline_announce
+PIPELINE_ALL := rpq_pipeline_queue rpq_pipeline_misses rpq_pipeline_announce \
+  rpq_pipeline_rtl_queue rpq_pipeline_rtl_misses rpq_pipeline_rtl_announce rpq_pipeline_rtl_requeue
+
+# a subset of the pipeline runs, for example one run with a deliberate fault
+PIPELINE_RUNS ?= $(PIPELINE_ALL)
 
 .PHONY: model model-messages model-pipeline
 
@@ -55,13 +59,31 @@ model-messages:
 	$(call model_compile,rpq_messages)
 	$(call model_check,rpq_messages)
 
-# The pipeline model runs three times: five new rows with no second miss, four new rows with one, and three new
-# rows issued at any time without the space stall, so that new issue meets replays in a queue of three rows.
+# pipeline_source and pipeline_check: name and constant settings, with the run made only when PIPELINE_RUNS names it
+pipeline_source = $(if $(filter $(1),$(PIPELINE_RUNS)),$(call model_source,$(1),model/rpq_pipeline.m,BUG=$(PIPELINE_BUG) $(2)))
+pipeline_check = $(if $(filter $(1),$(PIPELINE_RUNS)),$(call model_check,$(1)))
+
+# Each pipeline configuration runs under the model's own requeue rule and under the RTL's: five new rows with no
+# second miss, four new rows with one, and three new rows issued at any time without the space stall, so that new
+# issue meets replays in a queue of three rows. The requeue run takes the RTL's rule only, with three new rows
+# from row 1, one row marked again, no space stall and a starvation limit of 1.
 model-pipeline:
-	$(call model_source,rpq_pipeline_queue,model/rpq_pipeline.m,BUG=$(PIPELINE_BUG) ISSUES=5 MISSES=0)
-	$(call model_source,rpq_pipeline_misses,model/rpq_pipeline.m,BUG=$(PIPELINE_BUG))
-	$(call model_source,rpq_pipeline_announce,model/rpq_pipeline.m,BUG=$(PIPELINE_BUG) ISSUES=3 REMARKS=0 MISSES=0 SPACE=0 FREE_ISSUE=1)
+	@[ -n "$(strip $(PIPELINE_RUNS))" ] || { echo "model-pipeline: PIPELINE_RUNS names no run"; exit 1; }
+	@for run in $(PIPELINE_RUNS); do \
+	  case " $(PIPELINE_ALL) " in *" $$run "*) ;; *) echo "model-pipeline: no run $$run"; exit 1;; esac; \
+	done
+	$(call pipeline_source,rpq_pipeline_queue,ISSUES=5 MISSES=0)
+	$(call pipeline_source,rpq_pipeline_misses,)
+	$(call pipeline_source,rpq_pipeline_announce,ISSUES=3 REMARKS=0 MISSES=0 SPACE=0 FREE_ISSUE=1)
+	$(call pipeline_source,rpq_pipeline_rtl_queue,RTL_RULES=1 ISSUES=5 MISSES=0)
+	$(call pipeline_source,rpq_pipeline_rtl_misses,RTL_RULES=1)
+	$(call pipeline_source,rpq_pipeline_rtl_announce,RTL_RULES=1 ISSUES=3 REMARKS=0 MISSES=0 SPACE=0 FREE_ISSUE=1)
+	$(call pipeline_source,rpq_pipeline_rtl_requeue,RTL_RULES=1 FIRST_ROW=1 LIMIT=1 ISSUES=3 MISSES=0 SPACE=0 FREE_ISSUE=1)
 	$(call model_compile,$(PIPELINE_RUNS))
-	$(call model_check,rpq_pipeline_queue)
-	$(call model_check,rpq_pipeline_misses)
-	$(call model_check,rpq_pipeline_announce)
+	$(call pipeline_check,rpq_pipeline_queue)
+	$(call pipeline_check,rpq_pipeline_misses)
+	$(call pipeline_check,rpq_pipeline_announce)
+	$(call pipeline_check,rpq_pipeline_rtl_queue)
+	$(call pipeline_check,rpq_pipeline_rtl_misses)
+	$(call pipeline_check,rpq_pipeline_rtl_announce)
+	$(call pipeline_check,rpq_pipeline_rtl_requeue)

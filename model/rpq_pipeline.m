@@ -10,6 +10,7 @@ const
   LIMIT: 2;
   MARGIN: 2;
   DRAIN: 60;
+  COMPARE: 3;
 
   -- new rows, rows marked again by choice and replayed-load misses in one run, and the scheduler's idle limit
   ISSUES: 4;
@@ -22,11 +23,24 @@ const
   -- issue meets replays in a queue this small
   SPACE: 1;
 
-  -- 0 is the design, and 1 to 8 each switch on one wrong rule to show that the model finds it:
+  -- the head row of the empty queue at the start, as after a wrap, so that three rows can place two adjacent
+  -- rows in one bank
+  FIRST_ROW: 0;
+
+  -- 0 keeps the model's own requeue rule, 1 takes the RTL's. Under the RTL's rule the requeue bits are registered
+  -- at the end of the rewrite cycle, so a row merging in that cycle relies on the entry compares, which see a
+  -- rewritten row up to COMPARE cycles later. A far row takes no requeue bit and is eligible only as the
+  -- registered head, which follows the rows a cycle late. A row written at the tail is eligible from the second
+  -- cycle after its write. A poisoned head is held like any other, and a requeued head is exempt from its wait on
+  -- producers and from the head link check but keeps its spacing.
+  RTL_RULES: 0;
+
+  -- 0 is the design, and 1 to 10 each switch on one wrong rule to show that the model finds it:
   -- 1 a replayed row marked again is written at the tail, 2 a consumer row is eligible while its linked producer
   -- waits, 3 a replay is announced two cycles ahead, 4 the space stall is one row short, 5 spacing is not applied,
   -- 6 a fill does not clear the rows written in its cycle, 7 a picked row stays picked when its producer row is
-  -- marked again, 8 a buffer head leaves while its producer row is still being read or buffered
+  -- marked again, 8 a buffer head leaves while its producer row is still being read or buffered, 9 a row picked
+  -- in the rewrite cycle takes no requeue bit, 10 a requeued head keeps its wait bit and the head link check
   BUG: 0;
 
 type
@@ -62,6 +76,7 @@ type
     row: row_t;
     poison: array[slot_t] of boolean;
     requeue: boolean;
+    held: boolean;
   end;
 
   bank_state: record
@@ -105,6 +120,7 @@ type
     miss_reg: 0..SLOTS;
     miss_row: row_t;
     last_out: age_t;
+    heads: array[0..1] of row_t;
   end;
 
 var
@@ -130,9 +146,14 @@ begin
   return position(w, linked_row(r, k)) < position(w, r);
 end;
 
-function eligible(w: world; r: row_t): boolean;
+-- registered is true for the picks, which use the eligibility registered a cycle earlier
+
+function eligible(w: world; r: row_t; registered: boolean): boolean;
 begin
   if w.row[r].phase != waiting then
+    return false;
+  end;
+  if RTL_RULES = 1 & (w.row[r].tail_age = 0 | (registered & w.row[r].tail_age = 1)) then
     return false;
   end;
   for s: slot_t do
@@ -148,6 +169,12 @@ begin
     end;
   end;
   if w.row[r].far then
+    if RTL_RULES = 1 then
+      if registered then
+        return r = w.heads[1];
+      end;
+      return r = w.heads[0];
+    end;
     for q: row_t do
       if w.row[q].phase = waiting & position(w, q) < position(w, r) then
         return false;
@@ -162,7 +189,7 @@ var best: 0..ROWS;
 begin
   best := ROWS;
   for r: row_t do
-    if r % 2 = b & eligible(w, r) then
+    if r % 2 = b & eligible(w, r, true) then
       if best = ROWS then
         best := r;
       elsif position(w, r) < position(w, best) then
@@ -183,7 +210,7 @@ end;
 
 function any_eligible(w: world): boolean;
 begin
-  return exists r: row_t do eligible(w, r) endexists;
+  return exists r: row_t do eligible(w, r, false) endexists;
 end;
 
 -- spacing: a row leaves no earlier than its linked producer's output plus their first distance
@@ -200,7 +227,7 @@ begin
       end;
     end;
   end;
-  if w.row[r].far & w.last_out < WINDOW then
+  if RTL_RULES = 0 & w.row[r].far & w.last_out < WINDOW then
     return false;
   end;
   return true;
@@ -228,12 +255,22 @@ begin
   return false;
 end;
 
--- a head that will be marked as it enters goes back to the queue, so nothing holds it
+-- the RTL lets a requeued head pass its wait and the head link check, and keeps its spacing
+
+function exempt(w: world; b: bank_t): boolean;
+begin
+  return RTL_RULES = 1 & BUG != 10 & w.bank[b].fifo[0].requeue;
+end;
+
+-- a head that will be marked as it enters goes back to the queue, so the model's own rule lets nothing hold it
 
 function ready(w: world; b: bank_t): boolean;
 var r: row_t;
 begin
   r := w.bank[b].fifo[0].row;
+  if RTL_RULES = 1 then
+    return spaced(w, r) & (!w.bank[b].fifo[0].held | exempt(w, b));
+  end;
   if w.bank[b].fifo[0].requeue | exists s: slot_t do w.bank[b].fifo[0].poison[s] endexists then
     return true;
   end;
@@ -252,7 +289,7 @@ end;
 
 function requeued(w: world; r: row_t; rewritten: array[row_t] of boolean): boolean;
 begin
-  if w.row[r].far & exists p: row_t do rewritten[p] & position(w, p) < position(w, r) endexists then
+  if RTL_RULES = 0 & w.row[r].far & exists p: row_t do rewritten[p] & position(w, p) < position(w, r) endexists then
     return true;
   end;
   return exists p: row_t do rewritten[p] & links_to(w, r, p) endexists;
@@ -408,27 +445,46 @@ begin
 end;
 
 procedure merge_row(var w: world; b: bank_t; n: dep_t);
-var r: row_t; poisoned: boolean;
+var r: row_t; marked: boolean; p: 0..ROWS;
 begin
   r := w.bank[b].fifo[0].row;
-  poisoned := false;
+  marked := w.bank[b].fifo[0].requeue;
   for s: slot_t do
     if w.bank[b].fifo[0].poison[s] then
-      poisoned := true;
+      marked := true;
     end;
   end;
-  if w.bank[b].fifo[0].requeue then
-    poisoned := true;
+
+  -- entry compares against the left rows
+  if RTL_RULES = 1 then
+    for j: dep_t do
+      p := w.row[r].dep_row[j];
+      if p != ROWS then
+        if w.row[p].place_age <= COMPARE then
+          marked := true;
+        end;
+      end;
+    end;
   end;
-  check_merge(w, r, poisoned);
+
+  check_merge(w, r, marked);
   w.stage[1].rows[n] := r;
-  w.stage[1].entry_marked[n] := poisoned;
+  w.stage[1].entry_marked[n] := marked;
 
   -- producers released
   for q: row_t do
     for j: dep_t do
       if w.row[q].dep_row[j] = r then
         w.row[q].dep_pending[j] := false;
+      end;
+    end;
+  end;
+
+  -- wait bits in the other buffer count down to this pop
+  for e: entry_t do
+    if e < w.bank[1 - b].used then
+      if links_to(w, w.bank[1 - b].fifo[e].row, r) then
+        w.bank[1 - b].fifo[e].held := false;
       end;
     end;
   end;
@@ -499,6 +555,8 @@ var
   could_issue: boolean;
   pick: array[bank_t] of 0..ROWS;
   start: array[row_t] of phase_t;
+  head_start: row_t;
+  held: array[bank_t] of boolean;
   miss_slot: 0..SLOTS;
   older: bank_t;
   go_older: boolean;
@@ -510,6 +568,7 @@ var
   work: boolean;
 begin
   could_issue := may_issue(w);
+  head_start := w.head;
 
   -- picks use the state at the start of the cycle
   for b: bank_t do
@@ -561,10 +620,12 @@ begin
           w.bank[b].read_requeue := true;
         end;
       end;
-      for e: entry_t do
-        if e < w.bank[b].used then
-          if requeued(w, w.bank[b].fifo[e].row, rewritten) then
-            w.bank[b].fifo[e].requeue := true;
+      if RTL_RULES = 0 then
+        for e: entry_t do
+          if e < w.bank[b].used then
+            if requeued(w, w.bank[b].fifo[e].row, rewritten) then
+              w.bank[b].fifo[e].requeue := true;
+            end;
           end;
         end;
       end;
@@ -666,8 +727,11 @@ begin
       if ready(w, older) then
         go_older := true;
         go_younger := ready(w, 1 - older) & disjoint(w, h[0], h[1])
-          & !links_to(w, h[1 - older], h[older]) & !w.row[h[0]].far & !w.row[h[1]].far;
-      elsif ready(w, 1 - older) then
+          & (!links_to(w, h[1 - older], h[older]) | exempt(w, 1 - older))
+          & !w.row[h[0]].far & !w.row[h[1]].far;
+      elsif ready(w, 1 - older)
+        & (RTL_RULES = 0 | (!w.row[h[older]].far
+          & (!links_to(w, h[1 - older], h[older]) | exempt(w, 1 - older)))) then
         older := 1 - older;
         go_older := true;
       end;
@@ -684,11 +748,40 @@ begin
       if go_younger then
         merge_row(w, 1 - older, 1);
       end;
-      w.last_out := 0;
+      if RTL_RULES = 0 then
+        w.last_out := 0;
+      end;
     end;
   elsif w.input then
     w.stage[1].kind := new_issue;
     w.input := false;
+  end;
+
+  -- the RTL registers the requeue bits at the end of the cycle, so a head merging in it takes none
+  if RTL_RULES = 1 & BUG != 7 then
+    for b: bank_t do
+      for e: entry_t do
+        if e < w.bank[b].used then
+          if requeued(w, w.bank[b].fifo[e].row, rewritten) then
+            w.bank[b].fifo[e].requeue := true;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  -- a read that lands waits for the linked producers already in the other buffer
+  for b: bank_t do
+    held[b] := false;
+    if RTL_RULES = 1 & BUG != 8 & w.bank[b].reading != ROWS then
+      for e: entry_t do
+        if e < w.bank[1 - b].used then
+          if links_to(w, w.bank[b].reading, w.bank[1 - b].fifo[e].row) then
+            held[b] := true;
+          end;
+        end;
+      end;
+    end;
   end;
 
   -- reads land in the buffers, then this cycle's picks address the SRAMs
@@ -700,6 +793,7 @@ begin
       w.bank[b].fifo[w.bank[b].used].row := w.bank[b].reading;
       w.bank[b].fifo[w.bank[b].used].poison := w.bank[b].read_poison;
       w.bank[b].fifo[w.bank[b].used].requeue := w.bank[b].read_requeue;
+      w.bank[b].fifo[w.bank[b].used].held := held[b];
       w.bank[b].used := w.bank[b].used + 1;
       w.bank[b].reading := ROWS;
       undefine w.bank[b].read_poison;
@@ -715,7 +809,7 @@ begin
       for t: slot_t do
         w.bank[b].read_poison[t] := miss_slot = t + 1;
       end;
-      w.bank[b].read_requeue := BUG != 7 & requeued(w, r, rewritten);
+      w.bank[b].read_requeue := BUG != 7 & BUG != 9 & requeued(w, r, rewritten);
     end;
   end;
 
@@ -782,6 +876,12 @@ begin
   end;
   if w.last_out >= WINDOW then
     w.last_out := CAP;
+  end;
+
+  -- the registered head, a cycle behind the rows
+  if RTL_RULES = 1 then
+    w.heads[1] := w.heads[0];
+    w.heads[0] := head_start;
   end;
 
   -- port inputs of this cycle, registered for the next
@@ -967,7 +1067,7 @@ begin
   for k: stage_t do
     u.stage[k].kind := empty;
   end;
-  u.head := 0;
+  u.head := FIRST_ROW;
   u.count := 0;
   u.input := false;
   for k: 0..2 do
@@ -988,6 +1088,8 @@ begin
   u.misses := 0;
   u.decided := false;
   u.last_out := CAP;
+  u.heads[0] := FIRST_ROW;
+  u.heads[1] := FIRST_ROW;
 end;
 
 -- ownership: every valid row is in exactly one place
