@@ -473,6 +473,9 @@ Random seed 100 (``make probe-seeds``) found a reader row that was picked before
 and rewritten in place, and then left beyond the reach of the entry compares. The requeue bit above is the fix,
 R3-1 of *Replay queue design review*.
 
+The RTL is frozen at commit 34e6480, the requeue fix. From then on an RTL change needs a reason from a report, a
+review finding or a failing test, and coverage runs in CI.
+
 Sign-off
 --------
 

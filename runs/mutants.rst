@@ -42,4 +42,40 @@ Reasons given so far, none of them proved:
   offsets 1, 3, 5 and 7 in both bank orders; the mutated offset was not reached.
 - 4, 23, 106, 108, 109 and 112 were not reached by the added cases.
 
-Each survivor needs a better test; the design and the draw stay as they are. The bars stand in ``signoff/pending``.
+The requeue RTL (commit 34e6480) moved the draw little. Its first run of the check alone, on the testbench of
+commit 45e6aac, still caught 24 of 30 and reached 14 of 20 control mutants, because 109 was set aside by the
+command's rule and redrawn. The testbench of commit 53238be added three cases for the survivors: a link walk in
+``dependent_chains`` over every ring row at every offset one to nine, an age-order walk in ``many_eligible`` with
+every ring row as a producer, and replayed loads in ``second_miss`` that miss again one to seven cycles after
+their replay. The check alone then gave::
+
+    pass all 90 % (at least 85), 27 of 30 caught (2 others proved equivalent, 1 set aside)
+    pass control 80 % (at least 70), 16 of 20 caught (4 others proved equivalent, 1 set aside)
+
+==============  ===================  ===================  ======
+mutants         commit 45e6aac       commit 53238be       bar
+==============  ===================  ===================  ======
+all             24 of 30 (80%)       27 of 30 (90%)       85%
+control         14 of 20 (70%)       16 of 20 (80%)       70%
+==============  ===================  ===================  ======
+
+The whole A0 run on the layout of commit 14f65dd, with the same testbench, drew the same mutants but did not set
+17 aside, so 17 stood as a survivor and the check gave 26 of 30 (86.7%) and 16 of 20 (80%), both over their bars.
+17 holds the clock-gate enable of one queue row high in every cycle, which costs clock power and changes no port,
+and no case catches it.
+
+The new cases caught 4 (slot 0 of the left rows, through the second miss at latency seven), 26 (the link of row 52
+nine rows back) and the control mutants 106 and 112 (links at offset two on rows 95 and 4). Mutant 17 was set aside
+by rule and its replacement was caught by ``resets``. These survive:
+
+- 18 stops two rows from sharing a cycle. The specification permits sharing and never requires it, so no check
+  can follow from it.
+- 23 gives a wrong head for one cycle, only when the head wraps onto row 47. It shows only as a wrong ``STATUS``
+  in that cycle or a one-cycle space stall with at least 78 rows in use, and no case aims at it.
+- 25 lets row 95 become eligible one cycle early when its producer row 87, eight rows back, is picked. A case
+  needs one fill for each pair of row and offset with empty read buffers, several thousand cycles more than the
+  runs allow.
+- 102 breaks the link compare between the two buffer heads at offset two, which cannot occur, since rows two
+  apart lie in one bank. This is a reason, not a proof.
+- 103, 104 and 108 have no case. 104 forces a row's clock-gate enable high and 108 changes a reset value, and no
+  effect at the ports was found for either.

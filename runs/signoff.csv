@@ -6,19 +6,19 @@ rpq,bench_capture_ops_per_cycle,6
 rpq,bench_cycles,6403
 rpq,bench_fill_to_replay_cycles,5
 rpq,bench_replay_ops_per_cycle,6
-rpq,cell_area_um2,10649.4
+rpq,cell_area_um2,10669.1
 rpq,core_area_um2,24894.1
 rpq,die_area_um2,25594.7
 rpq,excepted_endpoints,16
 rpq,exceptions,9
-rpq,hold_slack_ns,0.012426
+rpq,hold_slack_ns,0.011932
 rpq,max_delays_ns,3.2139
 rpq,period_ns,1.0713
-rpq,power_mw,96.4909
-rpq,setup_slack_ns,0.060006
+rpq,power_mw,96.5434
+rpq,setup_slack_ns,0.067341
 rpq,synth_cells,53449
 rpq,timed_endpoints,59620
-rpq,wire_length_um,728904
+rpq,wire_length_um,729551
 rpq_b0,bench_activity_end_ns,3671
 rpq_b0,bench_activity_start_ns,457
 rpq_b0,bench_cancel_latency_cycles,3
