@@ -28,6 +28,8 @@ set_propagated_clock [all_clocks]
 
 # the report stage reads this copy, with the built tree's port budgets and propagated clocks
 write_sdc $::env(B0_TREE_SDC)
+# hold uncertainty of the b0 constraints, in ps
+set b0_hold_uncertainty 10.0
 
 set block [ord::get_db_block]
 
@@ -85,7 +87,12 @@ global_route -start_incremental
 # transition first, 5% inside the limit since sign-off's extraction reads slews up to 1% above the router's;
 # then hold against the raised margin, setup kept non-negative
 repair_design -slew_margin 5
+
+# hold is repaired against 2.5 ps more uncertainty than the b0 constraints, since sign-off's extraction saw one
+# fast-corner scan path 0.35 ps short where the router's saw 1.4 ps to spare
+set_clock_uncertainty -hold [expr {$b0_hold_uncertainty + 2.5}] [all_clocks]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+set_clock_uncertainty -hold $b0_hold_uncertainty [all_clocks]
 
 # only new and resized cells may move, and no further than 2 um
 set touched_nets [dict create]
