@@ -85,3 +85,47 @@ functional mode; hold is at the fast corner unless stated.
      - 75,739
      - 0.17% of instances touched
      - `B0 eco <b0_eco.rst>`_
+   * - requeue RTL, bump sites of the old outline
+     - a3c1b68
+     - sign-off
+     - +60.0 (sign-off, SS)
+     - 0
+     - +12.4 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 76,828
+     - 10,649 (cells)
+     - `Requeue <requeue.rst>`_
+   * - B0 eco on the requeue layout
+     - 7eb478d
+     - B0 GDS
+     - +60.0 (sign-off, SS)
+     - 0
+     - +2.4 (sign-off, FF, 10 ps uncertainty)
+     - not run (incremental)
+     - 0 (sign-off)
+     - 76,941
+     - 0.20% of instances touched
+     - `Requeue <requeue.rst>`_
+   * - top straps of 1.2 um every 5.4 um, bump sites of the new outline
+     - 14f65dd
+     - sign-off, SIGNOFF PASS
+     - +67.3 (sign-off, SS)
+     - 0
+     - +11.9 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 77,094
+     - 10,669 (cells)
+     - `Requeue <requeue.rst>`_
+   * - B0 eco with 2.5 ps of hold guard, on the top-straps layout
+     - b52152c
+     - B0 GDS, SIGNOFF PASS
+     - +67.4 (sign-off, SS)
+     - 0
+     - +5.4 (sign-off, FF, 10 ps uncertainty)
+     - not run (incremental)
+     - 0 (sign-off)
+     - 77,223
+     - 0.23% of instances touched
+     - `Requeue <requeue.rst>`_

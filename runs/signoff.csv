@@ -26,16 +26,16 @@ rpq_b0,bench_capture_ops_per_cycle,6
 rpq_b0,bench_cycles,6403
 rpq_b0,bench_fill_to_replay_cycles,5
 rpq_b0,bench_replay_ops_per_cycle,6
-rpq_b0,cell_area_um2,10657
+rpq_b0,cell_area_um2,10677.5
 rpq_b0,core_area_um2,24894.1
 rpq_b0,die_area_um2,25594.7
 rpq_b0,excepted_endpoints,16
 rpq_b0,exceptions,9
-rpq_b0,hold_slack_ns,0.002384
+rpq_b0,hold_slack_ns,0.0054
 rpq_b0,max_delays_ns,3.2139
 rpq_b0,period_ns,1.0713
-rpq_b0,power_mw,96.5054
-rpq_b0,setup_slack_ns,0.06004
+rpq_b0,power_mw,96.5557
+rpq_b0,setup_slack_ns,0.06735
 rpq_b0,synth_cells,53449
 rpq_b0,timed_endpoints,59620
-rpq_b0,wire_length_um,729094
+rpq_b0,wire_length_um,729799

@@ -16,49 +16,57 @@ something in [runs/](runs/README.rst).
 
 ## Status
 
-**Not signed off.** Neither revision has a SIGNOFF PASS. A0 and B0 both reach a routed database and GDS from the
-committed files. The whole A0 run and the whole B0 run each pass every check but mutants and record;
-the open items are listed below and in [signoff/pending](signoff/pending). The RTL is not frozen,
-because of the open fault R3-1.
+**Both revisions have a SIGNOFF PASS.** The whole A0 run `signoff run signoff/rpq.toml --record` on the layout of
+commit 14f65dd gave SIGNOFF PASS, and so did the whole B0 run `signoff run signoff/rpq_b0.toml --record` on its ECO
+of that layout (commit b52152c). The project's own checks pass on the same layouts. These came from separate
+commands on one build; a single `make signoff` from a clean checkout was not run. [signoff/pending](signoff/pending)
+is empty. The RTL is frozen at commit 34e6480 (below).
 
-A0 figures come from the whole sign-off run of *First sign-off* on the layout of commit 90f98da, B0 figures from the whole B0 sign-off run of *B0 eco* (commit 2f5e985), and the rates from the testbench's workload run, unless a row names another run record (runs/).
+A0 figures come from that whole A0 run, B0 figures from the whole run of `signoff/rpq_b0.toml` on its ECO of the
+same layout, and the rates from the testbench's workload run in those runs. Run record *Requeue* (runs/) has the
+report lines. The own checks were run on the same layout.
 
 | target | specification | A0 measured | B0 measured |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0713 ns, setup slack >= 0 | +64.1 ps | +64.1 ps |
-| hold at SS and FF | >= 0 with 5 ps (A0), 10 ps (B0) uncertainty | +11.1 ps (FF) | +5.8 ps |
-| maximum transition | 150 ps (A0), 100 ps (B0) | pass at 150 ps | pass at 100 ps |
-| hold-buffer area | under 8% of cell area | 6.41% | 6.41% (no hold buffer added) |
-| SLVT cells | at most 35% | 1.78% | 1.84% |
-| starting utilization | 50%, 3:2 outline | 50% of 195.4 x 130.1 um | frozen |
-| keep-out | about 8% of the outline, placement and M1-M4 | 8.02%, 42.0 x 48.6 um | frozen |
+| core clock at SS, 0.63 V, 100 C | 1.0713 ns, setup slack >= 0 | +67.3 ps | +67.4 ps |
+| hold at SS and FF | >= 0 with 5 ps (A0), 10 ps (B0) uncertainty | +11.9 ps (FF) | +5.4 ps (FF) |
+| maximum transition | 150 ps (A0), 100 ps (B0) | 125.0 ps | 98.7 ps |
+| hold-buffer area | under 8% of cell area | 6.41% (`make checks`) | 6.41%, 7 hold buffers added (flow report) |
+| SLVT cells | at most 35% | 1.68% (`make checks`) | 1.7% (flow report) |
+| starting utilization | 50%, 3:2 outline | 50% of 195.86 x 130.68 um | frozen |
+| keep-out | about 8% of the outline, placement and M1-M4 | 8.03% | frozen |
 | signal layers | M1-M7, supply M8/M9 | routed M2-M7 | rerouted M2-M7 |
-| static IR drop per rail | at most 2% | VDD 1.42%, VSS 1.48% | VDD 1.42%, VSS 1.48% |
-| cells | about 48,000 | 53,146 synthesized at depth 96 (*First synthesis*) | same netlist, 127 cells resized or added |
-| ECO disturbance | at most 4% of instances, no cell moved over 2 um | - | 0.17% (68 added, 59 resized), 0.27 um; sign-off's frozen check passes |
-| capture rate | 6 operations per cycle | 6.00 | same RTL |
-| replay rate during a drain | 6 operations per cycle | 6.00 | same RTL |
+| static IR drop per rail | at most 2% | VDD 1.20%, VSS 1.85% | VDD 1.21%, VSS 1.85% |
+| cells | about 48,000 | 53,449 synthesized at depth 96 | same netlist, 179 cells resized or added |
+| ECO disturbance | at most 4% of instances, no cell moved over 2 um | - | 0.23% (129 added, 50 resized), 1.51 um; sign-off's frozen check passes |
+| capture rate | 6 operations per cycle | 6 | same RTL |
+| replay rate during a drain | 6 operations per cycle | 6 | same RTL |
 | miss to cancel | at most 3 cycles | 3 | same RTL |
 | fill to first replay | at most 6 cycles | 5 | same RTL |
 
+The project's own checks (`make checks`, `check-floorplan-routed`, `check-bumps`, `b0-disturbance`,
+`probe-seeds`) pass on that layout, and each failing twin fails. Coverage is 726 of 726 lines and 191 of 191
+branches, and the mutant check catches 26 of 30 and 16 of 20 control mutants. `make model` passes its eight runs.
+
+RTL freeze: the RTL is frozen at commit 34e6480, the requeue fix of review finding R3-1. From then on an RTL change
+needs a reason from a report, a review or a failing test.
+
 ## Open items
 
-- R3-1, an RTL fault found by a probe beyond the sign-off runs: random seed 100 (`make probe-seeds`) shows a replayed
-  reader leaving ahead of its producer's second replay and reading a cancelled value. It is not fixed; the plan's
-  Verification section describes it and a fix.
-- Mutants: the testbench catches 24 of 30 (bar 26) and 13 of 20 control mutants (bar 14).
-- Record: runs/signoff.csv is not written yet for either revision; it needs a whole run with `--record` (about 50
-  minutes each).
-- The bump sites of the IR-drop analysis sit on a 21.6 um checkerboard, finer than the plan assumed; the package
-  must confirm that pitch.
+- The VSS drop of 1.85% keeps 0.15 points of margin. Its worst point is a register file of the south row between
+  two VSS bumps about 20 um away.
+- The bump sites sit on a 21.6 um checkerboard, finer than the plan assumed; the package must confirm that pitch.
 - Sign-off counts each register file at 6.4 mW (its Liberty clock power plus the specification's 1.2 mW), so the
   drop is judged at a higher power than the specification states.
-- The size limit in the sign-off limits is 96,000 cells, twice the specification's 48,000; the design's 53,146
-  cells are checked against it as locked.
-- The Murphi models of the replay rules (`make model`, outside CI) pass at their stated sizes (doc/models.rst), and all 81
-  message programs pass in 689 s. One of their rules is not yet in the RTL (R3-1), and two more findings (a row picked
-  in the cycle of a replayed load's second miss, and a fill registered in the cycle a row is written) may also apply
-  to the RTL; neither has been checked against it yet.
+- The size limit in the sign-off limits is 96,000 cells, twice the specification's 48,000; the design's cells are
+  checked against it as locked.
+- Mutant survivors 17, 18, 23, 25 (all) and 102, 103, 104, 108 (control) have no catching test; reasons in
+  runs/mutants.rst, none proved.
+- Hold buffers are LVT, not the RVT that the plan names; their area share is within its limit.
+- The pipeline model does not reach deliberate fault 10 (a requeued head that waits for its producer) at its scale,
+  and still announces replays by its own rule (doc/models.rst).
+- The interface's eligibility rule says a producer "has been sent first" without saying whether that means picked or
+  on the issue ports; the testbench follows the plan's rule (no link names a row that still waits).
 
 ## Building
 
@@ -68,7 +76,7 @@ project's sign-off: only its SIGNOFF PASS signs a revision off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 18 minutes in a fresh checkout): sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its stage checks, equivalence of the placed netlist with the RTL, sign-off's early checks on the placed DEF, and the floorplan check with its failing twins (`.ci/run` calls it) |
+| `make ci` | the test command (13 minutes in a fresh checkout on this machine): sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its stage checks, equivalence of the placed netlist with the RTL, sign-off's early checks on the placed DEF, and the floorplan check with its failing twins (`.ci/run` calls it) |
 | `make final` | A0 from the RTL to the routed database, DEF and GDS |
 | `make views` | hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC in build/rpq/views |
 | `make b0` | the B0 hold and transition ECO on the routed A0 database, with its DEF and GDS |
