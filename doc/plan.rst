@@ -562,7 +562,9 @@ every SRAM is marked as not to be touched. The fill is removed and an incrementa
 Transition is repaired first, 5% inside the limit, because sign-off's extraction reads slews up to 1% above the
 router's. Hold is then repaired with setup kept non-negative, against a margin of −0.01 ps. A margin just under
 zero fixes only true hold misses. With a margin of zero or more the repair also pads every endpoint that meets
-hold narrowly, which on the first B0 run touched 3.99% of the instances with no miss to fix.
+hold narrowly, which on the first B0 run touched 3.99% of the instances with no miss to fix. The repair runs with
+2.5 ps more hold uncertainty than the B0 constraints, because sign-off's extraction once found a scan path 1.8 ps
+shorter than the router's did (run record *Requeue*), and the reports after it use the constraints' 10 ps.
 
 Every cell that kept its name and master is locked, and the new and resized cells are legalized within 2 um. The
 wires of every net that reaches a new or resized cell are removed, and those nets alone are routed again, globally
