@@ -43,6 +43,14 @@ foreach {name target} {START_UTILIZATION 0.50 KEEPOUT_SHARE 0.08 MAX_ROUTING_LAY
   dict set settings $name $target
 }
 
+# outline: 3:2, wider than tall
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set aspect [expr {$die_width / $die_height}]
+if {abs($aspect - 1.5) > 0.015} {
+  fail [format "outline aspect %.3f, expected 3:2" $aspect]
+}
+
 # keep-out: one hard placement blockage with routing blockages on M1 to M4 over the same box
 set blockages [$block getBlockages]
 if {[llength $blockages] != 1} {
@@ -291,6 +299,7 @@ if {$chained != $scan_flops} {
   fail "$chained of $scan_flops scan flops are on chains"
 }
 
+puts [format "outline %.2f x %.2f um, %.0f um2, aspect %.3f" $die_width $die_height [area $die] $aspect]
 puts [format "utilization %.1f%%, keep-out %.2f%% of the outline, %d register files, %d scan flops" \
   [expr {100 * $utilization}] [expr {100 * $keepout_share}] $macros $scan_flops]
 foreach failure $failures {

@@ -33,6 +33,7 @@ report lines. The own checks were run on the same layout.
 | maximum transition | 150 ps (A0), 100 ps (B0) | 125.0 ps | 98.7 ps |
 | hold-buffer area | under 8% of cell area | 6.41% (`make checks`) | 6.41%, 7 hold buffers added (flow report) |
 | SLVT cells | at most 35% | 1.68% (`make checks`) | 1.7% (flow report) |
+| outline (die area) | at most 25,850 um2: 3:2 at 50% starting utilization, with 1% for rounding | 25,595 um2, 195.86 x 130.68 um, aspect 1.499 (`make check-floorplan-routed`) | frozen |
 | starting utilization | 50%, 3:2 outline | 50% of 195.86 x 130.68 um | frozen |
 | keep-out | about 8% of the outline, placement and M1-M4 | 8.03% | frozen |
 | signal layers | M1-M7, supply M8/M9 | routed M2-M7 | rerouted M2-M7 |
