@@ -242,12 +242,18 @@ region                         place
 capture and marker             west quarter and the west end of the band between the SRAM rows
 even bank SRAMs                row of six along the north edge, R180, in the central band of 86 um
 odd bank SRAMs                 row of six along the south edge, MY, in the same band
-row state and pickers          between the SRAM rows, each bank's half beside its SRAMs
-read buffers, arbiter, merge   east of the band and its east end, beside the issue-port pins
+read buffers, arbiter, merge   between the SRAM rows, beside the SRAM pins, and on to the east
+row state and pickers          south-east, below the keep-out
 AXI slave                      south-east corner, beside the AXI pins
 keep-out                       east of the north SRAM row, 41.96 x 48.60 um, 4 um from the north and
                                east edges
 =============================  ========================================================================
+
+The units are not fenced. The placement follows the data: the read buffers take the band between the SRAM rows,
+because the 768 bits of read data from the SRAM pins enter them there, and the merge runs on to the issue-port pins.
+The row state, which the rest of the block reaches only through narrow signals (fill slot, picks, eligibility and
+the space count), is placed south-east below the keep-out. The first plan had these two the other way round, which
+would have carried the read data across the row state. The README's picture shows the placed units.
 
 The keep-out holds the core's thermal and droop sensor. It is a hard placement blockage with routing blockages on
 M1 to M4.
@@ -271,7 +277,7 @@ Power grid
 ----------
 
 M8 and M9 carry supply only. The grid has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of 0.288 um every
-5.4 um over the cells, M7 straps every 21.6 um, and M8 and M9 straps of 1.2 um every 5.4 um across the block. Over
+5.4 um over the cells, M7 straps every 21.6 um, and M8 and M9 straps of 1.6 um every 5.4 um across the block. Over
 each SRAM, within its halo, M5 straps of 0.216 um every 2.16 um cross its M4 supply pins, M6 straps every 5.4 um
 take the current up to M7 straps every 4.32 um, and these join M8.
 
@@ -309,7 +315,11 @@ every 10.8 um.
 The outline of the requeue RTL moved the bump rows by 0.27 um, and VSS then dropped 2.53% at an SRAM of the south
 row (run record *Requeue*). Widening the VSS straps of M8 and M9 to 2.8 um in the same script gave 1.75%, so the
 top straps set the drop. M8 and M9 allow at most 2 um of width and need 1 um of spacing once wider than 1 um, so
-the straps are now 1.2 um every 5.4 um, 22% of each layer for each rail in place of 15%.
+the straps became 1.2 um every 5.4 um, 22% of each layer for each rail in place of 15%. VSS still dropped 1.85%
+against 1.20% on VDD. Each register file has the same via stack on both rails, carrying the same current, but at the worst
+of them, ``u_sram_odd_3``, a VDD bump sits over the SRAM while its VSS current runs 12 to 20 um along M9 and M8. The straps are therefore
+1.6 um wide at the same pitch, with 1.1 um of spacing, which gives 1.02% on VDD and 1.34% on VSS (run record
+*Supply margin*).
 
 Clocks, resets and modes
 ------------------------
@@ -375,7 +385,11 @@ Timing
 
 Setup is closed at SS (0.63 V, 100 C) with 32 ps of setup uncertainty and 5% OCV on cells and nets, and hold at SS
 and FF with 5 ps (10 ps in B0). The maximum transition is 150 ps in A0 and 100 ps in B0. The layout uses LVT and SLVT
-cells only, so hold buffers are LVT. SLVT is held to 35% of the cells and hold buffers under 8% of the cell area.
+cells only. SLVT is held to 35% of the cells and hold buffers under 8% of the cell area.
+
+Hold buffers are LVT, not RVT as first planned. The flow and the B0 ECO load only the LVT and SLVT libraries, so that
+every corner's timing and every hand-off view rests on two thresholds. An RVT buffer delays more and would take fewer
+cells, but the LVT hold buffers already stay at 6.4% of the cell area, under the 8% bar, in both revisions.
 The flow repairs setup and hold at both corners with margins of 10 ps and 15 ps.
 
 Port budgets count from the mean clock arrival at the port registers. What is left inside is the period less the

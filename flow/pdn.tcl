@@ -12,10 +12,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 21.6 -offset 2.0
 
-# the top straps carry the register files' current to the bumps; 1.2 um every 5.4 um stays under the 2 um
-# width limit of M8 and M9 and clears the 1 um spacing that wide metal needs
-add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 1.5 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 1.5 -pitch 5.4 -offset 2.0
+# The top straps carry the register files' current sideways to bumps up to 20 um away, which set the VSS drop at
+# 1.2 um. At 1.6 um every 5.4 um they stay under the 2 um width limit and keep the 1 um spacing of wide metal.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -129,3 +129,14 @@ functional mode; hold is at the fast corner unless stated.
      - 77,223
      - 0.23% of instances touched
      - `Requeue <requeue.rst>`_
+   * - top straps of 1.6 um at the same pitch, supply margin
+     - this change
+     - GDS; sign-off ir, slack, electrical, drc, routing, grid
+     - +69.4 (sign-off, SS)
+     - 0
+     - +12.1 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 76,807
+     - 10,650 (cells)
+     - `Supply margin <grid_margin.rst>`_
