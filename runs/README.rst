@@ -130,7 +130,7 @@ functional mode; hold is at the fast corner unless stated.
      - 0.23% of instances touched
      - `Requeue <requeue.rst>`_
    * - top straps of 1.6 um at the same pitch, supply margin
-     - this change
+     - 6804237
      - GDS; sign-off ir, slack, electrical, drc, routing, grid
      - +69.4 (sign-off, SS)
      - 0
