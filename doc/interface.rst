@@ -196,8 +196,12 @@ same cycle as a marked one are not sent again.
 A replayed operation leaves on the port of its own slot, with ``exe_valid`` and ``exe_replay`` high, and the
 record unchanged. It enters the shadow like new issue and can be marked and replayed again.
 
-A queued operation becomes eligible when every slot that it waits for has had its fill and, where it read the
-result of another replayed operation, that producer has been sent first. The rules as seen at the ports are these.
+A queued operation becomes eligible when every slot that it waits for has had its fill and none of its producer
+groups (defined below) waits in the queue. A group waits from the sixth cycle after it was on the issue ports with an
+operation marked, at first issue or on a replay, until it is picked for replay. An operation can therefore be picked
+in the cycle after the last of its producer groups is picked, before that group is on the issue ports, which is three
+or more cycles after its pick. The spacing rule below keeps it behind the group on the ports. The rules as seen at
+the ports are these.
 
 - Order. Eligible operations leave oldest first, by the cycle in which they were first issued, among those eligible
   when they are picked.
@@ -213,10 +217,10 @@ result of another replayed operation, that producer has been sent first. The rul
   replay. After ``LIMIT`` of them, ``sched_stall`` is low for at least one cycle unless the queue space stall holds
   it.
 
-A group, the queued operations of one issue cycle, is chosen for replay a few cycles before it leaves. Its producer
+A group, the queued operations of one issue cycle, is picked for replay a few cycles before it leaves. Its producer
 groups are the queued operations of the issue cycles, one to nine cycles before its own, whose operations it read
 at first issue, whether or not the operation read was itself queued. When a producer group is replayed in the
-meantime and one of its operations is marked again, the chosen group can be marked as it enters the shadow, every
+meantime and one of its operations is marked again, the picked group can be marked as it enters the shadow, every
 operation of it on its stage-1 lane, and then waits in the queue again. It leaves once more after that producer
 group's next replay, under the rules above. While it leaves marked, it is not held for producer groups that have
 not yet left and may share a cycle with one of them, but it keeps the spacing behind those that have. Seen at the

@@ -79,3 +79,84 @@ by rule and its replacement was caught by ``resets``. These survive:
   apart lie in one bank. This is a reason, not a proof.
 - 103, 104 and 108 have no case. 104 forces a row's clock-gate enable high and 108 changes a reset value, and no
   effect at the ports was found for either.
+
+The frozen RTL with the testbench of commit 16d6ca0 was then run again with the check alone (``signoff run
+signoff/rpq.toml --only mutants``). It drew the same mutants::
+
+    pass all 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+    pass control 85 % (at least 70), 17 of 20 caught (5 others proved equivalent, 1 set aside)
+
+17, 18, 23 and 25 survived in the first draw and 102, 103 and 108 in the control draw. 104, a survivor of the
+whole A0 run, was proved equivalent this time, so its proof does not always finish in the time allowed, and 109 was
+set aside as before.
+
+Two cases were added for the survivors whose effect reaches a port.
+
+- 23 inverts one node of the head's find-first, the term that carries rows 40 to 43 into row 46 when the search
+  wraps round the ring. When the head wraps onto row 47 with rows 0 to 46 empty, the head reads 0 for one cycle and
+  ``STATUS`` gives 47 free rows too few. In ``queue_full`` a head row now waits at ring row 95 while rows 0 to 46
+  are written behind it and released, and a ``STATUS`` read samples the cycle in which the head row's replay lets
+  the head wrap onto the tail at row 47.
+- 25 keeps row 95 blocked for one cycle after its producer row 87, eight rows back, is picked. In
+  ``many_eligible`` producers at rows 86 and 87, readers of their unqueued operations at rows 94 and 95 and a
+  younger row in each bank are released by one fill. Each reader is eligible in the cycle after its producer's
+  pick and must leave ahead of the younger row of its bank.
+
+The combined run ``signoff run signoff/rpq.toml --only bench,coverage,mutants``, on the working tree of commit
+16d6ca0 with these cases, caught both::
+
+    23,all,caught,test=queue_full,"rtl/rpq_queue.sv:276: 'lower_prefix[row] | ...' inverted ..."
+    25,all,caught,test=many_eligible,"rtl/rpq_queue.sv:307: u_picker_odd.pick_onehot[43] stuck at 0 ..."
+    BENCH FAIL queue space cycle 1103: STATUS as the head wraps onto the tail: STATUS gives 49 free rows, 96 expected
+    BENCH FAIL order cycle 18645: row 95, eight rows behind its producer, left in 18630, the younger row 1 in 18623
+
+That run also proved 17 equivalent and redrew it as 32, which ``axi`` caught. Its bench and coverage checks passed,
+with 726 of 726 lines and 191 of 191 branches, and the twelve runs took 3.46 s of simulation against 3.19 s before
+the cases were added (``--only bench`` on commit 16d6ca0).
+
+==============  =======================  =======================  ======
+mutants         commit 16d6ca0           with the new cases       bar
+==============  =======================  =======================  ======
+all             26 of 30 (86.7%)         29 of 30 (96.7%)         85%
+control         17 of 20 (85%)           17 of 20 (85%)           70%
+==============  =======================  =======================  ======
+
+17 and 104 each hold the clock gate of one row group of the even bank open in every cycle, 17 that of rows 0 to
+14 through the fill term of row 0, and 104 that of rows 16 to 30 through the load, free and pick term of row 24.
+The enable drives nothing but the gate, and a row that the gate clocks without cause loads its own state again,
+apart from the slots of a replayed miss in a row that is not waiting, whose mask is replaced before it is read. No
+port shows either mutant, and the combined run proved both equivalent. The testbench has no check of the gates
+themselves, because sign-off's rules for the bench keep it outside the unit, and the mutant check runs the bench
+on a flattened copy of the RTL in which the gates' paths do not exist.
+
+These survive, as the combined run reports them::
+
+    survivor 18 (all): rtl/rpq_arbiter.sv:256: 'head_ready[0] & share' stuck at 0 in '~head_valid[0] | ~even_older | (head_ready[0] & share)', in the logic of u_arbiter.merge
+    survivor 102 (control): rtl/rpq_arbiter.sv:108: 'offset == (ROW_BITS+1)'(distance)' stuck at 0, in the logic of u_arbiter.odd_follows
+    survivor 103 (control): rtl/rpq_arbiter.sv:108: 'offset == (ROW_BITS+1)'(distance)' stuck at 0, in the logic of u_arbiter.odd_follows
+    survivor 108 (control): rtl/rpq_capture.sv:188: 'left_valid_q[i] <= '0' inverted, in the logic of u_capture.left_valid_q
+
+None of the reasons below was proved by a tool.
+
+- 18 stops the odd head from going with an older even head that is ready and shares no slot with it, so the two
+  rows leave in consecutive cycles. *Replay queue interface*, section Replay, lets two groups share a cycle and
+  never requires it, and its replay rate is given for full rows, which cannot share, so no check follows from it.
+- 102 drops the compare between the two buffer heads at offset two. Wherever the compare is used both heads are
+  valid, the even head's row is even and the odd head's row is odd, so the offset between them is odd and never
+  two. The mutant cannot change an output by this argument.
+- 103 drops the same compare at offset nine, so an odd head could go with or ahead of the even head nine rows
+  before it. A row is picked at the earliest in the cycle after its producer row, which by then has left or waits
+  in the other buffer, where the wait bits hold the row behind it. A producer that reaches its buffer later has
+  been rewritten in place in between, which sets the row's requeue bit, and that bit overrides the compare. No
+  case was found in which the compare decides, and random seeds 3 to 40 of the testbench of commit 16d6ca0 all
+  pass on the mutant.
+- 108 resets the valid bits of the left rows to ones. For the five cycles after a core reset, left rows then read
+  as valid with destination tag 0, no marks and no replay bit. Their valid bits reach the outputs only through tag
+  compares, which never match tag 0, through the exit of left row 1, which writes or frees a queue row only with a
+  mark or a replay bit, and through the clock gate of the left rows. No port or register shows the mutant, and the
+  reset state that the ports do show (``sched_stall``, the cancel lanes, ``STATUS`` and the counters, checked in
+  ``resets``) is the same with it.
+
+The model's new producer order rule, a row that leaves before the first replay of a producer row that it read at
+first issue, was also run on the mutant bench as the check builds it. It fails on 9, 106, 112 and 28, which the
+link checks of ``dependent_chains`` catch as well.
