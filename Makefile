@@ -35,7 +35,7 @@ PLACE_HOOKS := flow/config.mk flow/pins.tcl flow/scan_stitch.tcl
 PLACED_DEF := $(BUILD)/place.def
 DEF ?= $(PLACED_DEF)
 
-.PHONY: all synth floorplan place cts grt route final bumps check-bumps check-bumps-bad views picture ci-flow equivalence early check-floorplan check-floorplan-bad check-floorplan-routed check-floorplan-routed-bad check-stage-bad ci signoff versions clean FORCE
+.PHONY: all synth floorplan place cts grt route final bumps check-bumps check-bumps-bad views picture floorplan-picture cell-breakdown cell-breakdown-bad ci-flow equivalence early check-floorplan check-floorplan-bad check-floorplan-routed check-floorplan-routed-bad check-stage-bad ci signoff versions clean FORCE
 all: place
 
 # sums of the named files; the stamp keeps its date unless they change
@@ -173,27 +173,109 @@ check-bumps-bad: $(FINAL_DEF)
 # the slow clock to output at the fast corner too. The Liberty views are timed without the driving cell of the
 # constraints, which would otherwise be counted into every arc from the clock port.
 VIEWS := $(BUILD)/views
-VIEW_SDC := $(BUILD)/views_func.sdc
+VIEWS_WORK := $(BUILD)/views_work
+VIEWS_SLACK := build/views-slack-a0
 
-$(STAMPS)/views: $(RESULTS)/6_final.gds flow/views.tcl $(FUNC_SDC) FORCE
+# The read-back's setup WNS at SS must lie within 10 ps of sign-off's figure. The router's extraction puts about 9%
+# more capacitance on the wires than sign-off's own, which costs the read-back about 8 ps at SS. The same netlist
+# and SDC timed with sign-off's SPEF give its figure to within 0.01 ps.
+VIEW_TOLERANCE_PS := 10
+
+VIEW_CHECKS := scripts/read_gds.py scripts/read_view.tcl scripts/view_timing.tcl
+
+# the constraints as read, with the files that they source from constraints/ written out in place
+flat_sdc = awk '$$1 == "source" && $$2 ~ /^constraints\// {while ((getline line < $$2) > 0) print line; next} {print}' $(1)
+
+# $(call write_views,REVISION,RESULTS,FUNC SDC,SHIFT SDC,VIEW FOLDER,WORK FOLDER)
+define write_views
+	rm -rf $(5) && mkdir -p $(5) $(6)
+	$(call flat_sdc,$(3)) | grep -v '^set_driving_cell' > $(6)/liberty_func.sdc
+	@for corner in ss tt ff; do \
+		case $$corner in \
+			ss) libs="$(SLOW_LIBS)"; pvt=0p63v_100c;; \
+			tt) libs="$(TYPICAL_LIBS)"; pvt=0p70v_25c;; \
+			ff) libs="$(FAST_LIBS)"; pvt=0p77v_0c;; \
+		esac; \
+		lef=; [ $$corner = ss ] && lef=$(5)/rpq_$(1).lef; \
+		echo "$(1) views at $$corner"; \
+		ODB=$(2)/6_final.odb LIBS="$$libs" SDC=$(6)/liberty_func.sdc RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+			SPEF=$(5)/rpq_$(1)_$$corner.spef LIBERTY=$(5)/rpq_$(1)_$${corner}_$$pvt.lib LEF=$$lef \
+			$(ROUTER) flow/views.tcl > $(6)/write_$$corner.log 2>&1 || { tail -20 $(6)/write_$$corner.log; exit 1; }; \
+	done
+	cp $(2)/6_final.gds $(5)/rpq_$(1).gds
+	cp $(2)/6_final.v $(5)/rpq_$(1).v
+	$(call flat_sdc,$(3)) > $(5)/rpq_$(1)_func.sdc
+	$(call flat_sdc,$(4)) > $(5)/rpq_$(1)_shift.sdc
+endef
+
+# $(call signoff_setup,CONFIGURATION,FOLDER): sign-off's slack check alone, and its setup figure into the target in ps
+define signoff_setup
+	@mkdir -p $(dir $@)
+	signoff run $(1) --only slack -j $(THREADS) --out $(2) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+	@sed -n 's/^figures: .*setup_slack_ns=\([-0-9.]*\).*/\1/p' $(2).log | awk '{printf "%.2f\n", 1000 * $$1} END {exit NR != 1}' > $@ \
+		|| { echo "FAIL: no setup figure in $(2).log"; exit 1; }
+	@echo "sign-off setup slack $$(cat $@) ps"
+endef
+
+# $(call read_back,REVISION,VIEW FOLDER,WORK FOLDER,SPEF,LOG): the netlist timed at SS in a session of its own
+read_back = NETLIST=$(2)/rpq_$(1).v LIBS="$(SLOW_LIBS)" SPEF=$(4) SDC=$(2)/rpq_$(1)_func.sdc \
+	SIGNOFF_PS=$$(cat $(3)/signoff_setup_ps.txt) TOLERANCE_PS=$(VIEW_TOLERANCE_PS) \
+	sta -no_splash -threads $(THREADS) -exit scripts/view_timing.tcl > $(5) 2>&1
+
+# $(call check_views,REVISION,VIEW FOLDER,WORK FOLDER): the GDS, the abstract, each Liberty and the shift SDC read
+# back in a session of their own, then the timing of the netlist, the SS SPEF and the functional SDC
+define check_views
+	@klayout -b -rd view=$(2)/rpq_$(1).gds -r scripts/read_gds.py > $(3)/read_rpq_$(1).gds.log 2>&1 \
+		|| { echo "FAIL: $(2)/rpq_$(1).gds does not read back"; tail -5 $(3)/read_rpq_$(1).gds.log; exit 1; }
+	@cat $(3)/read_rpq_$(1).gds.log
+	@for view in $(2)/rpq_$(1).lef $(2)/rpq_$(1)_*.lib $(2)/rpq_$(1)_shift.sdc; do \
+		log=$(3)/read_$$(basename $$view).log; \
+		VIEW=$$view LEFS="$(LEFS)" LIBS="$(SLOW_LIBS)" NETLIST=$(2)/rpq_$(1).v openroad -no_splash -exit scripts/read_view.tcl \
+			> $$log 2>&1 \
+			&& ! grep -q -E '^(\[ERROR|Error)' $$log || { echo "FAIL: $$view does not read back"; tail -5 $$log; exit 1; }; \
+		grep '^read back' $$log; \
+	done
+	@$(call read_back,$(1),$(2),$(3),$(2)/rpq_$(1)_ss.spef,$(3)/timing.log) \
+		|| { grep -E '^(FAIL|Error)' $(3)/timing.log || tail -20 $(3)/timing.log; exit 1; }
+	@grep -h '^read back' $(3)/timing.log
+	@cat $(3)/read_*.log $(3)/timing.log | sed -n 's/.* \([0-9][0-9]*\) ports$$/\1/p' | sort -u | awk 'END {if (NR != 1) {print "FAIL: the views differ in their count of ports"; exit 1}}'
+	@grep -h '^PASS' $(3)/timing.log
+endef
+
+$(STAMPS)/views: $(RESULTS)/6_final.gds flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(STAMPS)/layout_tool FORCE
 	$(stamp)
 
 $(VIEWS)/done: $(STAMPS)/views
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEW_SDC)
-	@for corner in slow typical fast; do \
-		case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
-		echo "views at the $$corner corner"; \
-		ODB=$(RESULTS)/6_final.odb LIBS="$$libs" SDC=$(VIEW_SDC) CORNER=$$corner VIEWS=$(VIEWS) \
-			PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER) flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
-			|| { tail -20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
-	done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/rpq.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/rpq.v
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
+	$(call write_views,a0,$(RESULTS),$(FUNC_SDC),$(SHIFT_SDC),$(VIEWS),$(VIEWS_WORK))
 	touch $@
 
-views: $(VIEWS)/done
+# sign-off's setup figure on the same layout
+$(STAMPS)/views_slack: $(FINAL_DEF) signoff/rpq.toml signoff/rpq.limits.toml signoff/rpq_common.toml $(FUNC_SDC) $(SHIFT_SDC) FORCE
+	$(stamp)
+
+$(VIEWS_WORK)/signoff_setup_ps.txt: $(STAMPS)/views_slack
+	$(call signoff_setup,signoff/rpq.toml,$(VIEWS_SLACK))
+
+$(STAMPS)/views_check: $(STAMPS)/views $(VIEWS_WORK)/signoff_setup_ps.txt $(VIEW_CHECKS) FORCE
+	$(stamp)
+
+$(VIEWS_WORK)/checked: $(VIEWS)/done $(STAMPS)/views_check
+	$(call check_views,a0,$(VIEWS),$(VIEWS_WORK))
+	touch $@
+
+views-check: $(VIEWS_WORK)/checked
+
+# the same comparison must fail on the SS SPEF with every capacitance doubled
+views-check-bad: $(VIEWS)/done $(VIEWS_WORK)/signoff_setup_ps.txt
+	@awk '/^\*D_NET/ {$$3 *= 2} /^\*CAP/ {cap = 1} /^\*(RES|END)/ {cap = 0} cap && NF >= 3 {$$NF *= 2} {print}' \
+		$(VIEWS)/rpq_a0_ss.spef > $(VIEWS_WORK)/doubled_cap.spef
+	@if $(call read_back,a0,$(VIEWS),$(VIEWS_WORK),$(VIEWS_WORK)/doubled_cap.spef,$(VIEWS_WORK)/timing_bad.log); then \
+		echo "views-check passed a SPEF with doubled capacitance"; exit 1; fi
+	@grep -m1 '^FAIL: .*differs from sign-off' $(VIEWS_WORK)/timing_bad.log | sed 's/^FAIL: /caught as expected: /'
+
+views: $(VIEWS)/done views-check
+
+.PHONY: views-check views-check-bad
 
 # layout picture for the documents
 doc/layout.png: $(FINAL_DEF) scripts/layout_picture.tcl
@@ -201,7 +283,31 @@ doc/layout.png: $(FINAL_DEF) scripts/layout_picture.tcl
 		scripts/layout_picture.tcl > $(LOG_DIR)/layout_picture.log 2>&1 || { tail -20 $(LOG_DIR)/layout_picture.log; exit 1; }
 	@ls -l $@
 
-picture: doc/layout.png
+# floorplan picture for the README: units coloured from the placed layout, then cut to a palette
+doc/floorplan.png: $(PLACED_DEF) scripts/floorplan_picture.tcl scripts/indexed_png.py
+	rm -f $@
+	DEF=$(PLACED_DEF) LEFS="$(LEFS)" PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit \
+		scripts/floorplan_picture.tcl > $(LOG_DIR)/floorplan_picture.log 2>&1 || { tail -20 $(LOG_DIR)/floorplan_picture.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd picture=$@ -r scripts/indexed_png.py
+	@grep -E '^\w+ +[0-9]+ cells$$' $(LOG_DIR)/floorplan_picture.log
+	@ls -l $@
+
+floorplan-picture: doc/floorplan.png
+
+picture: doc/layout.png doc/floorplan.png
+
+# cells of the routed A0 and B0 layouts by class
+cell-breakdown: $(FINAL_DEF) b0
+	python3 scripts/cell_breakdown.py $(FINAL_DEF) $(LEFS)
+	python3 scripts/cell_breakdown.py $(B0_BUILD)/final.def $(LEFS)
+
+# the same count must fail on a copy of the A0 layout with one instance of an unknown name and master
+cell-breakdown-bad: $(FINAL_DEF)
+	@if result=$$(awk '/^COMPONENTS [0-9]+ ;/ {print "COMPONENTS " $$2 + 1 " ;"; \
+		print "    - mystery_0 MYSTERYx1_ASAP7_75t_L + PLACED ( 0 0 ) N ;"; next} {print}' $(FINAL_DEF) \
+		| python3 scripts/cell_breakdown.py - $(LEFS)); then echo "cell_breakdown passed an unknown instance"; exit 1; fi; \
+		grep -q '^FAIL: unclassified instance mystery_0 ' <<< "$$result" && grep '^FAIL' <<< "$$result" \
+		| sed 's/^FAIL: /caught as expected: /'
 
 # flow checks on the placed design, in both modes
 $(STAMPS)/ci_flow: $(RESULTS)/3_place.odb flow/check_stage.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
@@ -286,10 +392,15 @@ versions:
 	@$(TOOL_VERSIONS)
 
 # both revisions from the sources to GDS, then the sign-off command on each and the own checks
-signoff: final views b0
-	signoff run signoff/rpq.toml --out build/signoff-a0
-	signoff run signoff/rpq_b0.toml --out build/signoff-b0
+# The release bars are the default, so that nothing may stand open; SIGNOFF_FLAGS= gives a plain run, in which
+# rows of signoff/pending leave the verdict open.
+SIGNOFF_FLAGS ?= --release
+
+signoff: final views b0 views-b0 views-check-bad
+	signoff run signoff/rpq.toml $(SIGNOFF_FLAGS) --out build/signoff-a0
+	signoff run signoff/rpq_b0.toml $(SIGNOFF_FLAGS) --out build/signoff-b0
 	$(MAKE) checks check-bumps check-bumps-bad check-floorplan-routed check-floorplan-routed-bad b0-disturbance b0-disturbance-bad probe-seeds
+	$(MAKE) cell-breakdown cell-breakdown-bad boundary clock-insertion
 
 clean:
 	rm -rf $(BUILD)
@@ -300,3 +411,32 @@ FORCE:
 include scripts/checks.mk
 include eco/eco.mk
 include model/model.mk
+
+# what a parent sees of each revision
+boundary: $(PLACED_DEF) $(FINAL_DEF) $(B0_BUILD)/final.def
+	@python3 scripts/boundary.py $(PLACED_DEF) | grep '^keep-out routing' | sed 's/^/placed layout: /'
+	python3 scripts/boundary.py $(FINAL_DEF)
+	python3 scripts/boundary.py $(B0_BUILD)/final.def | diff <(python3 scripts/boundary.py $(FINAL_DEF)) - \
+		&& echo "b0 boundary is the same as a0's"
+
+# insertion delay of each clock at each corner, and the offset allowed between the clk and axi_clk pins
+INSERTION_DIR ?= build/insertion
+
+clock-insertion: $(VIEWS)/done $(B0_VIEWS)/done scripts/clock_insertion.tcl
+	@mkdir -p $(INSERTION_DIR)
+	@for revision in a0 b0; do \
+		case $$revision in \
+			a0) def=$(FINAL_DEF); sdc=$(FUNC_SDC); views=$(VIEWS);; \
+			b0) def=$(B0_BUILD)/final.def; sdc=$(B0_FUNC_SDC); views=$(B0_VIEWS);; \
+		esac; \
+		for corner in ss tt ff; do \
+			case $$corner in ss) libs="$(SLOW_LIBS)";; tt) libs="$(TYPICAL_LIBS)";; ff) libs="$(FAST_LIBS)";; esac; \
+			log=$(INSERTION_DIR)/$${revision}_$$corner.log; \
+			DEF=$$def LEFS="$(LEFS)" LIBS="$$libs" SDC=$$sdc SPEF=$$views/rpq_$${revision}_$$corner.spef CORNER=$$corner \
+				openroad -threads $(THREADS) -no_splash -exit scripts/clock_insertion.tcl > $$log 2>&1 \
+				|| { grep -E '^(FAIL|Error)' $$log || tail -5 $$log; exit 1; }; \
+			echo "$$revision:"; grep -v -E '^(\[|$$)' $$log; \
+		done; \
+	done
+
+.PHONY: boundary clock-insertion

@@ -82,13 +82,15 @@ are those of *Replay queue plan*, section Sign-off.
      - serious
      - SRAM rows in a central band of 86 um, the keep-out east of the north row and 4 um from the edges, the
        outline (195.37 x 130.14 um at a depth of 96) sized from the scan netlist.
-     - ``make check-floorplan``, global-route overflow of *First route*
+     - ``make check-floorplan`` (outline, 3:2 aspect, utilization, keep-out, orientation, pin sides),
+       global-route overflow of *First route*, the placed floorplan picture (``make floorplan-picture``)
    * - DR-10
      - An SRAM fed through 28 um of M5 from one end drops 3.3% on each rail from that run alone, against 2%.
      - serious
      - M6 straps at 5.4 um pitch and M7 straps over both SRAM rows, with vias to M8. Sign-off counts each SRAM
        at 6.4 mW, so the M5 straps over them are 0.216 um wide and the bumps lie on a 21.6 um checkerboard.
-     - sign-off ``ir``, 1.42% on VDD and 1.49% on VSS in *First sign-off*
+     - sign-off ``ir``, 1.42% on VDD and 1.49% on VSS in *First sign-off*, 1.02% and 1.34% with the 1.6 um top
+       straps of *Supply margin*
    * - R2-1
      - Producer and consumer rows wait on one slot. When it fills, the consumer's row in the other bank is picked
        first or shares the producer's cycle, so the consumer runs ahead of its producer.

@@ -47,3 +47,36 @@ b0-disturbance-bad: $(B0_BUILD)/final.def
 	@grep -m1 '^FAIL' $(B0_BUILD)/disturbance_bad.log | sed 's/^FAIL: /caught as expected: /'
 
 .PHONY: b0 b0-disturbance b0-disturbance-bad
+
+# hand-off views of b0, read back against sign-off's setup figure on the b0 layout
+B0_VIEWS := $(B0_BUILD)/views
+B0_VIEWS_WORK := $(B0_BUILD)/views_work
+B0_VIEWS_SLACK := build/views-slack-b0
+
+$(STAMPS)/views_b0: $(B0_BUILD)/final.def flow/views.tcl $(B0_FUNC_SDC) $(B0_SHIFT_SDC) $(FUNC_SDC) $(SHIFT_SDC) \
+	$(STAMPS)/layout_tool FORCE
+	$(stamp)
+
+$(B0_VIEWS)/done: $(STAMPS)/views_b0
+	$(call write_views,b0,$(B0_RESULTS),$(B0_FUNC_SDC),$(B0_SHIFT_SDC),$(B0_VIEWS),$(B0_VIEWS_WORK))
+	touch $@
+
+$(STAMPS)/views_slack_b0: $(B0_BUILD)/final.def signoff/rpq_b0.toml signoff/rpq.limits.toml signoff/rpq_common.toml \
+	$(B0_FUNC_SDC) $(B0_SHIFT_SDC) $(FUNC_SDC) $(SHIFT_SDC) FORCE
+	$(stamp)
+
+$(B0_VIEWS_WORK)/signoff_setup_ps.txt: $(STAMPS)/views_slack_b0
+	$(call signoff_setup,signoff/rpq_b0.toml,$(B0_VIEWS_SLACK))
+
+$(STAMPS)/views_check_b0: $(STAMPS)/views_b0 $(B0_VIEWS_WORK)/signoff_setup_ps.txt $(VIEW_CHECKS) FORCE
+	$(stamp)
+
+$(B0_VIEWS_WORK)/checked: $(B0_VIEWS)/done $(STAMPS)/views_check_b0
+	$(call check_views,b0,$(B0_VIEWS),$(B0_VIEWS_WORK))
+	touch $@
+
+views-check-b0: $(B0_VIEWS_WORK)/checked
+
+views-b0: $(B0_VIEWS)/done views-check-b0
+
+.PHONY: views-b0 views-check-b0

@@ -1,0 +1,368 @@
+Replay queue integration
+========================
+
+The replay queue (``rpq``) is delivered as one flat ASAP7 block of 195.858 x 130.680 um, with twelve register-file
+macros inside. It has two clocks (``clk`` at 933.4 MHz and ``axi_clk`` at half that rate, divided outside), two
+asynchronous resets and 1,312 signal pins on M4 and M5. It has no supply pins on its edges and is fed on the M9
+straps of its own grid. A keep-out in the north-east corner is left for the core's thermal and droop sensor.
+Revisions A0 and B0 share the outline, pins, clock tree and grid, and differ in their hold and transition repair.
+
+The behaviour of the ports is given in *Replay queue interface*, and the construction in *Replay queue plan*. The
+figures below come from the build of commit 16d6ca0 unless stated otherwise. Section Sources of the figures names
+the command behind each of them.
+
+Outline and pins
+----------------
+
+======================  ================================================================================
+item                    value
+======================  ================================================================================
+outline                 195.858 x 130.680 um (25,594.7 um²), origin at the south-west corner
+core                    1.08 um inside the die on each side
+signal layers           M2 to M7, nothing above M7
+pin layers              M4 on the west and east edges, M5 on the north and south edges
+supply layers           M8 and M9 carry VDD and VSS only
+======================  ================================================================================
+
+The pins sit on the die edge. Their spans are given along the edge, x on the north and south edges and y on the
+west and east edges.
+
+======  =====  =====  ==================  ===========================================================================
+edge    layer  pins   span (um)           ports
+======  =====  =====  ==================  ===========================================================================
+west    M4     721    0.780 to 129.900    ``iss_*`` (390 in), ``sched_*`` (331 out)
+east    M4     396    0.780 to 75.756     ``exe_*`` (396 out), all below the keep-out
+north   M5     48     0.972 to 95.868     ``fill_*`` (4) at x 0.972 to 1.260, ``ld_*`` (42) at x 50.796 to 54.732,
+                                          ``clk`` and ``rst_n``
+south   M5     147    6.156 to 194.988    ``scan_*`` (33) at x 6.156 to 54.732, ``axi_clk``, ``axi_rst_n`` and
+                                          ``s_axi_*`` (112) at x 134.988 to 194.988
+======  =====  =====  ==================  ===========================================================================
+
+The bits of a bus are interleaved with other buses on the west, east and south edges. The clock, reset and scan
+enable pins stand alone.
+
+===============  =====  =====  ============
+pin              edge   layer  x (um)
+===============  =====  =====  ============
+``clk``          north  M5     94.908
+``rst_n``        north  M5     95.868
+``axi_clk``      south  M5     134.988
+``axi_rst_n``    south  M5     135.084
+``scan_en``      south  M5     26.796
+===============  =====  =====  ============
+
+Keep-out
+--------
+
+The keep-out is the box from (149.742, 77.760) to (191.808, 126.630) um, 42.066 x 48.870 um or 2,055.8 um² (8.03%
+of the outline). It lies 4.050 um from the north edge and 4.050 um from the east edge. It is a hard placement
+blockage with routing blockages on M1 to M4. The block places no cell in it and draws no wire over it on M1 to M4.
+The rows stop 0.54 um short of it above and below and 0.216 um short at its sides. The routed DEF keeps only the
+placement blockage, and ``make check-floorplan-routed`` shows that no wire of the block crosses the box on M1 to M4.
+
+M5 to M9 over the keep-out belong to the block. The sensor must therefore fit within M1 to M4 and tolerate the
+wires above it.
+
+=====  =========================================  ==============================================
+layer  signal wires over the keep-out             supply straps over the keep-out (VDD and VSS)
+=====  =========================================  ==============================================
+M5     311.5 um, 41 nets                          781.9 um
+M6     1,723.8 um, 63 nets                        734.3 um
+M7     118.7 um, 7 nets                           194.9 um
+M8     none                                       740.7 um
+M9     none                                       721.5 um
+=====  =========================================  ==============================================
+
+The strip of 4.050 um between the keep-out and the east edge holds no rows, and its only wires on M1 to M4 are
+1.5 um of one M3 net. The strip to the north edge holds eight rows of cells and 35.6 um of wire on M2 to M4. A
+connection to the sensor from outside the block must cross one of these strips.
+
+The abstract view (``rpq_a0.lef``, ``rpq_b0.lef``) obstructs the whole outline on M5 to M9. On M1 to M4 and the
+threshold-implant layers it obstructs the outline less the keep-out, so that a parent's sensor can be placed and
+wired there.
+
+Supply
+------
+
+The block has no supply pins on its edges. VDD and VSS reach it through its own straps on M8 and M9, on which the
+parent lands its feed. Both layers carry straps of 1.2 um every 5.4 um for each rail, VDD and VSS alternating every
+2.7 um.
+
+=====  ============  ======  ===============================================  ======
+layer  direction     rail    strap centres (um)                               straps
+=====  ============  ======  ===============================================  ======
+M9     vertical      VSS     x = 3.080 + 5.4 k, to 192.080                    36
+M9     vertical      VDD     x = 5.780 + 5.4 k, to 189.380                    35
+M8     horizontal    VSS     y = 3.080 + 5.4 k, to 127.280                    24
+M8     horizontal    VDD     y = 5.780 + 5.4 k, to 124.580                    23
+=====  ============  ======  ===============================================  ======
+
+Sign-off feeds each rail at bump sites on M9 and judges the static drop from there. ``scripts/bumps.py`` derives the
+sites from the routed straps and writes them into ``signoff/rpq_common.toml``. The parent must hold each rail at
+these sites, with a bump or with a grid of its own, and count the drop up to them in its own budget.
+
+- The sites form a checkerboard of 21.6 um, six rows at y = 11.34 + 21.6 j (j = 0 to 5) and nine columns at
+  x = 11.53 + 21.6 i (i = 0 to 8).
+- A site is VDD where i + j is even and VSS where it is odd. Both rails appear in each row, with 27 sites each.
+- Each site feeds the nearest M9 strap of its rail at three points, at the site's y and 6 um above and below it,
+  under a pad of 16 um. The package must confirm the pitch of 21.6 um.
+
+The block is flat, so the whole limit of 2% of each rail (14 mV at 0.7 V) is its own. The drops below are estimates,
+because sign-off counts each register file at 6.4 mW, its Liberty clock power and the 1.2 mW of the limits together.
+
+========  ===========================  ===========================  ===========================================
+rail      A0                           B0                           worst point in A0
+========  ===========================  ===========================  ===========================================
+VDD       1.20% (8.43 mV)              1.21%                        register file ``u_sram_odd_2``, south row
+VSS       1.85% (12.9 mV)              1.85%                        register file ``u_sram_odd_3``, south row
+========  ===========================  ===========================  ===========================================
+
+Clocks
+------
+
+=============  ======================  =========  ==========================================================
+clock          period                  duty       at the boundary
+=============  ======================  =========  ==========================================================
+``clk``        1.0713 ns (933.4 MHz)   50%        north pin, M5
+``axi_clk``    2.1426 ns (466.7 MHz)   50%        south pin, M5, ``clk`` divided by two outside the block
+=============  ======================  =========  ==========================================================
+
+The constraints declare ``axi_clk`` as generated from the ``clk`` pin by two, with no latency between the pins. Each
+rising edge of ``axi_clk`` at its pin must therefore coincide with a rising edge of ``clk`` at its pin, and each
+falling edge with the rising ``clk`` edge between. Either of the two ``clk`` edges may be the one that ``axi_clk``
+rises with. Paths between the domains are timed as synchronous, and an offset between the pins enters them directly.
+A lag of ``axi_clk`` shortens the hold of paths from ``clk`` to ``axi_clk`` and the setup of paths back, and a lead
+the other two. The offsets below are what the layout allows on top of the 32 ps of setup and the 5 ps (A0) or 10 ps
+(B0) of hold uncertainty.
+
+======  ===================  ===================  ===================  ===================
+corner  A0 lag at most       A0 lead at most      B0 lag at most       B0 lead at most
+======  ===================  ===================  ===================  ===================
+ss      34.7 ps              137.4 ps             29.7 ps              132.4 ps
+tt      22.3 ps              95.6 ps              17.3 ps              90.6 ps
+ff      12.6 ps              68.3 ps              7.6 ps               63.3 ps
+======  ===================  ===================  ===================  ===================
+
+At every corner the lag is bound by the hold of paths from ``clk`` registers into the AXI registers, and the lead
+by the hold of paths from ``axi_clk`` registers into the core. At ff these are the counter read-out from
+``u_arbiter.stall_count[31]`` into ``u_axi.s_axi_rdata[31]`` and the ``LIMIT`` bit ``u_axi.limit_register[7]`` into
+``u_arbiter.consecutive[4]``. Sign-off, with its own extraction, times the first of them at 13.6 ps in its
+shift-mode hold report for A0 at ff, where the clocks relate at that edge as they do here. The fast corner sets the
+requirement. For B0 the ``axi_clk`` edge must reach its pin between 63.3 ps before and 7.6 ps after the ``clk`` edge
+at its pin, and for A0 between 68.3 ps before and 12.6 ps after.
+
+The insertion delay counts from the clock edge at the pin to the register clock pins, each taken midway between its
+early and late arrival. The pins are driven by ``BUFx4_ASAP7_75t_L``, the driving cell of the sign-off constraints,
+and its delay into the pin's net is part of the figure. A0 and B0 share the tree and give the same figures to 0.1 ps.
+
+======  ====================================  =================================  ==================================
+corner  ``clk``, 11,096 registers             ``clk``, 24 register-file pins     ``axi_clk``, 72 registers
+        min / mean / max                      min / mean / max (estimate)        min / mean / max
+======  ====================================  =================================  ==================================
+ss      216.6 / 229.7 / 242.4 ps              228.0 / 235.4 / 242.7 ps           223.1 / 225.0 / 226.5 ps
+tt      156.7 / 166.9 / 179.0 ps              168.5 / 173.5 / 180.0 ps           163.5 / 164.8 / 165.9 ps
+ff      122.9 / 131.9 / 144.1 ps              134.8 / 139.3 / 145.1 ps           128.1 / 129.2 / 130.3 ps
+======  ====================================  =================================  ==================================
+
+The register-file clock pins take their capacitance from the typical-only Liberty view at all three corners, and
+their figures are therefore estimates. The ``axi_clk`` tree has six ``BUFx4`` delay buffers at its root, which bring
+its mean within 10 ps of the core tree's. The mean of ``axi_clk`` lies 4.7 ps (ss), 2.1 ps (tt) and 2.6 ps (ff)
+before that of ``clk``. The worst transition on a clock pin is 64.5 ps at ss.
+
+Port budgets
+------------
+
+Each budget counts from the mean clock arrival at the registers of its clock. The constraints take it from
+sign-off's ``at_mean_arrival``, which names as reference the register whose arrival lies nearest that mean at every
+corner. The reference therefore follows the tree. The mean lies 229.7 ps (ss), 166.9 ps (tt) and 131.9 ps (ff) after
+the ``clk`` edge at its pin, and 225.0, 164.8 and 129.2 ps after the ``axi_clk`` edge. The port registers lie close to
+it. At ss the 1,160 port registers of ``clk`` have a mean of 229.3 ps (218.1 to 238.3 ps) and the 70 of ``axi_clk``
+225.0 ps.
+
+An input budget is the latest arrival at the pin after the reference, and an output budget is the time that the
+receiver needs before the next reference. The minimum delays are 0. An input may change from the reference on,
+and an output holds its value until then. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs see 10 fF.
+
+==================================  =====  ===========  ============  ============================================
+ports                               edge   clock        budget        at ss, after the edge at the clock pin
+==================================  =====  ===========  ============  ============================================
+``iss_*``                           west   ``clk``      430 ps in     stable by 659.7 ps
+``sched_*``                         west   ``clk``      540 ps out    valid by 761.0 ps
+``exe_*``                           east   ``clk``      480 ps out    valid by 821.0 ps
+``ld_*``                            north  ``clk``      590 ps in     stable by 819.7 ps
+``fill_*``                          north  ``clk``      480 ps in     stable by 709.7 ps
+``s_axi_*``                         south  ``axi_clk``  1,070 ps      inputs stable by 1,295.0 ps, outputs
+                                                                      valid by 1,297.6 ps
+``scan_en``, ``scan_in[0:14]``,     south  ``clk``      535.65 ps     half the period, functional mode
+``scan_out[0:14]``
+``scan_in[15]``, ``scan_out[15]``   south  ``axi_clk``  1,071.3 ps    half the period, functional mode
+``rst_n``                           north               1,071.3 ps    to its synchronizer, clock latency ignored
+``axi_rst_n``                       south               2,142.6 ps    to its synchronizer, clock latency ignored
+==================================  =====  ===========  ============  ============================================
+
+The derivation of the budgets is in *Replay queue plan*, section Timing.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``axi_clk`` domain. Each is active low and each domain
+can be reset alone. A reset is asserted asynchronously and takes effect at the first rising edge of its own clock,
+because every flop but the synchronizer resets synchronously. The clock must therefore run while the reset is low.
+
+=============  ===========  ====================================================================================
+reset          clock        rule
+=============  ===========  ====================================================================================
+``rst_n``      ``clk``      low for at least four rising edges of ``clk``
+``axi_rst_n``  ``axi_clk``  low for at least four rising edges of ``axi_clk``
+=============  ===========  ====================================================================================
+
+The release passes a two-flop synchronizer in each domain. The reset state is left at the third rising edge after
+the pin rises, or the fourth where the release falls in the synchronizer's setup window. Between the pin and the
+synchronizer each reset is held to one period of its clock, and no hold check applies. The synchronizer flops are
+not on a scan chain. What each reset clears and how the ports behave during it is given in *Replay queue
+interface*, section Resets.
+
+Scan
+----
+
+The block has full scan in 16 chains, each inside one clock domain. The chains were traced through both routed
+layouts, which agree. A chain marked inverting delivers the complement of the value shifted in.
+
+=====  ===========  =====  ==========  ==============================================================
+chain  clock        flops  polarity    last flop
+=====  ===========  =====  ==========  ==============================================================
+0      ``clk``      739    inverting   ``u_queue.g_row[17].row_state[8]``
+1      ``clk``      740    upright     ``u_queue.g_row[67].row_state[11]``
+2      ``clk``      739    inverting   ``u_queue.g_row[85].row_state[11]``
+3      ``clk``      740    upright     ``u_arbiter.exe_op[53]``
+4      ``clk``      740    upright     ``u_arbiter.exe_op[1]``
+5      ``clk``      739    inverting   ``u_arbiter.exe_op[27]``
+6      ``clk``      740    upright     ``u_arbiter.g_fifo_bank[1].g_fifo_entry[0].entry_record[30]``
+7      ``clk``      739    inverting   ``u_capture.issue_op[88]``
+8      ``clk``      740    upright     ``u_marker.lane_valid_q[22]``
+9      ``clk``      740    upright     ``u_arbiter.exe_op[205]``
+10     ``clk``      739    inverting   ``u_arbiter.exe_op[290]``
+11     ``clk``      740    upright     ``u_capture.issue_op[333]``
+12     ``clk``      739    inverting   ``u_arbiter.exe_op[325]``
+13     ``clk``      740    upright     ``u_arbiter.exe_op[357]``
+14     ``clk``      740    upright     ``u_arbiter.g_fifo_bank[0].g_fifo_entry[0].entry_record[311]``
+15     ``axi_clk``  70     upright     ``u_axi.s_axi_rdata[11]``
+=====  ===========  =====  ==========  ==============================================================
+
+The 11,164 scan flops are every flop of the block but the four synchronizer flops. A full load takes 740 shift
+cycles, 7.4 us at 100 MHz.
+
+``scan_en`` selects the scan input of every scan flop and opens the test enable of every clock gate. It must be held
+at 0 in functional mode, where sign-off holds it, and at 1 for the whole shift. In shift mode both clocks run at
+10 ns (100 MHz), and the constraints declare ``axi_clk`` as ``clk`` divided by one, so the parent must bypass its
+divider and run ``axi_clk`` in step with ``clk``. Every port then has a budget of 5 ns against the reference of its
+clock, ``scan_in[15]`` and ``scan_out[15]`` against ``axi_clk``.
+
+The offset that shift mode allows between the clock pins was not measured. With ``scan_en`` at 1 the timer carries
+only the falling edge through most clock gates, and in that mode it reaches 2,213 of the 11,096 ``clk`` registers
+and 30 of the 72 ``axi_clk`` registers.
+
+Timing views
+------------
+
+``make views`` writes the A0 views into ``build/rpq/views`` and ``make views-b0`` the B0 views into
+``build/rpq_b0/views``. Each corner has its Liberty view and its SPEF, each from a session of its own. The Liberty
+views are timed from the functional constraints without their driving cell, with the port budgets on the built tree.
+
+======  ===============  ===============================  ===============================  ================
+corner  conditions       A0 Liberty                       B0 Liberty                       used for
+======  ===============  ===============================  ===============================  ================
+ss      SS, 0.63 V,      ``rpq_a0_ss_0p63v_100c.lib``     ``rpq_b0_ss_0p63v_100c.lib``     setup, hold
+        100 C
+tt      TT, 0.70 V,      ``rpq_a0_tt_0p70v_25c.lib``      ``rpq_b0_tt_0p70v_25c.lib``      power, IR drop
+        25 C
+ff      FF, 0.77 V,      ``rpq_a0_ff_0p77v_0c.lib``       ``rpq_b0_ff_0p77v_0c.lib``       hold
+        0 C
+======  ===============  ===============================  ===============================  ================
+
+The SPEF of a corner is ``rpq_a0_ss.spef`` and so on. The other views are the abstract (``rpq_a0.lef``, written at
+ss), the routed netlist (``rpq_a0.v``), the GDS with the register files as black boxes (``rpq_a0.gds``) and both
+constraint files (``rpq_a0_func.sdc``, ``rpq_a0_shift.sdc``), and the same with ``b0`` for B0. The register files
+have a typical Liberty view only, which timing uses with a 10% derate at every corner. Arcs of the ss and ff views
+that depend on the register files are therefore estimates.
+
+Power
+-----
+
+Sign-off's power check runs the testbench's workload on the routed netlist for 6,857.6 ns at the typical corner, in
+the functional mode with ``clk`` at its constrained period. It gives 96.54 mW for A0, and the whole B0 run gave
+96.56 mW. The register files count at 6.4 mW each, their Liberty clock power and the 1.2 mW of the limits, so their
+share and the total are estimates.
+
+=================================  ==========
+group (A0)                         power
+=================================  ==========
+register files, 12 (estimate)      76.25 mW
+combinational cells                9.94 mW
+sequential cells                   6.80 mW
+clock network                      3.55 mW
+total (estimate)                   96.54 mW
+=================================  ==========
+
+The standard cells draw 20.29 mW, of which 0.12 mW is leakage. The workload takes 662.1 nJ.
+
+A0 and B0
+---------
+
+B0 is an ECO on the routed A0 database, and its boundary is A0's. ``make boundary`` gives the same outline, keep-out,
+pins and straps for both DEFs, and sign-off's frozen check keeps them.
+
+=============================  ===================================  ===================================
+item                           A0                                   B0
+=============================  ===================================  ===================================
+constraints                    ``rpq_func.sdc``, ``rpq_shift.sdc``  ``rpq_func_b0.sdc``,
+                                                                    ``rpq_shift_b0.sdc``, which read the
+                                                                    A0 files and change two lines
+hold uncertainty               5 ps                                 10 ps
+setup uncertainty              32 ps                                32 ps
+maximum transition             150 ps                               100 ps
+frozen                                                              logic, clock tree, register files,
+                                                                    ports, pins and their order, outline
+ECO cells                                                           129 added (122 transition buffers,
+                                                                    7 hold buffers), 50 resized, none
+                                                                    removed, 5 moved by at most 1.512 um,
+                                                                    0.23% of 77,106 instances
+setup slack at ss              +67.3 ps                             +67.4 ps
+hold slack at ff               +11.9 ps                             +5.4 ps
+worst transition at ss         125.0 ps                             98.7 ps
+``axi_clk`` lag allowed, ff    12.6 ps                              7.6 ps
+power at the workload          96.54 mW                             96.56 mW
+views                          ``build/rpq/views/rpq_a0_*``         ``build/rpq_b0/views/rpq_b0_*``
+=============================  ===================================  ===================================
+
+The B0 rules and the repair are described in *Replay queue plan*, section B0 ECO.
+
+Sources of the figures
+----------------------
+
+The A0 database is ``build/rpq/final.def`` from ``make final`` and the B0 database ``build/rpq_b0/final.def`` from
+``make b0``, both at commit 16d6ca0.
+
+==================================  ===========================================================================
+figures                             command and database
+==================================  ===========================================================================
+outline, pins, keep-out, straps     ``make boundary``, which runs ``scripts/boundary.py`` on both routed DEFs,
+                                    and on the placed A0 DEF for the routing blockages
+insertion delay, budget reference,  ``make clock-insertion``, which runs ``scripts/clock_insertion.tcl`` in
+offsets between the clock pins and  openroad, one session for each revision and corner, with the corner's
+their bounding paths                Liberty, the revision's functional constraints and the corner's SPEF from
+                                    ``make views`` and ``make views-b0``
+port registers, clock transition    ``make check-clocks`` at ss on A0, and with ``CHECK_DEF`` and
+                                    ``CLOCK_SPEF`` on B0
+scan chains                         ``scripts/scan_chains.tcl`` on both routed DEFs, as ``make check-scan``
+                                    runs it
+A0 power                            ``signoff run signoff/rpq.toml --only power``
+slacks, transition, IR drop,        the whole runs ``signoff run signoff/rpq.toml --record`` on the layout of
+B0 power                            commit 14f65dd and ``signoff run signoff/rpq_b0.toml --record`` on its ECO
+                                    (commit b52152c)
+sign-off's hold of the read-out     ``signoff run signoff/rpq.toml --only slack`` on the A0 database, as
+path                                ``make views`` runs it, report ``timing/shift/FF/hold.rpt``
+ECO cells                           ``make b0-disturbance`` and the ECO's log
+shift-mode reach of the timer       ``scripts/clock_insertion.tcl`` by hand with ``constraints/rpq_shift.sdc`` at
+                                    ff on A0, which stops at the registers that no rising edge reaches
+==================================  ===========================================================================
