@@ -6,19 +6,19 @@ rpq,bench_capture_ops_per_cycle,6
 rpq,bench_cycles,6403
 rpq,bench_fill_to_replay_cycles,5
 rpq,bench_replay_ops_per_cycle,6
-rpq,cell_area_um2,10669.1
+rpq,cell_area_um2,10650
 rpq,core_area_um2,24894.1
 rpq,die_area_um2,25594.7
 rpq,excepted_endpoints,16
 rpq,exceptions,9
-rpq,hold_slack_ns,0.011932
+rpq,hold_slack_ns,0.012125
 rpq,max_delays_ns,3.2139
 rpq,period_ns,1.0713
-rpq,power_mw,96.5434
-rpq,setup_slack_ns,0.067341
+rpq,power_mw,96.522
+rpq,setup_slack_ns,0.069402
 rpq,synth_cells,53449
 rpq,timed_endpoints,59620
-rpq,wire_length_um,729551
+rpq,wire_length_um,726208
 rpq_b0,bench_activity_end_ns,3671
 rpq_b0,bench_activity_start_ns,457
 rpq_b0,bench_cancel_latency_cycles,3
@@ -26,16 +26,16 @@ rpq_b0,bench_capture_ops_per_cycle,6
 rpq_b0,bench_cycles,6403
 rpq_b0,bench_fill_to_replay_cycles,5
 rpq_b0,bench_replay_ops_per_cycle,6
-rpq_b0,cell_area_um2,10677.5
+rpq_b0,cell_area_um2,10658.2
 rpq_b0,core_area_um2,24894.1
 rpq_b0,die_area_um2,25594.7
 rpq_b0,excepted_endpoints,16
 rpq_b0,exceptions,9
-rpq_b0,hold_slack_ns,0.0054
+rpq_b0,hold_slack_ns,0.006448
 rpq_b0,max_delays_ns,3.2139
 rpq_b0,period_ns,1.0713
-rpq_b0,power_mw,96.5557
-rpq_b0,setup_slack_ns,0.06735
+rpq_b0,power_mw,96.5325
+rpq_b0,setup_slack_ns,0.069388
 rpq_b0,synth_cells,53449
 rpq_b0,timed_endpoints,59620
-rpq_b0,wire_length_um,729799
+rpq_b0,wire_length_um,726349
