@@ -527,7 +527,7 @@ runs the first four with their twins.
        30 ps) of the mean of their own group and of all its registers, and no clock pin's transition exceeds 90 ps
      - every second leaf buffer of the trees made the smallest delay cell
    * - ``check-floorplan``
-     - on the placed layout, utilization is 48 to 56%, the keep-out is 8% of the outline with its routing
+     - on the placed layout, the outline is 3:2, utilization is 48 to 56%, the keep-out is 8% of the outline with its routing
        blockages and lies 4 um from the edges, the SRAMs stand R180 in the north row and MY in the south, the
        ports are on their edges, no signal is above M7, and the 16 chains each stay in one domain
      - an SRAM turned R90
@@ -538,6 +538,13 @@ runs the first four with their twins.
    * - ``b0-disturbance``
      - the B0 layout keeps to the disturbance limits of the B0 ECO
      - one cell moved 3 um
+   * - ``views-check``, ``views-check-b0``
+     - every hand-off view of the revision reads back in the tool that uses it, and the netlist timed at SS with
+       the hand-off SPEF lies within 10 ps of sign-off's setup slack
+     - ``views-check-bad``: the A0 SPEF with every capacitance doubled
+   * - ``cell-breakdown``
+     - every instance of both routed layouts falls in exactly one class, and the classes sum to the DEF's count
+     - an instance of an unknown name and master added
    * - ``probe-seeds``
      - the random test passes at seeds 3, 10, 26 and 100, beyond the seeds 1 and 2 of sign-off
      - none, seen to fail at seed 100 on the RTL of commit 219829d
@@ -547,8 +554,8 @@ lock,design,bench,coverage,mutants``, the flow through placement with its stage 
 equivalence proof of the placed netlist against the RTL, ``signoff run --early`` on the placed DEF, the floorplan
 check, and the failing twins of the floorplan and stage checks. The stage checks fail on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. ``make signoff`` rebuilds
-both revisions from a clean checkout to GDS with the hand-off views, runs the command on each and then every own
-check above. Each miss stands in ``signoff/pending`` with its figure until it is fixed.
+both revisions from a clean checkout to GDS with the hand-off views, runs the command on each under the release
+bars and then every own check above. Each miss stands in ``signoff/pending`` with its figure until it is fixed.
 
 B0 ECO
 ------
