@@ -169,6 +169,7 @@ are those of *Replay queue plan*, section Sign-off.
        window than the RTL, so ``make model`` does not check the RTL's own rule.
      - minor
      - The pipeline model gains the RTL's rule (``RTL_RULES=1``), and ``make model`` runs it in four
-       configurations without an error. Deliberate fault 9 (no requeue bit in the rewrite cycle) is found;
-       fault 10 (a requeued head that waits for its producer) is not reached at the model's scale.
+       configurations without an error. Deliberate fault 9 (no requeue bit in the rewrite cycle) is found,
+       and fault 10 (a requeued head that waits for its producer) by the run ``rpq_pipeline_rtl_chain`` of four
+       rows with one miss slot and one issue slot.
      - ``make model`` (``rtl_*`` runs), testbench (``+test=second_miss``, random seeds)

@@ -8,9 +8,10 @@ one rule per clock cycle, so every rule below is stated at cycle accuracy, and b
 property: ownership, data, order and deadlock freedom.
 
 The models are checked with rumur. ``make model`` generates the verifiers in ``build/model/``, compiles them with
-``-O2 -mcx16`` and runs them with eight threads. It runs outside CI and fails when rumur is missing, when a model
-reports an error, or when a run exceeds five minutes. On a 15-core machine ``make model MODEL_THREADS=8`` took 16
-minutes, compiling included. The state counts and times below come from that run.
+``-O2 -mcx16`` and runs them with eight threads unless ``MODEL_THREADS`` says otherwise. It runs outside CI and
+fails when rumur is missing, when a model reports an error, or when a run exceeds five minutes. On the 15-core
+machine, shared with other jobs, ``make model MODEL_THREADS=4`` took 21 minutes, compiling included. The state
+counts and times below come from that run.
 
 Message model
 -------------
@@ -71,8 +72,8 @@ deadlock freedom                             from every state with no miss, resu
 
 The model has 81 programs. ``make model`` checks fourteen of them, chosen to cover a load that reads a load, two
 independent loads, consumers of both loads, chains three deep and a second load late in the program, in 2,080,622
-states and 166 seconds. All 81 programs run with ``MESSAGES_ALL=1 MODEL_TIMEOUT=1800`` and take 11,272,318 states and
-689 seconds without an error.
+states and 213 seconds. All 81 programs run with ``MESSAGES_ALL=1 MODEL_TIMEOUT=1800`` and take 11,272,318 states
+and 689 seconds without an error.
 
 Pipeline model
 --------------
@@ -146,7 +147,7 @@ the RTL (*Replay queue plan*, sections Queue and Arbiter). The two rules differ 
        poisoned head is held like any other.
 
 Each run limits the new rows issued, the rows marked again by choice and the replayed-load misses. ``make model``
-runs three configurations under each rule, and one more under the RTL's rule. In a queue of three rows the space
+runs three configurations under each rule, and two more under the RTL's rule. In a queue of three rows the space
 stall holds the scheduler whenever a row is queued, so the announce run leaves the space stall out, marks a new row
 only while a queue row is free, and lets the scheduler issue in any cycle. The queue and misses runs leave the
 scheduler at most one idle cycle while it may issue.
@@ -157,16 +158,21 @@ requeue bit in that cycle. The requeue run lets such a row merge later. It start
 a wrap, so that a producer row and its reader can lie in one bank, and it sets the starvation limit to 1, a legal
 ``LIMIT`` value. It also leaves out the space stall and lets the scheduler issue in any cycle.
 
+The chain run holds four rows and takes one miss slot and one issue slot, so that it fits in five minutes. It leaves
+out the space stall, sets the starvation limit to 1 and lets the scheduler idle at most five cycles while it may
+issue. It is the run that finds deliberate fault 10.
+
 ============  ====  ========  ============  ===========  ===========  =====  =========  =======
 run           rule  new rows  marked again  load misses  space stall  limit  states     seconds
 ============  ====  ========  ============  ===========  ===========  =====  =========  =======
-queue         own   5         1             0            yes          2      829,097    45
-misses        own   4         1             1            yes          2      2,346,510  118
-announce      own   3         0             0            no           2      531,330    31
-rtl_queue     RTL   5         1             0            yes          2      877,017    55
-rtl_misses    RTL   4         1             1            yes          2      2,463,004  151
-rtl_announce  RTL   3         0             0            no           2      558,066    35
-rtl_requeue   RTL   3         1             0            no           1      1,458,789  96
+queue         own   5         1             0            yes          2      829,097    60
+misses        own   4         1             1            yes          2      2,346,510  160
+announce      own   3         0             0            no           2      531,330    36
+rtl_queue     RTL   5         1             0            yes          2      877,017    65
+rtl_misses    RTL   4         1             1            yes          2      2,463,004  154
+rtl_announce  RTL   3         0             0            no           2      558,066    36
+rtl_requeue   RTL   3         1             0            no           1      1,458,789  103
+rtl_chain     RTL   4         1             0            no           1      1,357,162  112
 ============  ====  ========  ============  ===========  ===========  =====  =========  =======
 
 The run names in ``build/model/`` carry the prefix ``rpq_pipeline_``, and ``PIPELINE_RUNS`` selects a subset.
@@ -209,13 +215,41 @@ second producer. The model has one producer per row, and the requeue run reaches
 the other buffer and a starved cycle instead.
 
 The requeued head's exemption from its wait bit and from the head link check avoids a deadlock in a chain of three
-rows, each reading the one before. The first two rows are rewritten in place while the third is picked, so the
-third is requeued. When the first two are picked again after the third, the first sits behind the third in one
-buffer and the second waits for it at the other buffer head. The third, if it waited for the second, would never
-leave. For this the third row must stay buffered from before the second row's rewrite until the second row has
-been read again. No run reaches such a state, so deliberate fault 10 is not found. A run of four rows with fault
-10 (``ROWS=4 ISSUES=4 MISSES=0 SPACE=0 RTL_RULES=1``, one idle cycle, starvation limit 2) passed in 13,977,795
-states and 1,213 seconds, and is too large for ``make model``.
+rows, each reading the one before. The first two rows are rewritten in place while the third is picked, so the third
+is requeued. When the first two are picked again after the third, the first sits behind the third in one buffer and
+the second waits for it at the other buffer head. The third, if it waited for the second, would never leave.
+
+The requeue run does not reach this state with three rows. The chain run does, and one of its traces has four rows
+written in order, each reading the one before. The last row waits for a fill. The first row is marked again by
+choice and waits for the same fill, and the second is marked again because it read the first. The ranges of the miss
+and mark choices follow ``SLOTS`` and ``ISSUE``, so the chain run can take one miss slot and one issue slot, which
+keeps four rows within five minutes. With one issue slot every two rows share a mark, so two replayed rows never
+merge in one cycle.
+
+Before the chain run was found, the following sizes were tried for fault 10 under the RTL's rule with ``LIMIT=1
+MISSES=0 SPACE=0 REMARKS=1``. Each verifier was generated from ``model/rpq_pipeline.m`` with the constants set as
+``model/model.mk`` sets them, on the 15-core machine while other jobs ran. "Stopped" means that the run was ended at
+the time given without an error. The slots column gives the miss slots and the issue slots.
+
+====  ======  =====  ========  ==============  =====  ==========  ==========  =======  =======
+rows  window  slots  new rows  scheduler idle  fault  result      states      seconds  threads
+====  ======  =====  ========  ==============  =====  ==========  ==========  =======  =======
+3     4       2, 2   3         any             10     pass        1,458,773   110      4
+4     4       2, 2   4         any             10     stopped     13,260,000  900      4
+4     6       2, 2   4         any             10     stopped     8,810,000   900      2
+4     6       2, 2   6         at most 1       10     stopped     7,620,000   600      2
+4     6       2, 2   5         at most 2       10     stopped     8,810,000   600      2
+4     6       1, 1   4         any             10     deadlock    893,984     120      2
+4     6       1, 1   4         any             none   pass        5,853,411   643      4
+4     6       1, 1   4         at most 5       10     deadlock    204,036     13       4
+4     6       1, 1   4         at most 5       none   pass        4,729,487   537      4
+4     4       1, 1   4         at most 5       10     deadlock    86,170      5        4
+4     4       1, 1   4         at most 5       none   pass        1,357,162   137      4
+====  ======  =====  ========  ==============  =====  ==========  ==========  =======  =======
+
+The first row is the requeue run with fault 10, and the last two are the chain run. A window above six cycles
+cannot be checked, because a row is freed six cycles after its merge and the model then reports that a consumer may
+still need its spacing.
 
 Findings
 --------
@@ -254,7 +288,8 @@ Both rules belong to the model's own requeue rule. The RTL holds a poisoned head
 bit for a far row. Its wait bit covers only the producer rows that were already in the other buffer when the read
 landed, so a head never waits for a row picked after it, and a far row is picked only as the head. The runs under
 the RTL's rule pass, with no deadlock and no error, so the model finds no fault in the RTL's requeue rule at its
-scale. The bit on a row picked in the rewrite cycle is needed, as deliberate fault 9 shows in the requeue run.
+scale. The bit on a row picked in the rewrite cycle is needed, as deliberate fault 9 shows in the requeue run, and
+so is the requeued head's exemption, as deliberate fault 10 shows in the chain run.
 
 Rules the specification must state
 ----------------------------------
@@ -302,10 +337,10 @@ Deliberate faults
 -----------------
 
 Each model can be run with one wrong rule switched on. ``make model MESSAGES_BUG=n`` or ``make model
-PIPELINE_BUG=n`` selects the rule, and ``PIPELINE_RUNS`` can name the run that shows it, since the first failing
-run stops the target. Every wrong rule except pipeline fault 10 gives a counterexample. Faults 1 to 8 are given
-under the model's own rule and were not run under the RTL's. Fault 9 was run under both rules, and fault 10 under
-the RTL's rule only, since the model's own rule exempts a requeued head from everything anyway.
+PIPELINE_BUG=n`` selects the rule, and ``PIPELINE_RUNS`` can name the run that shows it, since the first failing run
+stops the target. Every wrong rule gives a counterexample. Faults 1 to 8 are given under the model's own rule and
+were not run under the RTL's. Fault 9 was run under both rules, and fault 10 under the RTL's rule only, since the
+model's own rule exempts a requeued head from everything anyway.
 
 ======================  ===========================================  ==========================================
 setting                 wrong rule                                   report
@@ -338,8 +373,8 @@ setting                 wrong rule                                   report
 ``PIPELINE_BUG=9``      a row picked in the rewrite cycle of its     a consumer row was reinserted before its
                         producer row takes no requeue bit            producer row (rtl_requeue run, 309,520
                                                                      states, and queue run)
-``PIPELINE_BUG=10``     a requeued head keeps its wait bit and the   none, every run under the RTL's rule
-                        head link check                              passes
+``PIPELINE_BUG=10``     a requeued head keeps its wait bit and the   the queue does not drain (rtl_chain run,
+                        head link check                              609,201 states)
 ======================  ===========================================  ==========================================
 
 With fault 9 the rtl_requeue run fails in the drain that the deadlock invariant runs from its last state. Row 1 has

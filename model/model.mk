@@ -10,7 +10,8 @@ PIPELINE_BUG ?= 0
 MESSAGES_ALL ?= 0
 
 PIPELINE_ALL := rpq_pipeline_queue rpq_pipeline_misses rpq_pipeline_announce \
-  rpq_pipeline_rtl_queue rpq_pipeline_rtl_misses rpq_pipeline_rtl_announce rpq_pipeline_rtl_requeue
+  rpq_pipeline_rtl_queue rpq_pipeline_rtl_misses rpq_pipeline_rtl_announce rpq_pipeline_rtl_requeue \
+  rpq_pipeline_rtl_chain
 
 # a subset of the pipeline runs, for example one run with a deliberate fault
 PIPELINE_RUNS ?= $(PIPELINE_ALL)
@@ -66,7 +67,9 @@ pipeline_check = $(if $(filter $(1),$(PIPELINE_RUNS)),$(call model_check,$(1)))
 # Each pipeline configuration runs under the model's own requeue rule and under the RTL's: five new rows with no
 # second miss, four new rows with one, and three new rows issued at any time without the space stall, so that new
 # issue meets replays in a queue of three rows. The requeue run takes the RTL's rule only, with three new rows
-# from row 1, one row marked again, no space stall and a starvation limit of 1.
+# from row 1, one row marked again, no space stall and a starvation limit of 1. The chain run takes the RTL's rule
+# with four rows, one miss slot and one issue slot, so that four rows fit in five minutes, and a scheduler that idles
+# at most five cycles.
 model-pipeline:
 	@[ -n "$(strip $(PIPELINE_RUNS))" ] || { echo "model-pipeline: PIPELINE_RUNS names no run"; exit 1; }
 	@for run in $(PIPELINE_RUNS); do \
@@ -79,6 +82,7 @@ model-pipeline:
 	$(call pipeline_source,rpq_pipeline_rtl_misses,RTL_RULES=1)
 	$(call pipeline_source,rpq_pipeline_rtl_announce,RTL_RULES=1 ISSUES=3 REMARKS=0 MISSES=0 SPACE=0 FREE_ISSUE=1)
 	$(call pipeline_source,rpq_pipeline_rtl_requeue,RTL_RULES=1 FIRST_ROW=1 LIMIT=1 ISSUES=3 MISSES=0 SPACE=0 FREE_ISSUE=1)
+	$(call pipeline_source,rpq_pipeline_rtl_chain,RTL_RULES=1 ROWS=4 SLOTS=1 ISSUE=1 LIMIT=1 ISSUES=4 MISSES=0 SPACE=0 GAP=5)
 	$(call model_compile,$(PIPELINE_RUNS))
 	$(call pipeline_check,rpq_pipeline_queue)
 	$(call pipeline_check,rpq_pipeline_misses)
@@ -87,3 +91,4 @@ model-pipeline:
 	$(call pipeline_check,rpq_pipeline_rtl_misses)
 	$(call pipeline_check,rpq_pipeline_rtl_announce)
 	$(call pipeline_check,rpq_pipeline_rtl_requeue)
+	$(call pipeline_check,rpq_pipeline_rtl_chain)

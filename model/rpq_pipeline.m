@@ -112,7 +112,7 @@ type
     remarks: 0..REMARKS;
     misses: 0..MISSES;
     decided: boolean;
-    exit_marks: 0..2;
+    exit_marks: 0..ISSUE;
     exit_mask: 0..SLOTS;
     exit_dep: 0..ROWS;
     exit_first: 0..4;
@@ -378,7 +378,7 @@ begin
   w.count := w.count + 1;
 end;
 
-procedure write_new(var w: world; r: row_t; marks: 0..2; mask: 0..SLOTS; p: 0..ROWS);
+procedure write_new(var w: world; r: row_t; marks: 0..ISSUE; mask: 0..SLOTS; p: 0..ROWS);
 var k: 0..ROWS-1;
 begin
   w.row[r].phase := waiting;
@@ -547,8 +547,8 @@ begin
   end;
 end;
 
-procedure cycle(var w: world; issue: 0..1; fill: 0..SLOTS; miss: 0..2*ROWS;
-                marks: 0..2; mask: 0..SLOTS; dep: 0..ROWS; first: 0..4; second: 0..4);
+procedure cycle(var w: world; issue: 0..1; fill: 0..SLOTS; miss: 0..SLOTS*ROWS;
+                marks: 0..ISSUE; mask: 0..SLOTS; dep: 0..ROWS; first: 0..4; second: 0..4);
 var
   written: array[row_t] of boolean;
   rewritten: array[row_t] of boolean;
@@ -912,7 +912,7 @@ end;
 
 -- environment of one cycle
 
-function miss_ok(w: world; miss: 0..2*ROWS): boolean;
+function miss_ok(w: world; miss: 0..SLOTS*ROWS): boolean;
 var r: row_t;
 begin
   if miss = 0 then
@@ -984,7 +984,7 @@ end;
 
 -- the scheduler leaves at most GAP cycles unused while it may issue
 
-function inputs_ok(w: world; issue: 0..1; fill: 0..SLOTS; miss: 0..2*ROWS): boolean;
+function inputs_ok(w: world; issue: 0..1; fill: 0..SLOTS; miss: 0..SLOTS*ROWS): boolean;
 begin
   return (issue = 0 | may_issue(w))
     & (issue = 1 | FREE_ISSUE = 1 | w.idle < GAP | !may_issue(w))
@@ -992,7 +992,7 @@ begin
     & miss_ok(w, miss);
 end;
 
-ruleset issue: 0..1; fill: 0..SLOTS; miss: 0..2*ROWS do
+ruleset issue: 0..1; fill: 0..SLOTS; miss: 0..SLOTS*ROWS do
   rule "cycle"
     (u.stage[7].kind = empty | u.decided) & inputs_ok(u, issue, fill, miss)
   ==>
@@ -1013,7 +1013,7 @@ end;
 
 -- a new row leaves the shadow with its marks, mask and producer, chosen here
 
-ruleset marks: 0..2; mask: 0..SLOTS; dep: 0..ROWS do
+ruleset marks: 0..ISSUE; mask: 0..SLOTS; dep: 0..ROWS do
   rule "new row leaves the shadow"
     u.stage[7].kind = new_issue & !u.decided
     & (marks != 0 | (mask = 0 & dep = ROWS))
