@@ -140,3 +140,36 @@ functional mode; hold is at the fast corner unless stated.
      - 76,807
      - 10,650 (cells)
      - `Supply margin <grid_margin.rst>`_
+   * - A0 whole run with --record, fresh checkout
+     - 6804237
+     - sign-off, SIGNOFF PASS
+     - +69.4 (sign-off, SS)
+     - 0
+     - +12.1 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 76,807
+     - 10,650 (cells)
+     - `Release 1.0 <release.rst>`_
+   * - B0 whole run with --record, fresh checkout
+     - 6804237
+     - sign-off, SIGNOFF PASS
+     - +69.4 (sign-off, SS)
+     - 0
+     - +6.4 (sign-off, FF, 10 ps uncertainty)
+     - not run (incremental)
+     - 0 (sign-off)
+     - 76,929
+     - 0.21% of instances touched
+     - `Release 1.0 <release.rst>`_
+   * - release: make signoff from a clean checkout, both revisions
+     - f6c4787
+     - sign-off --release, SIGNOFF PASS for A0 and B0
+     - +69.4 (A0), +69.4 (B0)
+     - 0
+     - +12.1 (A0), +6.4 (B0)
+     - 0
+     - 0 (sign-off)
+     - 76,807 (A0), 76,929 (B0)
+     - 10,650 (A0), 10,658 (B0)
+     - `Release 1.0 <release.rst>`_

@@ -97,6 +97,19 @@ that lands more than 10 ps from sign-off fails. The hand-off views are about 8 p
     caught as expected: setup WNS at SS -117.15 ps from doubled_cap.spef, sign-off +67.34 ps, 184.49 ps apart
     (at most 10): the read-back differs from sign-off
 
+On the 1.6 um top straps
+------------------------
+
+The release run, one ``make signoff`` in a fresh checkout of commit f6c4787 (run record *Release 1.0*), rebuilt both
+view sets from the sources on the layout with 1.6 um top straps and read them back. Every view read back, and the
+comparison gave::
+
+    PASS: setup WNS at SS +62.53 ps from rpq_a0_ss.spef, sign-off +69.40 ps, 6.87 ps apart (at most 10)
+    PASS: setup WNS at SS +62.53 ps from rpq_b0_ss.spef, sign-off +69.39 ps, 6.86 ps apart (at most 10)
+
+Both timings again find sign-off's worst path, now ``u_arbiter.exe_replay[0]`` to ``u_arbiter.replay_count[31]``.
+The abstract of that run leaves the keep-out open on M1 to M4 and the threshold implants.
+
 Run times
 ---------
 
@@ -122,5 +135,5 @@ Not run
 - Only the SS SPEF was timed. The TT and FF files come from the same extraction and were not read.
 - The shift SDC was read over the netlist but not timed.
 - The GDS holds the register files as empty cells, and a parent must merge their layout.
-- ``make signoff`` was not run. The view targets ran with the flow's stages held as built (``make -o`` on the A0
-  GDS and the B0 stamp), so they were not rebuilt from the sources.
+- The first read-back above ran with the flow's stages held as built (``make -o`` on the A0 GDS and the B0 stamp).
+  The release run rebuilt everything from the sources.
