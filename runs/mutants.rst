@@ -160,3 +160,6 @@ None of the reasons below was proved by a tool.
 The model's new producer order rule, a row that leaves before the first replay of a producer row that it read at
 first issue, was also run on the mutant bench as the check builds it. It fails on 9, 106, 112 and 28, which the
 link checks of ``dependent_chains`` catch as well.
+
+The whole A0 and B0 runs of *Release 1.0* (``make signoff`` at commit f6c4787) drew the same mutants and caught 29
+of 30 and 17 of 20 in each, with the same four survivors.
