@@ -31,7 +31,7 @@ the same run.
 | hold-buffer area | under 8% of cell area | 6.44% (`make checks`) | 6.44%, one hold buffer added (ECO report) |
 | SLVT cells | at most 35% | 2.08% (`make checks`) | 2.1% (ECO report) |
 | outline (die area) | at most 25,850 um2: 3:2 at 50% starting utilization, with 1% for rounding | 25,595 um2, 195.86 x 130.68 um, aspect 1.499 | frozen |
-| starting utilization | 50%, 3:2 outline | 50% of the core less the keep-out, from the scan netlist | frozen |
+| starting utilization | 50%, 3:2 outline | 50% of the core less the keep-out, from 8,605 um2 of scan cells and 2,809 um2 of SRAM; 55.1% once placed (`make check-floorplan`, CI run of c6a82f9) | frozen |
 | keep-out | about 8% of the outline, placement and M1-M4 | 8.03%, open on M1-M4 in the abstract | frozen |
 | signal layers | M1-M7, supply M8/M9 | routed M2-M7 | rerouted M2-M7 |
 | static IR drop per rail | at most 2% | VDD 1.02%, VSS 1.34% | VDD 1.02%, VSS 1.34% |
