@@ -8,8 +8,8 @@ straps of its own grid. A keep-out in the north-east corner is left for the core
 Revisions A0 and B0 share the outline, pins, clock tree and grid, and differ in their hold and transition repair.
 
 The behaviour of the ports is given in *Replay queue interface*, and the construction in *Replay queue plan*. The
-figures below come from the build of commit 16d6ca0 unless stated otherwise. Section Sources of the figures names
-the command behind each of them.
+figures below come from the release run, one ``make signoff`` in a fresh checkout of commit f6c4787, unless stated
+otherwise. Section Sources of the figures names the command behind each of them.
 
 Outline and pins
 ----------------
@@ -66,16 +66,16 @@ wires above it.
 =====  =========================================  ==============================================
 layer  signal wires over the keep-out             supply straps over the keep-out (VDD and VSS)
 =====  =========================================  ==============================================
-M5     311.5 um, 41 nets                          781.9 um
-M6     1,723.8 um, 63 nets                        734.3 um
-M7     118.7 um, 7 nets                           194.9 um
-M8     none                                       740.7 um
-M9     none                                       721.5 um
+M5     360.7 um, 44 nets                          781.9 um
+M6     1,670.1 um, 63 nets                        734.3 um
+M7     78.8 um, 6 nets                            194.9 um
+M8     none                                       742.5 um
+M9     none                                       723.0 um
 =====  =========================================  ==============================================
 
-The strip of 4.050 um between the keep-out and the east edge holds no rows, and its only wires on M1 to M4 are
-1.5 um of one M3 net. The strip to the north edge holds eight rows of cells and 35.6 um of wire on M2 to M4. A
-connection to the sensor from outside the block must cross one of these strips.
+The strip of 4.050 um between the keep-out and the east edge holds no rows and no wire on M1 to M4. The strip to
+the north edge holds eight rows of cells and 58.0 um of wire on M2 to M4. A connection to the sensor from outside
+the block must cross one of these strips.
 
 The abstract view (``rpq_a0.lef``, ``rpq_b0.lef``) obstructs the whole outline on M5 to M9. On M1 to M4 and the
 threshold-implant layers it obstructs the outline less the keep-out, so that a parent's sensor can be placed and
@@ -85,7 +85,7 @@ Supply
 ------
 
 The block has no supply pins on its edges. VDD and VSS reach it through its own straps on M8 and M9, on which the
-parent lands its feed. Both layers carry straps of 1.2 um every 5.4 um for each rail, VDD and VSS alternating every
+parent lands its feed. Both layers carry straps of 1.6 um every 5.4 um for each rail, VDD and VSS alternating every
 2.7 um.
 
 =====  ============  ======  ===============================================  ======
@@ -113,8 +113,8 @@ because sign-off counts each register file at 6.4 mW, its Liberty clock power an
 ========  ===========================  ===========================  ===========================================
 rail      A0                           B0                           worst point in A0
 ========  ===========================  ===========================  ===========================================
-VDD       1.20% (8.43 mV)              1.21%                        register file ``u_sram_odd_2``, south row
-VSS       1.85% (12.9 mV)              1.85%                        register file ``u_sram_odd_3``, south row
+VDD       1.02% (7.15 mV)              1.02%                        register file ``u_sram_odd_2``, south row
+VSS       1.34% (9.39 mV)              1.34%                        register file ``u_sram_odd_3``, south row
 ========  ===========================  ===========================  ===========================================
 
 Clocks
@@ -138,18 +138,18 @@ the other two. The offsets below are what the layout allows on top of the 32 ps 
 ======  ===================  ===================  ===================  ===================
 corner  A0 lag at most       A0 lead at most      B0 lag at most       B0 lead at most
 ======  ===================  ===================  ===================  ===================
-ss      34.7 ps              137.4 ps             29.7 ps              132.4 ps
-tt      22.3 ps              95.6 ps              17.3 ps              90.6 ps
-ff      12.6 ps              68.3 ps              7.6 ps               63.3 ps
+ss      30.2 ps              140.9 ps             25.2 ps              135.9 ps
+tt      20.9 ps              97.9 ps              15.9 ps              92.9 ps
+ff      13.9 ps              69.7 ps              8.9 ps               64.7 ps
 ======  ===================  ===================  ===================  ===================
 
 At every corner the lag is bound by the hold of paths from ``clk`` registers into the AXI registers, and the lead
 by the hold of paths from ``axi_clk`` registers into the core. At ff these are the counter read-out from
 ``u_arbiter.stall_count[31]`` into ``u_axi.s_axi_rdata[31]`` and the ``LIMIT`` bit ``u_axi.limit_register[7]`` into
-``u_arbiter.consecutive[4]``. Sign-off, with its own extraction, times the first of them at 13.6 ps in its
+``u_arbiter.consecutive[4]``. Sign-off, with its own extraction, times the first of them at 14.7 ps in its
 shift-mode hold report for A0 at ff, where the clocks relate at that edge as they do here. The fast corner sets the
-requirement. For B0 the ``axi_clk`` edge must reach its pin between 63.3 ps before and 7.6 ps after the ``clk`` edge
-at its pin, and for A0 between 68.3 ps before and 12.6 ps after.
+requirement. For B0 the ``axi_clk`` edge must reach its pin between 64.7 ps before and 8.9 ps after the ``clk`` edge
+at its pin, and for A0 between 69.7 ps before and 13.9 ps after.
 
 The insertion delay counts from the clock edge at the pin to the register clock pins, each taken midway between its
 early and late arrival. The pins are driven by ``BUFx4_ASAP7_75t_L``, the driving cell of the sign-off constraints,
@@ -159,25 +159,25 @@ and its delay into the pin's net is part of the figure. A0 and B0 share the tree
 corner  ``clk``, 11,096 registers             ``clk``, 24 register-file pins     ``axi_clk``, 72 registers
         min / mean / max                      min / mean / max (estimate)        min / mean / max
 ======  ====================================  =================================  ==================================
-ss      216.6 / 229.7 / 242.4 ps              228.0 / 235.4 / 242.7 ps           223.1 / 225.0 / 226.5 ps
-tt      156.7 / 166.9 / 179.0 ps              168.5 / 173.5 / 180.0 ps           163.5 / 164.8 / 165.9 ps
-ff      122.9 / 131.9 / 144.1 ps              134.8 / 139.3 / 145.1 ps           128.1 / 129.2 / 130.3 ps
+ss      209.8 / 222.9 / 233.2 ps              217.4 / 228.9 / 239.4 ps           216.9 / 222.4 / 226.8 ps
+tt      153.2 / 162.7 / 172.4 ps              160.8 / 169.7 / 178.2 ps           159.2 / 162.9 / 166.1 ps
+ff      121.7 / 129.3 / 139.0 ps              128.6 / 137.3 / 145.0 ps           124.8 / 127.8 / 130.4 ps
 ======  ====================================  =================================  ==================================
 
 The register-file clock pins take their capacitance from the typical-only Liberty view at all three corners, and
 their figures are therefore estimates. The ``axi_clk`` tree has six ``BUFx4`` delay buffers at its root, which bring
-its mean within 10 ps of the core tree's. The mean of ``axi_clk`` lies 4.7 ps (ss), 2.1 ps (tt) and 2.6 ps (ff)
-before that of ``clk``. The worst transition on a clock pin is 64.5 ps at ss.
+its mean within 10 ps of the core tree's. The mean of ``axi_clk`` lies 0.4 ps before that of ``clk`` at ss, 0.2 ps
+after it at tt and 1.6 ps before it at ff. The worst transition on a clock pin is 68.1 ps at ss.
 
 Port budgets
 ------------
 
 Each budget counts from the mean clock arrival at the registers of its clock. The constraints take it from
 sign-off's ``at_mean_arrival``, which names as reference the register whose arrival lies nearest that mean at every
-corner. The reference therefore follows the tree. The mean lies 229.7 ps (ss), 166.9 ps (tt) and 131.9 ps (ff) after
-the ``clk`` edge at its pin, and 225.0, 164.8 and 129.2 ps after the ``axi_clk`` edge. The port registers lie close to
-it. At ss the 1,160 port registers of ``clk`` have a mean of 229.3 ps (218.1 to 238.3 ps) and the 70 of ``axi_clk``
-225.0 ps.
+corner. The reference therefore follows the tree. The mean lies 222.9 ps (ss), 162.7 ps (tt) and 129.3 ps (ff) after
+the ``clk`` edge at its pin, and 222.4, 162.9 and 127.8 ps after the ``axi_clk`` edge. The port registers lie close to
+it. At ss the 1,160 port registers of ``clk`` have a mean of 222.8 ps (212.9 to 232.8 ps) and the 70 of ``axi_clk``
+222.6 ps.
 
 An input budget is the latest arrival at the pin after the reference, and an output budget is the time that the
 receiver needs before the next reference. The minimum delays are 0. An input may change from the reference on,
@@ -186,13 +186,13 @@ and an output holds its value until then. Inputs are driven by ``BUFx4_ASAP7_75t
 ==================================  =====  ===========  ============  ============================================
 ports                               edge   clock        budget        at ss, after the edge at the clock pin
 ==================================  =====  ===========  ============  ============================================
-``iss_*``                           west   ``clk``      430 ps in     stable by 659.7 ps
-``sched_*``                         west   ``clk``      540 ps out    valid by 761.0 ps
-``exe_*``                           east   ``clk``      480 ps out    valid by 821.0 ps
-``ld_*``                            north  ``clk``      590 ps in     stable by 819.7 ps
-``fill_*``                          north  ``clk``      480 ps in     stable by 709.7 ps
-``s_axi_*``                         south  ``axi_clk``  1,070 ps      inputs stable by 1,295.0 ps, outputs
-                                                                      valid by 1,297.6 ps
+``iss_*``                           west   ``clk``      430 ps in     stable by 652.9 ps
+``sched_*``                         west   ``clk``      540 ps out    valid by 754.2 ps
+``exe_*``                           east   ``clk``      480 ps out    valid by 814.2 ps
+``ld_*``                            north  ``clk``      590 ps in     stable by 812.9 ps
+``fill_*``                          north  ``clk``      480 ps in     stable by 702.9 ps
+``s_axi_*``                         south  ``axi_clk``  1,070 ps      inputs stable by 1,292.4 ps, outputs
+                                                                      valid by 1,295.0 ps
 ``scan_en``, ``scan_in[0:14]``,     south  ``clk``      535.65 ps     half the period, functional mode
 ``scan_out[0:14]``
 ``scan_in[15]``, ``scan_out[15]``   south  ``axi_clk``  1,071.3 ps    half the period, functional mode
@@ -290,21 +290,22 @@ Power
 -----
 
 Sign-off's power check runs the testbench's workload on the routed netlist for 6,857.6 ns at the typical corner, in
-the functional mode with ``clk`` at its constrained period. It gives 96.54 mW for A0, and the whole B0 run gave
-96.56 mW. The register files count at 6.4 mW each, their Liberty clock power and the 1.2 mW of the limits, so their
-share and the total are estimates.
+the functional mode with ``clk`` at its constrained period. It gives 96.52 mW for A0 and 96.53 mW for B0. The
+register files count at 6.4 mW each, their Liberty clock power and the 1.2 mW of the limits, so their share and the
+total are estimates.
 
-=================================  ==========
-group (A0)                         power
-=================================  ==========
-register files, 12 (estimate)      76.25 mW
-combinational cells                9.94 mW
-sequential cells                   6.80 mW
-clock network                      3.55 mW
-total (estimate)                   96.54 mW
-=================================  ==========
+=================================  ==========  ==========
+group                              A0          B0
+=================================  ==========  ==========
+register files, 12 (estimate)      76.25 mW    76.25 mW
+combinational cells                10.02 mW    10.04 mW
+sequential cells                   6.82 mW     6.82 mW
+clock network                      3.42 mW     3.42 mW
+total (estimate)                   96.52 mW    96.53 mW
+=================================  ==========  ==========
 
-The standard cells draw 20.29 mW, of which 0.12 mW is leakage. The workload takes 662.1 nJ.
+The standard cells draw 20.27 mW in A0 and 20.28 mW in B0, of which 0.12 mW is leakage. The workload takes 661.9 nJ
+in A0 and 662.0 nJ in B0.
 
 A0 and B0
 ---------
@@ -323,15 +324,15 @@ setup uncertainty              32 ps                                32 ps
 maximum transition             150 ps                               100 ps
 frozen                                                              logic, clock tree, register files,
                                                                     ports, pins and their order, outline
-ECO cells                                                           129 added (122 transition buffers,
-                                                                    7 hold buffers), 50 resized, none
-                                                                    removed, 5 moved by at most 1.512 um,
-                                                                    0.23% of 77,106 instances
-setup slack at ss              +67.3 ps                             +67.4 ps
-hold slack at ff               +11.9 ps                             +5.4 ps
-worst transition at ss         125.0 ps                             98.7 ps
-``axi_clk`` lag allowed, ff    12.6 ps                              7.6 ps
-power at the workload          96.54 mW                             96.56 mW
+ECO cells                                                           122 added (121 transition buffers,
+                                                                    1 hold buffer), 42 resized, none
+                                                                    removed, 2 moved by at most 1.620 um,
+                                                                    0.21% of 76,819 instances
+setup slack at ss              +69.4 ps                             +69.4 ps
+hold slack at ff               +12.1 ps                             +6.4 ps
+worst transition at ss         144.7 ps                             94.9 ps
+``axi_clk`` lag allowed, ff    13.9 ps                              8.9 ps
+power at the workload          96.52 mW                             96.53 mW
 views                          ``build/rpq/views/rpq_a0_*``         ``build/rpq_b0/views/rpq_b0_*``
 =============================  ===================================  ===================================
 
@@ -340,29 +341,33 @@ The B0 rules and the repair are described in *Replay queue plan*, section B0 ECO
 Sources of the figures
 ----------------------
 
-The A0 database is ``build/rpq/final.def`` from ``make final`` and the B0 database ``build/rpq_b0/final.def`` from
-``make b0``, both at commit 16d6ca0.
+The release run is one ``make signoff`` in a fresh checkout of commit f6c4787 with an empty build folder. It built
+the A0 database ``build/rpq/final.def`` (``make final``) and the B0 database ``build/rpq_b0/final.def`` (``make b0``),
+ran ``signoff run --release`` on each and then the project's own checks. The rows marked by hand were run on another
+build whose routed DEFs and SPEF files are identical byte for byte to those of the release run.
 
 ==================================  ===========================================================================
 figures                             command and database
 ==================================  ===========================================================================
-outline, pins, keep-out, straps     ``make boundary``, which runs ``scripts/boundary.py`` on both routed DEFs,
-                                    and on the placed A0 DEF for the routing blockages
-insertion delay, budget reference,  ``make clock-insertion``, which runs ``scripts/clock_insertion.tcl`` in
-offsets between the clock pins and  openroad, one session for each revision and corner, with the corner's
-their bounding paths                Liberty, the revision's functional constraints and the corner's SPEF from
-                                    ``make views`` and ``make views-b0``
-port registers, clock transition    ``make check-clocks`` at ss on A0, and with ``CHECK_DEF`` and
-                                    ``CLOCK_SPEF`` on B0
-scan chains                         ``scripts/scan_chains.tcl`` on both routed DEFs, as ``make check-scan``
-                                    runs it
-A0 power                            ``signoff run signoff/rpq.toml --only power``
-slacks, transition, IR drop,        the whole runs ``signoff run signoff/rpq.toml --record`` on the layout of
-B0 power                            commit 14f65dd and ``signoff run signoff/rpq_b0.toml --record`` on its ECO
-                                    (commit b52152c)
-sign-off's hold of the read-out     ``signoff run signoff/rpq.toml --only slack`` on the A0 database, as
-path                                ``make views`` runs it, report ``timing/shift/FF/hold.rpt``
-ECO cells                           ``make b0-disturbance`` and the ECO's log
+outline, pins, keep-out, straps     ``make boundary`` in the release run, which runs ``scripts/boundary.py`` on
+                                    both routed DEFs, and on the placed A0 DEF for the routing blockages
+insertion delay, budget reference,  ``make clock-insertion`` in the release run, which runs
+offsets between the clock pins and  ``scripts/clock_insertion.tcl`` in openroad, one session for each revision
+their bounding paths                and corner, with the corner's Liberty, the revision's functional
+                                    constraints and the corner's SPEF from ``make views`` and ``make views-b0``
+port registers, clock transition    ``make check-clocks`` at ss on A0 in the release run, and by hand with
+                                    ``CHECK_DEF`` and ``CLOCK_SPEF`` on B0, which gives the same figures
+scan chains                         ``make check-scan`` on A0 in the release run, and by hand with
+                                    ``CHECK_DEF`` on B0, each tracing the chains with ``scripts/scan_chains.tcl``
+                                    and shifting them in simulation
+slacks, transition, IR drop,        the release run's ``signoff run signoff/rpq.toml --release`` (A0) and
+power                               ``signoff run signoff/rpq_b0.toml --release`` (B0), checks slack,
+                                    electrical, ir and power
+sign-off's hold of the read-out     the same A0 sign-off run, report ``timing/shift/FF/hold.rpt``
+path
+ECO cells                           ``make b0-disturbance`` in the release run, and the ECO's log of the same
+                                    run (``build/rpq/logs/b0_eco.log``) for the split into transition and hold
+                                    buffers
 shift-mode reach of the timer       ``scripts/clock_insertion.tcl`` by hand with ``constraints/rpq_shift.sdc`` at
                                     ff on A0, which stops at the registers that no rising edge reaches
 ==================================  ===========================================================================
