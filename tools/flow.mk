@@ -9,7 +9,8 @@ SYNTHESIZE = gatesyn tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) > $(L
 
 # ORFS steps on the router
 ROUTER_EXE := $(shell command -v laypnr)
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+FLOW_CONFIG ?= flow/config.mk
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(abspath $(ORFS_DIR)) OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS) FLOW_HOME=$(FLOW_HOME)
 ROUTER = $(ROUTER_EXE) -threads $(THREADS) -exit
 
