@@ -5,16 +5,37 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+# A0 by default. GRADE=1ghz lays out the 1.0 GHz grade from A0's synthesis netlist with the same stages and hooks,
+# in a build folder of its own, with its own constraints and the few settings of flow/config_1ghz.mk.
+GRADE ?=
+ifeq ($(GRADE),)
+REVISION := a0
 BUILD := build/rpq
+FUNC_SDC := constraints/rpq_func.sdc
+SHIFT_SDC := constraints/rpq_shift.sdc
+LAYOUT_SETTINGS := flow/config.mk
+SIGNOFF_CONFIG := signoff/rpq.toml
+SIGNOFF_FILES := signoff/rpq.toml signoff/rpq.limits.toml signoff/rpq_common.toml
+else ifeq ($(GRADE),1ghz)
+REVISION := 1ghz
+BUILD := build/rpq_1ghz
+FUNC_SDC := constraints/rpq_1ghz_func.sdc
+SHIFT_SDC := constraints/rpq_1ghz_shift.sdc
+LAYOUT_SETTINGS := flow/config.mk flow/config_1ghz.mk
+FLOW_CONFIG := flow/config_1ghz.mk
+SIGNOFF_CONFIG := signoff/rpq_1ghz.toml
+SIGNOFF_FILES := signoff/rpq_1ghz.toml signoff/rpq_1ghz.limits.toml signoff/rpq_common.toml
+else
+$(error GRADE is empty for A0 or 1ghz, not $(GRADE))
+endif
+
 LOG_DIR := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
-SYNTH_DIR := $(BUILD)/synth
+SYNTH_DIR := build/rpq/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/rpq.v
 ORFS_DIR := $(BUILD)/orfs
 RESULTS := $(ORFS_DIR)/results/asap7/rpq/base
 EQ_DIR := $(BUILD)/equivalence
-FUNC_SDC := constraints/rpq_func.sdc
-SHIFT_SDC := constraints/rpq_shift.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include tools/flow.mk
@@ -30,8 +51,8 @@ EQ_LIBS := $(SLOW_LIBS)
 LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
-FLOORPLAN_HOOKS := flow/config.mk flow/rc.tcl flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_HOOKS := flow/config.mk flow/pins.tcl flow/scan_stitch.tcl
+FLOORPLAN_HOOKS := $(LAYOUT_SETTINGS) flow/rc.tcl flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+PLACE_HOOKS := $(LAYOUT_SETTINGS) flow/pins.tcl flow/scan_stitch.tcl
 PLACED_DEF := $(BUILD)/place.def
 DEF ?= $(PLACED_DEF)
 
@@ -56,7 +77,8 @@ $(STAMPS)/layout_tool: FORCE
 	@{ echo '$(filter-out NUM_CORES=%,$(ORFS))'; echo '$(filter-out -threads $(THREADS),$(ROUTER))'; $(TOOL_VERSIONS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# synthesis
+# synthesis, which the grade takes from A0
+ifeq ($(GRADE),)
 $(STAMPS)/synth: design.json $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(STAMPS)/synthesis_tool FORCE
 	$(stamp)
 
@@ -66,6 +88,12 @@ $(SYNTH_NETLIST): $(STAMPS)/synth
 	@grep -E '^(cells|registers|area|worst slack)' $(SYNTH_DIR)/results.txt
 
 synth: $(SYNTH_NETLIST)
+else
+$(SYNTH_NETLIST): FORCE
+	@$(MAKE) --no-print-directory GRADE= synth
+
+synth: $(SYNTH_NETLIST)
+endif
 
 # floorplan: outline, scan swap, register files, keep-out, taps and grid
 $(STAMPS)/floorplan: $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOORPLAN_HOOKS) $(STAMPS)/layout_tool FORCE
@@ -87,7 +115,7 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # repair and detailed placement
-$(STAMPS)/place: $(RESULTS)/3_3_place_gp.odb flow/config.mk $(STAMPS)/layout_tool FORCE
+$(STAMPS)/place: $(RESULTS)/3_3_place_gp.odb $(LAYOUT_SETTINGS) $(STAMPS)/layout_tool FORCE
 	$(stamp)
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place
@@ -105,7 +133,7 @@ $(PLACED_DEF): $(STAMPS)/place_def
 place: $(PLACED_DEF)
 
 # clock tree, with the register files hung on the register tree and timing repaired against the tree
-CTS_HOOKS := flow/config.mk flow/rc.tcl flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_report.tcl
+CTS_HOOKS := $(LAYOUT_SETTINGS) flow/rc.tcl flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_report.tcl
 
 $(STAMPS)/cts: $(RESULTS)/3_place.odb $(CTS_HOOKS) $(FUNC_SDC) $(STAMPS)/layout_tool FORCE
 	$(stamp)
@@ -116,7 +144,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 cts: $(RESULTS)/4_cts.odb
 
 # global route with repair, judged by its congestion report before detailed routing
-$(STAMPS)/grt: $(RESULTS)/4_cts.odb flow/config.mk flow/fastroute.tcl $(STAMPS)/layout_tool FORCE
+$(STAMPS)/grt: $(RESULTS)/4_cts.odb $(LAYOUT_SETTINGS) flow/fastroute.tcl $(STAMPS)/layout_tool FORCE
 	$(stamp)
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
@@ -129,7 +157,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
 grt: $(RESULTS)/5_1_grt.odb
 
 # detailed route and fill
-$(STAMPS)/route: $(RESULTS)/5_1_grt.odb flow/config.mk $(STAMPS)/layout_tool FORCE
+$(STAMPS)/route: $(RESULTS)/5_1_grt.odb $(LAYOUT_SETTINGS) $(STAMPS)/layout_tool FORCE
 	$(stamp)
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route
@@ -141,7 +169,7 @@ route: $(RESULTS)/5_route.odb
 FINAL_DEF := $(BUILD)/final.def
 FINAL_GDS := $(BUILD)/final.gds
 
-$(STAMPS)/final: $(RESULTS)/5_route.odb flow/config.mk flow/layer_rc.tcl flow/final_report.tcl flow/clock_report.tcl $(STAMPS)/layout_tool FORCE
+$(STAMPS)/final: $(RESULTS)/5_route.odb $(LAYOUT_SETTINGS) flow/layer_rc.tcl flow/final_report.tcl flow/clock_report.tcl $(STAMPS)/layout_tool FORCE
 	$(stamp)
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final
@@ -174,7 +202,7 @@ check-bumps-bad: $(FINAL_DEF)
 # constraints, which would otherwise be counted into every arc from the clock port.
 VIEWS := $(BUILD)/views
 VIEWS_WORK := $(BUILD)/views_work
-VIEWS_SLACK := build/views-slack-a0
+VIEWS_SLACK := build/views-slack-$(REVISION)
 
 # The read-back's setup WNS at SS must lie within 10 ps of sign-off's figure. The router's extraction puts about 9%
 # more capacitance on the wires than sign-off's own, which costs the read-back about 8 ps at SS. The same netlist
@@ -246,21 +274,21 @@ $(STAMPS)/views: $(RESULTS)/6_final.gds flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) 
 	$(stamp)
 
 $(VIEWS)/done: $(STAMPS)/views
-	$(call write_views,a0,$(RESULTS),$(FUNC_SDC),$(SHIFT_SDC),$(VIEWS),$(VIEWS_WORK))
+	$(call write_views,$(REVISION),$(RESULTS),$(FUNC_SDC),$(SHIFT_SDC),$(VIEWS),$(VIEWS_WORK))
 	touch $@
 
 # sign-off's setup figure on the same layout
-$(STAMPS)/views_slack: $(FINAL_DEF) signoff/rpq.toml signoff/rpq.limits.toml signoff/rpq_common.toml $(FUNC_SDC) $(SHIFT_SDC) FORCE
+$(STAMPS)/views_slack: $(FINAL_DEF) $(SIGNOFF_FILES) $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(stamp)
 
 $(VIEWS_WORK)/signoff_setup_ps.txt: $(STAMPS)/views_slack
-	$(call signoff_setup,signoff/rpq.toml,$(VIEWS_SLACK))
+	$(call signoff_setup,$(SIGNOFF_CONFIG),$(VIEWS_SLACK))
 
 $(STAMPS)/views_check: $(STAMPS)/views $(VIEWS_WORK)/signoff_setup_ps.txt $(VIEW_CHECKS) FORCE
 	$(stamp)
 
 $(VIEWS_WORK)/checked: $(VIEWS)/done $(STAMPS)/views_check
-	$(call check_views,a0,$(VIEWS),$(VIEWS_WORK))
+	$(call check_views,$(REVISION),$(VIEWS),$(VIEWS_WORK))
 	touch $@
 
 views-check: $(VIEWS_WORK)/checked
@@ -268,8 +296,8 @@ views-check: $(VIEWS_WORK)/checked
 # the same comparison must fail on the SS SPEF with every capacitance doubled
 views-check-bad: $(VIEWS)/done $(VIEWS_WORK)/signoff_setup_ps.txt
 	@awk '/^\*D_NET/ {$$3 *= 2} /^\*CAP/ {cap = 1} /^\*(RES|END)/ {cap = 0} cap && NF >= 3 {$$NF *= 2} {print}' \
-		$(VIEWS)/rpq_a0_ss.spef > $(VIEWS_WORK)/doubled_cap.spef
-	@if $(call read_back,a0,$(VIEWS),$(VIEWS_WORK),$(VIEWS_WORK)/doubled_cap.spef,$(VIEWS_WORK)/timing_bad.log); then \
+		$(VIEWS)/rpq_$(REVISION)_ss.spef > $(VIEWS_WORK)/doubled_cap.spef
+	@if $(call read_back,$(REVISION),$(VIEWS),$(VIEWS_WORK),$(VIEWS_WORK)/doubled_cap.spef,$(VIEWS_WORK)/timing_bad.log); then \
 		echo "views-check passed a SPEF with doubled capacitance"; exit 1; fi
 	@grep -m1 '^FAIL: .*differs from sign-off' $(VIEWS_WORK)/timing_bad.log | sed 's/^FAIL: /caught as expected: /'
 
@@ -342,7 +370,7 @@ equivalence: $(EQ_DIR)/pass
 
 # sign-off's early checks on the placed layout
 early: $(DEF)
-	signoff run signoff/rpq.toml --early $(DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(DEF)
 
 # floorplan and scan targets
 check-floorplan: $(DEF)

@@ -1,0 +1,20 @@
+# the 1.0 ghz grade: a0's flow and hooks, with the differences below
+include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/rpq_1ghz_func.sdc
+export FUNC_SDC = $(PROJECT_DIR)/constraints/rpq_1ghz_func.sdc
+
+# A0's outline, given rather than derived from the netlist, so that pins, keep-out, straps and bump sites land
+# where A0 has them and either grade fits the same place in the core
+export PRE_FLOORPLAN_TCL =
+export DIE_AREA = 0 0 195.858 130.68
+export CORE_AREA = 1.08 1.08 194.778 129.6
+
+# Hold is repaired 5 ps over the 10 ps uncertainty of the constraints. A0's flow repaired to 15 ps over 5 ps and
+# sign-off read 2.9 ps less at FF, so 5 ps covers that difference, where A0's 15 ps padded most of its 8,460 hold
+# buffers onto paths that already met.
+export HOLD_SLACK_MARGIN = 5
+
+# Repair holds slew 5% inside the 100 ps limit, because routed wires add to what placement estimates. The B0 ECO
+# repaired at the same margin and sign-off read 94.9 ps.
+export SLEW_MARGIN = 5
