@@ -18,3 +18,8 @@ export HOLD_SLACK_MARGIN = 5
 # Repair holds slew 5% inside the 100 ps limit, because routed wires add to what placement estimates. The B0 ECO
 # repaired at the same margin and sign-off read 94.9 ps.
 export SLEW_MARGIN = 5
+
+# Timing-driven global placement weights nets but keeps none of its own buffers. On the grade's first layout its
+# two repair passes, run while cells still move, left 19,749 buffers, where one repair of the finished placement
+# meets the same limits with about 10,600; setup repair after the tree then buffers for timing.
+export GPL_KEEP_OVERFLOW = 0
