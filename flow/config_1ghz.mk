@@ -23,3 +23,7 @@ export SLEW_MARGIN = 5
 # two repair passes, run while cells still move, left 19,749 buffers, where one repair of the finished placement
 # meets the same limits with about 10,600; setup repair after the tree then buffers for timing.
 export GPL_KEEP_OVERFLOW = 0
+
+# A0's pins as its pin placement left them, placed with the floorplan, so that either grade fits the same place in
+# the core; with these the flow places no pins of its own
+export FOOTPRINT_TCL = $(PROJECT_DIR)/build/rpq/orfs/results/asap7/rpq/base/3_2_place_iop.tcl
