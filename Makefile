@@ -197,17 +197,22 @@ check-bumps-bad: $(FINAL_DEF)
 		echo "check-bumps passed a moved bump"; exit 1; fi
 	@sed 's/^FAIL: /caught as expected: /' $(LOG_DIR)/check_bumps_bad.log
 
-# Hand-off views. Each corner is written in a session of its own, because with several corners loaded a view takes
-# the slow clock to output at the fast corner too. The Liberty views are timed without the driving cell of the
-# constraints, which would otherwise be counted into every arc from the clock port.
+# Hand-off views. Each corner's Liberty view is written in a router session of its own, because with several corners
+# loaded a view takes the slow clock to output at the fast corner too. The Liberty views are timed without the
+# driving cell of the constraints, which would otherwise be counted into every arc from the clock port.
+# The SPEF views come from flow/spef.tcl in openroad on the routed DEF, the extraction that sign-off times with. The
+# router's own extraction, which flow/views.tcl keeps in its work folder for the Liberty timing, puts about 9% more
+# capacitance on the wires. ASAP7 has one set of extraction rules, with no corner in them, so one extraction is the
+# SPEF of every corner and is copied to the three names.
 VIEWS := $(BUILD)/views
 VIEWS_WORK := $(BUILD)/views_work
 VIEWS_SLACK := build/views-slack-$(REVISION)
 
-# The read-back's setup WNS at SS must lie within 10 ps of sign-off's figure. The router's extraction puts about 9%
-# more capacitance on the wires than sign-off's own, which costs the read-back about 8 ps at SS. The same netlist
-# and SDC timed with sign-off's SPEF give its figure to within 0.01 ps.
-VIEW_TOLERANCE_PS := 10
+# The read-back's setup WNS at SS must lie within 0.5 ps of sign-off's figure. The hand-off SPEF is sign-off's own
+# extraction, and the read-back gave sign-off's figure to within 0.01 ps on A0 and B0, so 0.5 ps covers the rounding
+# of both figures and nothing else. The router's extraction, with about 9% more capacitance on the wires, read about
+# 7 ps low, so a SPEF with about 0.7% more or less capacitance than sign-off's would already fail.
+VIEW_TOLERANCE_PS := 0.5
 
 VIEW_CHECKS := scripts/read_gds.py scripts/read_view.tcl scripts/view_timing.tcl
 
@@ -227,9 +232,15 @@ define write_views
 		lef=; [ $$corner = ss ] && lef=$(5)/rpq_$(1).lef; \
 		echo "$(1) views at $$corner"; \
 		ODB=$(2)/6_final.odb LIBS="$$libs" SDC=$(6)/liberty_func.sdc RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-			SPEF=$(5)/rpq_$(1)_$$corner.spef LIBERTY=$(5)/rpq_$(1)_$${corner}_$$pvt.lib LEF=$$lef \
+			SPEF=$(6)/liberty_$$corner.spef LIBERTY=$(5)/rpq_$(1)_$${corner}_$$pvt.lib LEF=$$lef \
 			$(ROUTER) flow/views.tcl > $(6)/write_$$corner.log 2>&1 || { tail -20 $(6)/write_$$corner.log; exit 1; }; \
 	done
+	@echo "$(1) SPEF"
+	LEFS="$(LEFS)" DEF=$(2)/6_final.def RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$(5)/rpq_$(1)_ss.spef \
+		openroad -no_splash -threads $(THREADS) -exit flow/spef.tcl > $(6)/write_spef.log 2>&1 \
+		|| { tail -20 $(6)/write_spef.log; exit 1; }
+	cp $(5)/rpq_$(1)_ss.spef $(5)/rpq_$(1)_tt.spef
+	cp $(5)/rpq_$(1)_ss.spef $(5)/rpq_$(1)_ff.spef
 	cp $(2)/6_final.gds $(5)/rpq_$(1).gds
 	cp $(2)/6_final.v $(5)/rpq_$(1).v
 	$(call flat_sdc,$(3)) > $(5)/rpq_$(1)_func.sdc
@@ -270,7 +281,7 @@ define check_views
 	@grep -h '^PASS' $(3)/timing.log
 endef
 
-$(STAMPS)/views: $(RESULTS)/6_final.gds flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(STAMPS)/layout_tool FORCE
+$(STAMPS)/views: $(RESULTS)/6_final.gds flow/views.tcl flow/spef.tcl $(FUNC_SDC) $(SHIFT_SDC) $(STAMPS)/layout_tool FORCE
 	$(stamp)
 
 $(VIEWS)/done: $(STAMPS)/views

@@ -266,7 +266,7 @@ Timing views
 ------------
 
 ``make views`` writes the A0 views into ``build/rpq/views`` and ``make views-b0`` the B0 views into
-``build/rpq_b0/views``. Each corner has its Liberty view and its SPEF, each from a session of its own. The Liberty
+``build/rpq_b0/views``. Each corner has its Liberty view, written in a session of its own, and its SPEF. The Liberty
 views are timed from the functional constraints without their driving cell, with the port budgets on the built tree.
 
 ======  ===============  ===============================  ===============================  ================
@@ -280,11 +280,19 @@ ff      FF, 0.77 V,      ``rpq_a0_ff_0p77v_0c.lib``       ``rpq_b0_ff_0p77v_0c.l
         0 C
 ======  ===============  ===============================  ===============================  ================
 
-The SPEF of a corner is ``rpq_a0_ss.spef`` and so on. The other views are the abstract (``rpq_a0.lef``, written at
-ss), the routed netlist (``rpq_a0.v``), the GDS with the register files as black boxes (``rpq_a0.gds``) and both
-constraint files (``rpq_a0_func.sdc``, ``rpq_a0_shift.sdc``), and the same with ``b0`` for B0. The register files
-have a typical Liberty view only, which timing uses with a 10% derate at every corner. Arcs of the ss and ff views
-that depend on the register files are therefore estimates.
+The SPEF of a corner is ``rpq_a0_ss.spef`` and so on. It is the extraction that sign-off times with: openroad on the
+routed DEF, with the platform's extraction rules and via resistances. ASAP7 has one set of rules, so the three files of
+a revision hold the same extraction, and each is identical to sign-off's SPEF of its corner apart from the date. The
+netlist timed with the SS file gives sign-off's setup slack at ss to within 0.01 ps for A0 and B0 (run record *Hand-off
+views*, section SPEF from sign-off's extraction). The Liberty views are timed with the router's own extraction, which
+puts about 9% more capacitance on the wires. The insertion delays and the offsets between the clock pins in section
+Clocks were timed with the router's SPEF. With this SPEF the lead allowed to ``axi_clk`` is 3.0 to 5.1 ps smaller and
+the lag 0.7 to 0.9 ps larger (at ff, A0 66.7 ps lead and 14.7 ps lag, B0 61.7 ps and 9.7 ps), as the run record
+*Hand-off views* gives in full. The other views are the abstract (``rpq_a0.lef``, written at ss), the routed netlist
+(``rpq_a0.v``), the GDS with the register files as black boxes (``rpq_a0.gds``) and both constraint files
+(``rpq_a0_func.sdc``, ``rpq_a0_shift.sdc``), and the same with ``b0`` for B0. The register files have a typical Liberty
+view only, which timing uses with a 10% derate at every corner. Arcs of the ss and ff views that depend on the register
+files are therefore estimates.
 
 Power
 -----

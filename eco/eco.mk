@@ -53,8 +53,8 @@ B0_VIEWS := $(B0_BUILD)/views
 B0_VIEWS_WORK := $(B0_BUILD)/views_work
 B0_VIEWS_SLACK := build/views-slack-b0
 
-$(STAMPS)/views_b0: $(B0_BUILD)/final.def flow/views.tcl $(B0_FUNC_SDC) $(B0_SHIFT_SDC) $(FUNC_SDC) $(SHIFT_SDC) \
-	$(STAMPS)/layout_tool FORCE
+$(STAMPS)/views_b0: $(B0_BUILD)/final.def flow/views.tcl flow/spef.tcl $(B0_FUNC_SDC) $(B0_SHIFT_SDC) $(FUNC_SDC) \
+	$(SHIFT_SDC) $(STAMPS)/layout_tool FORCE
 	$(stamp)
 
 $(B0_VIEWS)/done: $(STAMPS)/views_b0

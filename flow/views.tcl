@@ -1,5 +1,6 @@
-# Hand-off views of one corner, and the abstract where LEF is set. Environment: ODB, LIBS, SDC (without
-# set_driving_cell), RULES, SPEF, LIBERTY, LEF (may be empty).
+# Liberty view of one corner, and the abstract where LEF is set. Environment: ODB, LIBS, SDC (without
+# set_driving_cell), RULES, SPEF, LIBERTY, LEF (may be empty). SPEF is a work file of the router's extraction, which
+# times the Liberty view only; the hand-off SPEF comes from flow/spef.tcl.
 read_db $env(ODB)
 foreach lib $env(LIBS) {
   read_liberty $lib
