@@ -5,10 +5,12 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 through it. Findings DR-1 to DR-10 come from that review. The later changes to the pipeline were reviewed in the
 same way, giving R2-1 to R2-6. R3-1 was found later by a random seed beyond those of sign-off, and its fix was
 reviewed in the same way, giving R4-1 to R4-5. Each fix is part of *Replay queue plan* and *Replay queue interface*.
-A check marked planned does not exist yet and covers nothing until it runs, and one marked failing exists but covers
-nothing until it passes. A model or check marked run not recorded exists, but covers nothing until a passing run of
-it is recorded. The testbench runs are those of *Testbench*, section Runs, and the make targets and sign-off checks
-are those of *Replay queue plan*, section Sign-off.
+SG-1 to SG-7 come from the review of the 1.0 GHz grade before its layout, and RV-1 and RV-2 from the review of
+release 1.0 (section Review of the 1.0 GHz grade). A check marked planned does not exist yet and covers nothing until
+it runs, and one marked failing exists but covers nothing until it passes. A model or check marked run not recorded
+exists, but covers nothing until a passing run of it is recorded. The testbench runs are those of *Testbench*,
+section Runs, and the make targets and sign-off checks are those of *Replay queue plan*, section Sign-off, and for
+the grade its section 1.0 GHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -173,3 +175,87 @@ are those of *Replay queue plan*, section Sign-off.
        and fault 10 (a requeued head that waits for its producer) by the run ``rpq_pipeline_rtl_chain`` of four
        rows with one miss slot and one issue slot.
      - ``make model`` (``rtl_*`` runs), testbench (``+test=second_miss``, random seeds)
+
+Review of the 1.0 GHz grade
+---------------------------
+
+The plan of the 1.0 GHz grade (``rpq_1ghz``) was reviewed before the grade was laid out, against the grade's
+requirements, *Replay queue plan* with its section 1.0 GHz grade, the locked limits of A0 and of the grade, and the
+figures measured in release 1.0. Its findings are SG-1 to SG-7. RV-1 and RV-2 come from the review of release 1.0
+and are kept in the same table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SG-1
+     - The grade's first limits scaled the port budgets with the period, which gave the issue slots 402 ps in
+       place of 430 ps. The block then took 28 ps of the scheduler's share of the cycle, and the scheduler outputs,
+       budgeted at 505 ps, left the scheduler 35 ps less than the specification promises. Nothing showed that the
+       neighbours' delays shrink at the same corner.
+     - serious
+     - The grade's limits keep the specification's port budgets. Every ``clk`` path then has 71.3 ps less than in
+       A0, and every ``axi_clk`` port path 142.6 ps less.
+     - sign-off ``slack`` of ``rpq_1ghz`` against its own limits (run not recorded)
+   * - SG-2
+     - The outline step sizes the die from the synthesized scan netlist. A netlist with 1% more cells at the faster
+       target gives a die of 196.56 x 131.22 um, on which the pins, keep-out, straps and bump sites no longer
+       match A0. With 2% more the die exceeds the outline goal of 25,850 um², and keeping A0's outline instead
+       raises the starting utilization to 50.75%.
+     - serious
+     - The grade's floorplan is given A0's outline (195.86 x 130.68 um), and the grade is laid out from A0's own
+       synthesis netlist (8,605 um² of scan cells). Its speed is taken in layout.
+     - ``make GRADE=1ghz check-floorplan`` on the grade's placed layout, and ``make boundary`` against A0 (run not
+       recorded)
+   * - SG-3
+     - The design file gives ``clk`` a period of 1.0713 ns. The workload, and the power and drop computed from it,
+       would then run at 933 MHz while the grade is signed off at 1.0 ns. Changing that file would break A0 and
+       B0.
+     - serious
+     - The grade has a design file of its own, ``design_1ghz.json``, with periods of 1.0 ns and 2.0 ns.
+     - sign-off ``power`` and ``ir`` of ``rpq_1ghz`` (run not recorded)
+   * - SG-4
+     - ``make signoff`` applies the release bars to every level. A grade with a listed miss would end in SIGNOFF
+       FAIL and stop make before the project's own checks, so one run from a clean checkout could never judge
+       every level and run every own check.
+     - serious
+     - While rows of the grade stand in the pending list, the grade is run without the release bars and must end
+       in SIGNOFF OPEN. A0 and B0 keep the bars, and the own checks still run.
+     - one ``make signoff`` from a clean checkout (run not recorded)
+   * - SG-5
+     - The plan said that port paths lose 40 ps or less. With the scaled budgets of SG-1 the issue slots lost
+       43.3 ps and the AXI ports 71.6 ps.
+     - minor
+     - The losses were worked out again with the specification's budgets (SG-1).
+     - timing of A0's routed layout at 1.0 ns, run record *1.0 GHz grade*
+   * - SG-6
+     - The size limit of 96,000 cells sets a bar of 144,000 synthesized cells, so a grade netlist grown by
+       synthesis would pass unnoticed.
+     - minor
+     - The limit is not changed, so that both grades are judged alike. The grade's netlist is held to A0's cell
+       area (SG-2), which is the tighter bound.
+     - the grade's cell breakdown beside A0's (``make cell-breakdown``, run not recorded)
+   * - SG-7
+     - The grade's requirements keep A0 and B0 exactly as released, yet ask for their SPEF views to be written
+       again (RV-2).
+     - minor
+     - A0 and B0 keep their layouts and recorded figures. Only their SPEF views change.
+     - sign-off ``record`` of A0 and B0 in a release run with the new SPEF views (run not recorded)
+   * - RV-1
+     - The README said that release 1.0 is tagged ``rpq-1.0``, but no such tag reached the repository.
+     - minor
+     - Each release is named by its commit in the README and in its run record.
+     - README, run record *Release 1.0*
+   * - RV-2
+     - The hand-off SPEF came from the router's extraction, which puts 8.7% more capacitance on the wires than
+       sign-off's (run record *Hand-off views*). An integrator times the block with the SPEF handed over, and so
+       with other parasitics than those signed off.
+     - serious
+     - The SPEF views of every level are written at each corner from the extraction that sign-off uses.
+     - view read-back (``make views``, ``make views-b0``, ``make GRADE=1ghz views``), which compares the netlist
+       timed with the hand-off SPEF with sign-off's setup figure (run not recorded)

@@ -601,3 +601,125 @@ transition limit of 100 ps. Its ``[frozen]`` table starts from the routed A0 lay
 tree, the ports, the pins and their order, and the outline. The ECO changes no RTL, so the A0 synthesis netlist
 stays the reference for equivalence and no patch is applied. A frozen tree can meet 100 ps only if A0 already
 does, so ``make check-clocks`` holds the A0 tree to 90 ps.
+
+1.0 GHz grade
+-------------
+
+The 1.0 GHz grade (``rpq_1ghz``) is a second full layout of the RTL frozen at commit 34e6480, for cores that run at
+1.0 GHz. It keeps A0's outline (195.86 x 130.68 um), pins, keep-out, power grid and bump sites, so that either grade
+fits the same place in the core. ``axi_clk`` is still divided by two upstream and timed as synchronous with
+``clk``. The grade takes the B0 hold and transition rules from the start.
+
+==================  =========  =========  ===========
+rule                A0         B0         grade
+==================  =========  =========  ===========
+``clk``             1.0713 ns  1.0713 ns  1.000 ns
+``axi_clk``         2.1426 ns  2.1426 ns  2.000 ns
+shift clocks        10 ns      10 ns      10 ns
+setup uncertainty   32 ps      32 ps      32 ps
+hold uncertainty    5 ps       10 ps      10 ps
+OCV                 5%         5%         5%
+maximum transition  150 ps     100 ps     100 ps
+==================  =========  =========  ===========
+
+Budgets
+~~~~~~~
+
+The port budgets are the specification's, unchanged, because the delays of the neighbouring units at the same corner
+do not shrink with this block's clock (review finding SG-1). The period is 71.3 ps shorter than A0's, so every
+``clk`` path, internal or at a port, has 71.3 ps less than in A0. On ``axi_clk`` the 1,070 ps budget leaves 930 ps of
+the 2,000 ps period to the block, against 1,072.6 ps in A0, so every AXI port path has 142.6 ps less. What is left
+inside is the period less the budget and the 32 ps of setup uncertainty, as in section Timing.
+
+===========  =======  ===========  ===========
+ports        budget   clock        left inside
+===========  =======  ===========  ===========
+``iss_*``    430 ps   ``clk``      538 ps
+``ld_*``     590 ps   ``clk``      378 ps
+``fill_*``   480 ps   ``clk``      488 ps
+``sched_*``  540 ps   ``clk``      428 ps
+``exe_*``    480 ps   ``clk``      488 ps
+``s_axi_*``  1070 ps  ``axi_clk``  898 ps
+===========  =======  ===========  ===========
+
+At 1.0 ns the SRAM read data has 1,000 − 240 − 32 = 728 ps for the wire to the read buffer, and the pick path has
+1,000 − 55 − 32 = 913 ps from the row-state flops to the SRAM address pins.
+
+Netlist and outline
+~~~~~~~~~~~~~~~~~~~
+
+The grade is laid out from A0's own synthesis netlist, with 8,605 um² of scan cells and 2,809 um² of SRAM, so A0's
+outline keeps the 50% starting utilization. The outline is given to the grade's floorplan and not derived from the
+netlist, because a netlist grown by synthesis at the faster target would size a larger die, on which the pins,
+keep-out, straps and bump sites no longer match A0 (review finding SG-2). A netlist synthesized for 1.0 ns could
+replace A0's only if its scan cells stayed within those 8,605 um². The grade takes its speed in layout instead, by
+the choice of threshold and size, by placement and by repair.
+
+Constraints and settings
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade has one constraint file for each mode (``constraints/rpq_1ghz_func.sdc`` and
+``constraints/rpq_1ghz_shift.sdc``), arranged like A0's. The scan ports are timed at half the period of their
+chain's clock, which is 500 ps on ``clk`` and 1,000 ps for chain 15 on ``axi_clk``. Each asynchronous reset is
+bounded to one period of its clock (1,000 ps for ``rst_n`` and 2,000 ps for ``axi_rst_n``).
+
+The grade runs A0's flow and hooks. It differs only in the settings of ``flow/config_1ghz.mk``: the constraints, the
+given outline and two repair margins. The Makefile builds it into build/rpq_1ghz when ``GRADE=1ghz`` is given
+(``make GRADE=1ghz final``, for example).
+
+=========  ======  ======
+repair     A0      grade
+=========  ======  ======
+setup      10 ps   10 ps
+hold       15 ps   5 ps
+slew       none    5%
+=========  ======  ======
+
+Hold is repaired with 5 ps of margin over the 10 ps uncertainty. A0's flow repaired to 15 ps over its 5 ps, and
+sign-off read 2.9 ps less at FF (+12.1 ps), so 5 ps covers the difference between the router's timing and
+sign-off's. A0's 15 ps also padded paths that already met, and A0 ended with 8,460 hold buffers, 6.44% of the cell
+area (run record *Release 1.0*). Slew is repaired 5% inside the 100 ps limit, because the routed wires add to what
+placement estimates. The B0 ECO repaired at the same margin, and sign-off read 94.9 ps on B0 (run record
+*Release 1.0*).
+
+A0 at 1.0 GHz
+~~~~~~~~~~~~~
+
+Before any layout of the grade, sign-off's slack and electrical checks were run on A0's routed layout with the
+grade's constraints (commit 703d953). Setup at SS missed by 1.9 ps on one endpoint of 34,666, in the replay counter
+(``u_arbiter.exe_replay[0]`` to ``u_arbiter.replay_count[31]``). Hold at FF met by 7.1 ps with the 10 ps
+uncertainty, and 140 pins exceeded the 100 ps transition limit at SS, the worst at 144.7 ps. The worst slack of each
+class of path is given below. Every port path keeps more than 70 ps, and the tight paths are inside the block.
+
+===============================================  ===========
+path                                             setup slack
+===============================================  ===========
+replay and stall counters                        −1.9 ps
+queue head and tail pointers                     +9.9 ps
+requeue bookkeeping in the arbiter               +11.5 ps
+output register to the capture stage             +17.0 ps
+marker from the ``ld_*`` results, inside         +33.9 ps
+marker from the ``ld_*`` results, from the port  +72.8 ps
+picker to the SRAM address                       +94.2 ps
+output register to the ``exe_*`` ports           +127.4 ps
+fill fan-out from ``fill_*``                     +241.1 ps
+SRAM read to the read buffer                     +492.2 ps
+AXI ports                                        +624.2 ps
+===============================================  ===========
+
+These figures and those of the grade's own layout are in run record *1.0 GHz grade*.
+
+Sign-off
+~~~~~~~~
+
+The grade is signed off with ``signoff/rpq_1ghz.toml``. It includes the grade's locked limits and
+``signoff/rpq_common.toml``, which holds the register-file views, the reset crossings and the bump sites that the
+levels share. Its design file, ``design_1ghz.json``, gives periods of 1.0 ns and 2.0 ns, so the workload's power
+and static drop are judged at the grade's speed (review finding SG-3). The synthesis netlist of the configuration
+is A0's, so equivalence is proved against the same RTL.
+
+``make signoff`` runs the grade beside A0 and B0. While rows of the grade stand in ``signoff/pending``, the grade is
+run without the release bars and must end in SIGNOFF OPEN, so that one run still judges every level and runs every
+own check (review finding SG-4). A0 and B0 keep the release bars. The SPEF views of every level are written at each
+corner from the extraction that sign-off uses (review finding RV-2). A0 and B0 keep their layouts and recorded
+figures, and only their SPEF views change.

@@ -8,6 +8,9 @@ to the routed A0 database and GDS, applied the B0 ECO, wrote and read back the v
 ended with exit 0 after 68 minutes (4,088 s, from 11:49 to 12:57 UTC). The largest single process held 13.1 GB, and
 the machine as a whole, other work included, never used more than 26.2 GB.
 
+Release 1.0 is named by its last commit, 7ee5258. The commits after f6c4787 change only the README, doc/, runs/ and
+the Murphi pipeline model, which ``make signoff`` does not run.
+
 Verdicts
 --------
 

@@ -47,8 +47,8 @@ the same run.
 **Release 1.0: both revisions are signed off.** One `make signoff` from a clean checkout of commit f6c4787 gave
 SIGNOFF PASS under the release bars for `signoff/rpq.toml` (A0) and `signoff/rpq_b0.toml` (B0), with nothing open.
 Every own check in it passed and each failing twin failed. It took 68 minutes on this machine, with 13.1 GB in its
-largest process, and repeated the recorded figures exactly. [signoff/pending](signoff/pending) is empty. The release
-is tagged `rpq-1.0`. The commits from f6c4787 to the tag change only the README, doc/ and runs/, and the Murphi
+largest process, and repeated the recorded figures exactly. [signoff/pending](signoff/pending) is empty. Release 1.0
+is commit 7ee5258. The commits from f6c4787 to 7ee5258 change only the README, doc/ and runs/, and the Murphi
 pipeline model (`make model`, which `make signoff` does not run), which gained the run that reaches deliberate fault
 10. `make ci` passed in a fresh checkout of commit c6a82f9 with an empty `HOME` in 8 minutes.
 
@@ -73,9 +73,9 @@ Release 1.0 contains:
 - The bump sites sit on a 21.6 um checkerboard; the package must confirm that pitch.
 - Mutant survivors 18 (all) and 102, 103 and 108 (control) have reasons in runs/mutants.rst, none proved by a tool.
 - Hold buffers are LVT, not the RVT of the first plan; doc/plan.rst gives the reason.
-- The hand-off SPEF comes from the router's extraction, which puts 8.7% more capacitance on the wires than
-  sign-off's; the netlist timed with it reads about 7 ps of setup slack less than sign-off (run record
-  *Hand-off views*).
+- Closed since Release 1.0: the hand-off SPEF now comes from sign-off's own extraction (openroad on the routed DEF),
+  no longer from the router's, which put about 9% more capacitance on the wires. The netlist timed with it reads
+  sign-off's setup slack to within 0.01 ps for A0 and B0, where it read 6.9 ps less (run record *Hand-off views*).
 - Shift-mode offsets between the clock pins were not measured by the project's script, which reaches only part of the
   registers through clock gates whose test enable is held (doc/integration.rst). Sign-off times shift mode fully.
 
