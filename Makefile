@@ -23,11 +23,15 @@ FUNC_SDC := constraints/rpq_1ghz_func.sdc
 SHIFT_SDC := constraints/rpq_1ghz_shift.sdc
 LAYOUT_SETTINGS := flow/config.mk flow/config_1ghz.mk
 FLOW_CONFIG := flow/config_1ghz.mk
+GIVEN_PINS := build/rpq/orfs/results/asap7/rpq/base/3_2_place_iop.tcl
 SIGNOFF_CONFIG := signoff/rpq_1ghz.toml
 SIGNOFF_FILES := signoff/rpq_1ghz.toml signoff/rpq_1ghz.limits.toml signoff/rpq_common.toml
 else
 $(error GRADE is empty for A0 or 1ghz, not $(GRADE))
 endif
+
+GRADE_BUILD := build/rpq_1ghz
+GRADE_FUNC_SDC := constraints/rpq_1ghz_func.sdc
 
 LOG_DIR := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
@@ -51,7 +55,7 @@ EQ_LIBS := $(SLOW_LIBS)
 LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
-FLOORPLAN_HOOKS := $(LAYOUT_SETTINGS) flow/rc.tcl flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+FLOORPLAN_HOOKS := $(LAYOUT_SETTINGS) flow/rc.tcl flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl $(GIVEN_PINS)
 PLACE_HOOKS := $(LAYOUT_SETTINGS) flow/pins.tcl flow/scan_stitch.tcl
 PLACED_DEF := $(BUILD)/place.def
 DEF ?= $(PLACED_DEF)
@@ -90,7 +94,11 @@ $(SYNTH_NETLIST): $(STAMPS)/synth
 synth: $(SYNTH_NETLIST)
 else
 $(SYNTH_NETLIST): FORCE
-	@$(MAKE) --no-print-directory GRADE= synth
+	@$(MAKE) --no-print-directory GRADE= BUILD=build/rpq synth
+
+# the grade's pins are A0's, as A0's pin placement writes them
+$(GIVEN_PINS): FORCE
+	@$(MAKE) --no-print-directory GRADE= BUILD=build/rpq place
 
 synth: $(SYNTH_NETLIST)
 endif
@@ -100,7 +108,7 @@ $(STAMPS)/floorplan: $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOORPLAN_HOOKS) $(STAMPS)/l
 	$(stamp)
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
-	@mkdir -p $(RESULTS)
+	@mkdir -p $(RESULTS) $(LOG_DIR)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
@@ -336,9 +344,10 @@ floorplan-picture: doc/floorplan.png
 picture: doc/layout.png doc/floorplan.png
 
 # cells of the routed A0 and B0 layouts by class
-cell-breakdown: $(FINAL_DEF) b0
+cell-breakdown: $(FINAL_DEF) b0 $(GRADE_BUILD)/final.def
 	python3 scripts/cell_breakdown.py $(FINAL_DEF) $(LEFS)
 	python3 scripts/cell_breakdown.py $(B0_BUILD)/final.def $(LEFS)
+	python3 scripts/cell_breakdown.py $(GRADE_BUILD)/final.def $(LEFS)
 
 # the same count must fail on a copy of the A0 layout with one instance of an unknown name and master
 cell-breakdown-bad: $(FINAL_DEF)
@@ -426,20 +435,38 @@ ci: versions
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-bad check-stage-bad
+	$(MAKE) GRADE=1ghz ci-flow early check-floorplan
 
 versions:
 	@$(TOOL_VERSIONS)
 
-# both revisions from the sources to GDS, then the sign-off command on each and the own checks
+# All three levels from the sources to GDS, then the sign-off command on each and the own checks. Every part runs
+# even when an earlier one fails, and the target fails if any part did.
 # The release bars are the default, so that nothing may stand open; SIGNOFF_FLAGS= gives a plain run, in which
-# rows of signoff/pending leave the verdict open.
+# rows of signoff/pending leave the verdict open. While rows of the grade stand in signoff/pending, the grade runs
+# without the bars, and its run must then end open rather than pass or fail.
 SIGNOFF_FLAGS ?= --release
+GRADE_PENDING := $(shell grep -c '^rpq_1ghz:' signoff/pending)
 
-signoff: final views b0 views-b0 views-check-bad
-	signoff run signoff/rpq.toml $(SIGNOFF_FLAGS) --out build/signoff-a0
-	signoff run signoff/rpq_b0.toml $(SIGNOFF_FLAGS) --out build/signoff-b0
-	$(MAKE) checks check-bumps check-bumps-bad check-floorplan-routed check-floorplan-routed-bad b0-disturbance b0-disturbance-bad probe-seeds
-	$(MAKE) cell-breakdown cell-breakdown-bad boundary clock-insertion
+signoff:
+	@failed=""; \
+	$(MAKE) final views b0 views-b0 views-check-bad || failed="$$failed a0-b0-build"; \
+	$(MAKE) GRADE=1ghz final views views-check-bad || failed="$$failed 1ghz-build"; \
+	signoff run signoff/rpq.toml $(SIGNOFF_FLAGS) --out build/signoff-a0 || failed="$$failed a0-signoff"; \
+	signoff run signoff/rpq_b0.toml $(SIGNOFF_FLAGS) --out build/signoff-b0 || failed="$$failed b0-signoff"; \
+	if [ $(GRADE_PENDING) -eq 0 ]; then \
+		signoff run signoff/rpq_1ghz.toml $(SIGNOFF_FLAGS) --out build/signoff-1ghz || failed="$$failed 1ghz-signoff"; \
+	else \
+		signoff run signoff/rpq_1ghz.toml --out build/signoff-1ghz | tee build/signoff-1ghz.log; \
+		tail -1 build/signoff-1ghz.log | grep -q '^SIGNOFF OPEN' || failed="$$failed 1ghz-signoff-not-open"; \
+	fi; \
+	$(MAKE) checks check-bumps check-bumps-bad check-floorplan-routed check-floorplan-routed-bad b0-disturbance \
+		b0-disturbance-bad probe-seeds || failed="$$failed a0-b0-checks"; \
+	$(MAKE) GRADE=1ghz check-scan check-xprop check-cells check-clocks check-bumps check-floorplan \
+		check-floorplan-routed || failed="$$failed 1ghz-checks"; \
+	$(MAKE) cell-breakdown cell-breakdown-bad boundary clock-insertion || failed="$$failed reports"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff passed every part"
 
 clean:
 	rm -rf $(BUILD)
@@ -451,22 +478,36 @@ include scripts/checks.mk
 include eco/eco.mk
 include model/model.mk
 
-# what a parent sees of each revision
-boundary: $(PLACED_DEF) $(FINAL_DEF) $(B0_BUILD)/final.def
+# the grade's layout and views, for the reports that set the levels side by side
+ifeq ($(GRADE),)
+$(GRADE_BUILD)/final.def: FORCE
+	@$(MAKE) --no-print-directory GRADE=1ghz BUILD=$(GRADE_BUILD) final
+
+$(GRADE_BUILD)/views/done: FORCE
+	@$(MAKE) --no-print-directory GRADE=1ghz BUILD=$(GRADE_BUILD) views
+endif
+
+# What a parent sees of each level. The grade is routed afresh, so only its own signal wires over and beside the
+# keep-out may differ from A0's.
+boundary: $(PLACED_DEF) $(FINAL_DEF) $(B0_BUILD)/final.def $(GRADE_BUILD)/final.def
 	@python3 scripts/boundary.py $(PLACED_DEF) | grep '^keep-out routing' | sed 's/^/placed layout: /'
 	python3 scripts/boundary.py $(FINAL_DEF)
 	python3 scripts/boundary.py $(B0_BUILD)/final.def | diff <(python3 scripts/boundary.py $(FINAL_DEF)) - \
 		&& echo "b0 boundary is the same as a0's"
+	python3 scripts/boundary.py $(GRADE_BUILD)/final.def | grep -v -E '^(signal wires over|north of|east of) the keep-out' \
+		| diff <(python3 scripts/boundary.py $(FINAL_DEF) | grep -v -E '^(signal wires over|north of|east of) the keep-out') - \
+		&& echo "1ghz outline, keep-out, pins and straps are the same as a0's"
 
 # insertion delay of each clock at each corner, and the offset allowed between the clk and axi_clk pins
 INSERTION_DIR ?= build/insertion
 
-clock-insertion: $(VIEWS)/done $(B0_VIEWS)/done scripts/clock_insertion.tcl
+clock-insertion: $(VIEWS)/done $(B0_VIEWS)/done $(GRADE_BUILD)/views/done scripts/clock_insertion.tcl
 	@mkdir -p $(INSERTION_DIR)
-	@for revision in a0 b0; do \
+	@for revision in a0 b0 1ghz; do \
 		case $$revision in \
 			a0) def=$(FINAL_DEF); sdc=$(FUNC_SDC); views=$(VIEWS);; \
 			b0) def=$(B0_BUILD)/final.def; sdc=$(B0_FUNC_SDC); views=$(B0_VIEWS);; \
+			1ghz) def=$(GRADE_BUILD)/final.def; sdc=$(GRADE_FUNC_SDC); views=$(GRADE_BUILD)/views;; \
 		esac; \
 		for corner in ss tt ff; do \
 			case $$corner in ss) libs="$(SLOW_LIBS)";; tt) libs="$(TYPICAL_LIBS)";; ff) libs="$(FAST_LIBS)";; esac; \

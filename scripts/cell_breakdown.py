@@ -20,8 +20,8 @@ RULES = [
      "clkbuf_*, *_clock_buffer, axi_clk_delay_*, buffer or inverter"),
     ("hold buffers", r"hold\d+", BUFFER, r"CORE", "hold*, buffer"),
     ("port buffers", r"(input|output)\d+|port_buffer_\d+", BUFFER, r"CORE", "input*, output*, port_buffer_*, buffer"),
-    ("repair buffers", r"(rebuffer|split|wire|load_slew|max_length|fanout)\d+", DRIVER, r"CORE",
-     "rebuffer*, split*, wire*, load_slew*, buffer or inverter"),
+    ("repair buffers", r"(rebuffer|split|wire|load_slew|max_cap|max_length|fanout)\d+", DRIVER, r"CORE",
+     "rebuffer*, split*, wire*, load_slew*, max_cap*, buffer or inverter"),
     ("tie cells", r"\S+", r"TIE(HI|LO)\w+", r"CORE TIE(HIGH|LOW)", "TIEHI or TIELO master"),
     ("logic", NETLIST + r"|remap\d+", r"\w+", r"CORE", "netlist names and remap* of the repair, any other cell"),
 ]
