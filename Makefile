@@ -330,6 +330,13 @@ doc/layout.png: $(FINAL_DEF) scripts/layout_picture.tcl
 		scripts/layout_picture.tcl > $(LOG_DIR)/layout_picture.log 2>&1 || { tail -20 $(LOG_DIR)/layout_picture.log; exit 1; }
 	@ls -l $@
 
+# the grade's routed layout, drawn the same way
+doc/layout_1ghz.png: $(GRADE_BUILD)/final.def scripts/layout_picture.tcl
+	DEF=$(GRADE_BUILD)/final.def LEFS="$(LEFS)" PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit \
+		scripts/layout_picture.tcl > $(LOG_DIR)/layout_picture_1ghz.log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/layout_picture_1ghz.log; exit 1; }
+	@ls -l $@
+
 # floorplan picture for the README: units coloured from the placed layout, then cut to a palette
 doc/floorplan.png: $(PLACED_DEF) scripts/floorplan_picture.tcl scripts/indexed_png.py
 	rm -f $@
@@ -341,7 +348,7 @@ doc/floorplan.png: $(PLACED_DEF) scripts/floorplan_picture.tcl scripts/indexed_p
 
 floorplan-picture: doc/floorplan.png
 
-picture: doc/layout.png doc/floorplan.png
+picture: doc/layout.png doc/layout_1ghz.png doc/floorplan.png
 
 # cells of the routed A0 and B0 layouts by class
 cell-breakdown: $(FINAL_DEF) b0 $(GRADE_BUILD)/final.def
