@@ -201,7 +201,7 @@ and are kept in the same table.
      - serious
      - The grade's limits keep the specification's port budgets. Every ``clk`` path then has 71.3 ps less than in
        A0, and every ``axi_clk`` port path 142.6 ps less.
-     - sign-off ``slack`` of ``rpq_1ghz`` against its own limits (run not recorded)
+     - sign-off ``slack`` of ``rpq_1ghz`` against its own limits, run record *1.0 GHz grade*, section Whole run
    * - SG-2
      - The outline step sizes the die from the synthesized scan netlist. A netlist with 1% more cells at the faster
        target gives a die of 196.56 x 131.22 um, on which the pins, keep-out, straps and bump sites no longer
@@ -210,15 +210,15 @@ and are kept in the same table.
      - serious
      - The grade's floorplan is given A0's outline (195.86 x 130.68 um), and the grade is laid out from A0's own
        synthesis netlist (8,605 um² of scan cells). Its speed is taken in layout.
-     - ``make GRADE=1ghz check-floorplan`` on the grade's placed layout, and ``make boundary`` against A0 (run not
-       recorded)
+     - ``make GRADE=1ghz check-floorplan`` on the grade's placed layout, and ``make boundary`` against A0, run record
+       *1.0 GHz grade*, section Own checks
    * - SG-3
      - The design file gives ``clk`` a period of 1.0713 ns. The workload, and the power and drop computed from it,
        would then run at 933 MHz while the grade is signed off at 1.0 ns. Changing that file would break A0 and
        B0.
      - serious
      - The grade has a design file of its own, ``design_1ghz.json``, with periods of 1.0 ns and 2.0 ns.
-     - sign-off ``power`` and ``ir`` of ``rpq_1ghz`` (run not recorded)
+     - sign-off ``power`` and ``ir`` of ``rpq_1ghz``, run record *1.0 GHz grade*, section Whole run
    * - SG-4
      - ``make signoff`` applies the release bars to every level. A grade with a listed miss would end in SIGNOFF
        FAIL and stop make before the project's own checks, so one run from a clean checkout could never judge
@@ -239,7 +239,8 @@ and are kept in the same table.
      - minor
      - The limit is not changed, so that both grades are judged alike. The grade's netlist is held to A0's cell
        area (SG-2), which is the tighter bound.
-     - the grade's cell breakdown beside A0's (``make cell-breakdown``, run not recorded)
+     - the grade's cell breakdown beside A0's (``make cell-breakdown``), run record *1.0 GHz grade*, section Own
+       checks
    * - SG-7
      - The grade's requirements keep A0 and B0 exactly as released, yet ask for their SPEF views to be written
        again (RV-2).
@@ -258,4 +259,4 @@ and are kept in the same table.
      - serious
      - The SPEF views of every level are written at each corner from the extraction that sign-off uses.
      - view read-back (``make views``, ``make views-b0``, ``make GRADE=1ghz views``), which compares the netlist
-       timed with the hand-off SPEF with sign-off's setup figure (run not recorded)
+       timed with the hand-off SPEF with sign-off's setup figure, run records *Hand-off views* and *1.0 GHz grade*

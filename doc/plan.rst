@@ -664,7 +664,7 @@ chain's clock, which is 500 ps on ``clk`` and 1,000 ps for chain 15 on ``axi_clk
 bounded to one period of its clock (1,000 ps for ``rst_n`` and 2,000 ps for ``axi_rst_n``).
 
 The grade runs A0's flow and hooks. It differs only in the settings of ``flow/config_1ghz.mk``: the constraints, the
-given outline and two repair margins. The Makefile builds it into build/rpq_1ghz when ``GRADE=1ghz`` is given
+given outline and pins, two repair margins and the buffering of timing-driven placement. The Makefile builds it into build/rpq_1ghz when ``GRADE=1ghz`` is given
 (``make GRADE=1ghz final``, for example).
 
 =========  ======  ======
@@ -681,6 +681,13 @@ sign-off's. A0's 15 ps also padded paths that already met, and A0 ended with 8,4
 area (run record *Release 1.0*). Slew is repaired 5% inside the 100 ps limit, because the routed wires add to what
 placement estimates. The B0 ECO repaired at the same margin, and sign-off read 94.9 ps on B0 (run record
 *Release 1.0*).
+
+Timing-driven placement weights nets by slack but keeps none of the buffers of its own repair passes. On the grade's
+first layout those passes, run while the cells still moved, left 19,749 buffers and 57.8% placed utilization, where
+one repair of the finished placement meets the same limits with about 10,600. Setup repair after the clock tree then
+buffers for timing. The grade's pins are A0's: the floorplan places them from A0's pin placement, so the flow places
+none of its own, and the grade's build needs A0's placement first. The layouts that led to these settings are in run
+record *1.0 GHz grade*.
 
 A0 at 1.0 GHz
 ~~~~~~~~~~~~~

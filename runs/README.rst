@@ -173,3 +173,47 @@ functional mode; hold is at the fast corner unless stated.
      - 76,807 (A0), 76,929 (B0)
      - 10,650 (A0), 10,658 (B0)
      - `Release 1.0 <release.rst>`_
+   * - A0's routed layout timed at 1.0 GHz with the grade's limits
+     - 703d953
+     - sign-off slack, electrical, clocks
+     - −1.9 (sign-off, SS)
+     - −1.9
+     - +7.1 (sign-off, FF, 10 ps uncertainty)
+     - not run
+     - not run
+     - 76,807
+     - 10,650 (cells)
+     - `1.0 GHz grade <grade_1ghz.rst>`_
+   * - grade, first layout
+     - 6885820
+     - GDS; sign-off slack, electrical, clocks
+     - +49.5 (sign-off, SS)
+     - 0
+     - +2.6 (sign-off, FF, 10 ps uncertainty)
+     - 1 track on one edge after repair
+     - 0 (router)
+     - not recorded
+     - 57.8% placed utilization, floorplan check fails
+     - `1.0 GHz grade <grade_1ghz.rst>`_
+   * - grade, placement keeps no buffers
+     - 1c1a5f0
+     - GDS; boundary comparison fails on the pins
+     - +63.5 (flow's final report)
+     - 0
+     - +5.3 (flow's final report)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - 54.8% placed utilization
+     - `1.0 GHz grade <grade_1ghz.rst>`_
+   * - grade, A0's pins, whole run with --record
+     - 08bc754
+     - sign-off, SIGNOFF PASS
+     - +60.4 (sign-off, SS)
+     - 0
+     - +4.6 (sign-off, FF, 10 ps uncertainty)
+     - 1 track on 4 edges after repair
+     - 0 (sign-off)
+     - 80,039
+     - 11,128 (cells)
+     - `1.0 GHz grade <grade_1ghz.rst>`_
