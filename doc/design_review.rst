@@ -226,7 +226,8 @@ and are kept in the same table.
      - serious
      - While rows of the grade stand in the pending list, the grade is run without the release bars and must end
        in SIGNOFF OPEN. A0 and B0 keep the bars, and the own checks still run.
-     - one ``make signoff`` from a clean checkout (run not recorded)
+     - one ``make signoff`` from a clean checkout, run record *Release 1.1*, which ran every part under the
+       bars; the path without them was not exercised, since nothing of the grade was pending
    * - SG-5
      - The plan said that port paths lose 40 ps or less. With the scaled budgets of SG-1 the issue slots lost
        43.3 ps and the AXI ports 71.6 ps.
@@ -246,7 +247,7 @@ and are kept in the same table.
        again (RV-2).
      - minor
      - A0 and B0 keep their layouts and recorded figures. Only their SPEF views change.
-     - sign-off ``record`` of A0 and B0 in a release run with the new SPEF views (run not recorded)
+     - sign-off ``record`` of A0 and B0 in the release run with the new SPEF views, run record *Release 1.1*
    * - RV-1
      - The README said that release 1.0 is tagged ``rpq-1.0``, but no such tag reached the repository.
      - minor

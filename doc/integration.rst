@@ -6,10 +6,13 @@ macros inside. It has two clocks (``clk`` at 933.4 MHz and ``axi_clk`` at half t
 asynchronous resets and 1,312 signal pins on M4 and M5. It has no supply pins on its edges and is fed on the M9
 straps of its own grid. A keep-out in the north-east corner is left for the core's thermal and droop sensor.
 Revisions A0 and B0 share the outline, pins, clock tree and grid, and differ in their hold and transition repair.
+The 1.0 GHz grade (``rpq_1ghz``) is a layout of its own for cores at 1.0 GHz, with the same outline, pins, keep-out,
+grid and bump sites, so that either grade fits the same place in the core. Section 1.0 GHz grade gives what differs.
 
 The behaviour of the ports is given in *Replay queue interface*, and the construction in *Replay queue plan*. The
-figures below come from the release run, one ``make signoff`` in a fresh checkout of commit f6c4787, unless stated
-otherwise. Section Sources of the figures names the command behind each of them.
+figures below come from the release 1.1 run, one ``make signoff`` in a fresh checkout of commit 100b001, unless stated
+otherwise. A0 and B0 are the layouts of release 1.0, and only their SPEF views were written again. Section Sources
+of the figures names the command behind each of them.
 
 Outline and pins
 ----------------
@@ -133,49 +136,57 @@ falling edge with the rising ``clk`` edge between. Either of the two ``clk`` edg
 rises with. Paths between the domains are timed as synchronous, and an offset between the pins enters them directly.
 A lag of ``axi_clk`` shortens the hold of paths from ``clk`` to ``axi_clk`` and the setup of paths back, and a lead
 the other two. The offsets below are what the layout allows on top of the 32 ps of setup and the 5 ps (A0) or 10 ps
-(B0) of hold uncertainty.
+(B0 and the grade) of hold uncertainty, timed with the hand-off SPEF.
 
-======  ===================  ===================  ===================  ===================
-corner  A0 lag at most       A0 lead at most      B0 lag at most       B0 lead at most
-======  ===================  ===================  ===================  ===================
-ss      30.2 ps              140.9 ps             25.2 ps              135.9 ps
-tt      20.9 ps              97.9 ps              15.9 ps              92.9 ps
-ff      13.9 ps              69.7 ps              8.9 ps               64.7 ps
-======  ===================  ===================  ===================  ===================
+======  ==========  ==========  ==========  ==========  ============  ============
+corner  A0 lag      A0 lead     B0 lag      B0 lead     grade lag     grade lead
+======  ==========  ==========  ==========  ==========  ============  ============
+ss      30.9 ps     135.8 ps    25.9 ps     130.8 ps    42.6 ps       133.1 ps
+tt      21.8 ps     94.2 ps     16.8 ps     89.2 ps     28.6 ps       108.7 ps
+ff      14.7 ps     66.7 ps     9.7 ps      61.7 ps     17.9 ps       78.0 ps
+======  ==========  ==========  ==========  ==========  ============  ============
 
 At every corner the lag is bound by the hold of paths from ``clk`` registers into the AXI registers, and the lead
 by the hold of paths from ``axi_clk`` registers into the core. At ff these are the counter read-out from
 ``u_arbiter.stall_count[31]`` into ``u_axi.s_axi_rdata[31]`` and the ``LIMIT`` bit ``u_axi.limit_register[7]`` into
-``u_arbiter.consecutive[4]``. Sign-off, with its own extraction, times the first of them at 14.7 ps in its
-shift-mode hold report for A0 at ff, where the clocks relate at that edge as they do here. The fast corner sets the
-requirement. For B0 the ``axi_clk`` edge must reach its pin between 64.7 ps before and 8.9 ps after the ``clk`` edge
-at its pin, and for A0 between 69.7 ps before and 13.9 ps after.
+``u_arbiter.consecutive[4]``. Sign-off times the first of them at 14.7 ps in its shift-mode hold report for A0 at
+ff, where the clocks relate at that edge as they do here, which the hand-off SPEF now gives exactly. The fast corner
+sets the requirement. For B0 the ``axi_clk`` edge must reach its pin between 61.7 ps before and 9.7 ps after the
+``clk`` edge at its pin, and for A0 between 66.7 ps before and 14.7 ps after. In the grade the lag is bound by the
+same kind of read-out path (``u_arbiter.stall_count[27]``), at every corner, and the lead at ss by the setup of
+``scan_en`` into an AXI clock gate. Its ``axi_clk`` edge must reach its pin between 78.0 ps before and 17.9 ps after
+the ``clk`` edge.
 
 The insertion delay counts from the clock edge at the pin to the register clock pins, each taken midway between its
 early and late arrival. The pins are driven by ``BUFx4_ASAP7_75t_L``, the driving cell of the sign-off constraints,
 and its delay into the pin's net is part of the figure. A0 and B0 share the tree and give the same figures to 0.1 ps.
 
-======  ====================================  =================================  ==================================
-corner  ``clk``, 11,096 registers             ``clk``, 24 register-file pins     ``axi_clk``, 72 registers
-        min / mean / max                      min / mean / max (estimate)        min / mean / max
-======  ====================================  =================================  ==================================
-ss      209.8 / 222.9 / 233.2 ps              217.4 / 228.9 / 239.4 ps           216.9 / 222.4 / 226.8 ps
-tt      153.2 / 162.7 / 172.4 ps              160.8 / 169.7 / 178.2 ps           159.2 / 162.9 / 166.1 ps
-ff      121.7 / 129.3 / 139.0 ps              128.6 / 137.3 / 145.0 ps           124.8 / 127.8 / 130.4 ps
-======  ====================================  =================================  ==================================
+===========  ====================================  =================================  ==================================
+corner       ``clk``, 11,096 registers             ``clk``, 24 register-file pins     ``axi_clk``, 72 registers
+             min / mean / max                      min / mean / max (estimate)        min / mean / max
+===========  ====================================  =================================  ==================================
+ss           211.5 / 223.1 / 235.0 ps              219.3 / 231.0 / 241.9 ps           215.6 / 221.2 / 225.6 ps
+tt           154.8 / 163.2 / 174.1 ps              162.5 / 171.5 / 180.5 ps           158.4 / 162.1 / 165.3 ps
+ff           122.4 / 129.8 / 140.6 ps              130.1 / 138.9 / 147.0 ps           124.3 / 127.2 / 129.9 ps
+grade, ss    209.0 / 218.2 / 231.7 ps              215.0 / 226.2 / 233.6 ps           217.2 / 219.9 / 222.4 ps
+grade, tt    151.5 / 158.8 / 167.8 ps              159.4 / 166.3 / 170.9 ps           159.6 / 161.3 / 162.9 ps
+grade, ff    118.4 / 125.7 / 133.6 ps              128.6 / 133.2 / 137.4 ps           125.3 / 126.6 / 128.0 ps
+===========  ====================================  =================================  ==================================
 
 The register-file clock pins take their capacitance from the typical-only Liberty view at all three corners, and
-their figures are therefore estimates. The ``axi_clk`` tree has six ``BUFx4`` delay buffers at its root, which bring
-its mean within 10 ps of the core tree's. The mean of ``axi_clk`` lies 0.4 ps before that of ``clk`` at ss, 0.2 ps
-after it at tt and 1.6 ps before it at ff. The worst transition on a clock pin is 68.1 ps at ss.
+their figures are therefore estimates. The first three rows are A0's. The
+``axi_clk`` tree has six ``BUFx4`` delay buffers at its root, which bring its mean within 10 ps of the core tree's.
+The mean of ``axi_clk`` lies 1.9 ps before that of ``clk`` at ss, 1.1 ps before it at tt and 2.6 ps before it at ff
+in A0, and 1.8, 2.5 and 0.8 ps after it in the grade. The worst transition on a clock pin is 68.1 ps at ss in A0 and
+64.9 ps in the grade.
 
 Port budgets
 ------------
 
 Each budget counts from the mean clock arrival at the registers of its clock. The constraints take it from
 sign-off's ``at_mean_arrival``, which names as reference the register whose arrival lies nearest that mean at every
-corner. The reference therefore follows the tree. The mean lies 222.9 ps (ss), 162.7 ps (tt) and 129.3 ps (ff) after
-the ``clk`` edge at its pin, and 222.4, 162.9 and 127.8 ps after the ``axi_clk`` edge. The port registers lie close to
+corner. The reference therefore follows the tree. In A0 and B0 the mean lies 223.1 ps (ss), 163.2 ps (tt) and
+129.8 ps (ff) after the ``clk`` edge at its pin, and 221.2, 162.1 and 127.2 ps after the ``axi_clk`` edge. The port registers lie close to
 it. At ss the 1,160 port registers of ``clk`` have a mean of 222.8 ps (212.9 to 232.8 ps) and the 70 of ``axi_clk``
 222.6 ps.
 
@@ -186,13 +197,13 @@ and an output holds its value until then. Inputs are driven by ``BUFx4_ASAP7_75t
 ==================================  =====  ===========  ============  ============================================
 ports                               edge   clock        budget        at ss, after the edge at the clock pin
 ==================================  =====  ===========  ============  ============================================
-``iss_*``                           west   ``clk``      430 ps in     stable by 652.9 ps
-``sched_*``                         west   ``clk``      540 ps out    valid by 754.2 ps
-``exe_*``                           east   ``clk``      480 ps out    valid by 814.2 ps
-``ld_*``                            north  ``clk``      590 ps in     stable by 812.9 ps
-``fill_*``                          north  ``clk``      480 ps in     stable by 702.9 ps
-``s_axi_*``                         south  ``axi_clk``  1,070 ps      inputs stable by 1,292.4 ps, outputs
-                                                                      valid by 1,295.0 ps
+``iss_*``                           west   ``clk``      430 ps in     stable by 653.1 ps
+``sched_*``                         west   ``clk``      540 ps out    valid by 754.4 ps
+``exe_*``                           east   ``clk``      480 ps out    valid by 814.4 ps
+``ld_*``                            north  ``clk``      590 ps in     stable by 813.1 ps
+``fill_*``                          north  ``clk``      480 ps in     stable by 703.1 ps
+``s_axi_*``                         south  ``axi_clk``  1,070 ps      inputs stable by 1,291.2 ps, outputs
+                                                                      valid by 1,293.8 ps
 ``scan_en``, ``scan_in[0:14]``,     south  ``clk``      535.65 ps     half the period, functional mode
 ``scan_out[0:14]``
 ``scan_in[15]``, ``scan_out[15]``   south  ``axi_clk``  1,071.3 ps    half the period, functional mode
@@ -286,9 +297,7 @@ a revision hold the same extraction, and each is identical to sign-off's SPEF of
 netlist timed with the SS file gives sign-off's setup slack at ss to within 0.01 ps for A0 and B0 (run record *Hand-off
 views*, section SPEF from sign-off's extraction). The Liberty views are timed with the router's own extraction, which
 puts about 9% more capacitance on the wires. The insertion delays and the offsets between the clock pins in section
-Clocks were timed with the router's SPEF. With this SPEF the lead allowed to ``axi_clk`` is 3.0 to 5.1 ps smaller and
-the lag 0.7 to 0.9 ps larger (at ff, A0 66.7 ps lead and 14.7 ps lag, B0 61.7 ps and 9.7 ps), as the run record
-*Hand-off views* gives in full. The other views are the abstract (``rpq_a0.lef``, written at ss), the routed netlist
+Clocks are timed with the hand-off SPEF. The other views are the abstract (``rpq_a0.lef``, written at ss), the routed netlist
 (``rpq_a0.v``), the GDS with the register files as black boxes (``rpq_a0.gds``) and both constraint files
 (``rpq_a0_func.sdc``, ``rpq_a0_shift.sdc``), and the same with ``b0`` for B0. The register files have a typical Liberty
 view only, which timing uses with a 10% derate at every corner. Arcs of the ss and ff views that depend on the register
@@ -297,23 +306,23 @@ files are therefore estimates.
 Power
 -----
 
-Sign-off's power check runs the testbench's workload on the routed netlist for 6,857.6 ns at the typical corner, in
-the functional mode with ``clk`` at its constrained period. It gives 96.52 mW for A0 and 96.53 mW for B0. The
-register files count at 6.4 mW each, their Liberty clock power and the 1.2 mW of the limits, so their share and the
-total are estimates.
+Sign-off's power check runs the testbench's workload on the routed netlist at the typical corner, in the functional
+mode with ``clk`` at its constrained period, for 6,857.6 ns in A0 and B0 and 6,403.0 ns in the grade. The register
+files count at 6.4 mW each at 933 MHz and 6.7 mW at 1.0 GHz, their Liberty clock power and the 1.2 mW of the limits,
+so their share and the totals are estimates.
 
-=================================  ==========  ==========
-group                              A0          B0
-=================================  ==========  ==========
-register files, 12 (estimate)      76.25 mW    76.25 mW
-combinational cells                10.02 mW    10.04 mW
-sequential cells                   6.82 mW     6.82 mW
-clock network                      3.42 mW     3.42 mW
-total (estimate)                   96.52 mW    96.53 mW
-=================================  ==========  ==========
+=================================  ==========  ==========  ==========
+group                              A0          B0          grade
+=================================  ==========  ==========  ==========
+register files, 12 (estimate)      76.25 mW    76.25 mW    80.54 mW
+combinational cells                10.02 mW    10.04 mW    11.24 mW
+sequential cells                   6.82 mW     6.82 mW     7.32 mW
+clock network                      3.42 mW     3.42 mW     3.68 mW
+total (estimate)                   96.52 mW    96.53 mW    102.78 mW
+=================================  ==========  ==========  ==========
 
-The standard cells draw 20.27 mW in A0 and 20.28 mW in B0, of which 0.12 mW is leakage. The workload takes 661.9 nJ
-in A0 and 662.0 nJ in B0.
+The standard cells draw 20.27 mW in A0, 20.28 mW in B0 and 22.24 mW in the grade, of which 0.12 mW, 0.12 mW and
+0.20 mW is leakage. The workload takes 661.9 nJ in A0, 662.0 nJ in B0 and 658.1 nJ in the grade.
 
 A0 and B0
 ---------
@@ -346,31 +355,108 @@ views                          ``build/rpq/views/rpq_a0_*``         ``build/rpq_
 
 The B0 rules and the repair are described in *Replay queue plan*, section B0 ECO.
 
+1.0 GHz grade
+-------------
+
+The grade ``rpq_1ghz`` is a second layout of the same netlist for cores at 1.0 GHz, with the hold and transition
+rules of B0 from the start. Its outline, keep-out, pins and their order, supply straps and bump sites are A0's, which
+``make boundary`` compares, so the parent's floorplan, grid and bumps serve either grade. Only its own signal wires on
+M5 to M7 over and beside the keep-out differ.
+
+===============================  ===================================  ===================================
+item                             A0                                   grade
+===============================  ===================================  ===================================
+``clk``                          1.0713 ns (933.4 MHz)                1.000 ns (1.0 GHz)
+``axi_clk``                      2.1426 ns, ``clk`` divided by two    2.000 ns, ``clk`` divided by two
+constraints                      ``rpq_func.sdc``, ``rpq_shift.sdc``  ``rpq_1ghz_func.sdc``,
+                                                                      ``rpq_1ghz_shift.sdc``
+hold uncertainty                 5 ps                                 10 ps
+maximum transition               150 ps                               100 ps
+scan ports, functional mode      535.65 ps, chain 15 1,071.3 ps       500 ps, chain 15 1,000 ps
+reset bounds                     1,071.3 ps, 2,142.6 ps               1,000 ps, 2,000 ps
+setup slack at ss                +69.4 ps                             +60.4 ps
+hold slack at ff                 +12.1 ps                             +4.6 ps
+worst transition at ss           144.7 ps                             96.8 ps
+``axi_clk`` offset allowed, ff   66.7 ps lead, 14.7 ps lag            78.0 ps lead, 17.9 ps lag
+SLVT cells                       2.08%                                9.21%
+power at the workload            96.52 mW                             102.78 mW
+static drop, VDD and VSS         1.02%, 1.34%                         1.08%, 1.42%
+views                            ``build/rpq/views/rpq_a0_*``         ``build/rpq_1ghz/views/rpq_1ghz_*``
+===============================  ===================================  ===================================
+
+The port budgets are the specification's, as in A0, against the grade's shorter period. At ss the grade's reference
+lies 218.2 ps after the ``clk`` edge at its pin and 219.9 ps after the ``axi_clk`` edge.
+
+==============  ===========  ============  ============================================
+ports           clock        budget        at ss, after the edge at the clock pin
+==============  ===========  ============  ============================================
+``iss_*``       ``clk``      430 ps in     stable by 648.2 ps
+``sched_*``     ``clk``      540 ps out    valid by 678.2 ps
+``exe_*``       ``clk``      480 ps out    valid by 738.2 ps
+``ld_*``        ``clk``      590 ps in     stable by 808.2 ps
+``fill_*``      ``clk``      480 ps in     stable by 698.2 ps
+``s_axi_*``     ``axi_clk``  1,070 ps      inputs stable by 1,289.9 ps, outputs valid by 1,149.9 ps
+==============  ===========  ============  ============================================
+
+The scan chains have the sizes, clocks and polarities of A0's, and end on other flops, since the grade was stitched
+on its own placement. ``make GRADE=1ghz check-scan`` traces them and shifts every chain in simulation.
+
+=====  ===========  =====  ==========  ==============================================================
+chain  clock        flops  polarity    last flop
+=====  ===========  =====  ==========  ==============================================================
+0      ``clk``      739    inverting   ``u_marker.lane_tag_q[8][8]``
+1      ``clk``      740    upright     ``u_capture.g_stage[3].op_q[23]``
+2      ``clk``      739    inverting   ``u_arbiter.g_fifo_bank[1].g_fifo_entry[1].entry_record[20]``
+3      ``clk``      740    upright     ``u_arbiter.exe_op[1]``
+4      ``clk``      740    upright     ``u_capture.g_stage[0].op_q[202]``
+5      ``clk``      739    inverting   ``u_capture.issue_op[327]``
+6      ``clk``      740    upright     ``u_capture.issue_op[364]``
+7      ``clk``      739    inverting   ``u_arbiter.exe_op[269]``
+8      ``clk``      740    upright     ``u_arbiter.g_fifo_bank[1].g_fifo_entry[1].entry_record[305]``
+9      ``clk``      740    upright     ``u_arbiter.exe_op[263]``
+10     ``clk``      739    inverting   ``u_arbiter.g_fifo_bank[1].g_fifo_entry[1].entry_record[330]``
+11     ``clk``      740    upright     ``u_arbiter.g_fifo_bank[1].g_fifo_entry[2].entry_record[327]``
+12     ``clk``      739    inverting   ``u_arbiter.stall_count[29]``
+13     ``clk``      740    upright     ``u_arbiter.exe_op[324]``
+14     ``clk``      740    upright     ``u_arbiter.recent_stamp[3][0][1]``
+15     ``axi_clk``  70     upright     ``u_axi.s_axi_rdata[18]``
+=====  ===========  =====  ==========  ==============================================================
+
+The grade's views are named as A0's with ``1ghz`` for ``a0`` (``rpq_1ghz_ss_0p63v_100c.lib``, ``rpq_1ghz_ss.spef``
+and so on) and are written and read back by ``make GRADE=1ghz views``. Its Liberty views carry its own clock to
+output and hold at the ports, so a parent must time the grade with its own views. Power rises with the clock and with
+the grade's SLVT cells, which draw 0.20 mW of leakage against 0.12 mW in A0.
+
 Sources of the figures
 ----------------------
 
-The release run is one ``make signoff`` in a fresh checkout of commit f6c4787 with an empty build folder. It built
-the A0 database ``build/rpq/final.def`` (``make final``) and the B0 database ``build/rpq_b0/final.def`` (``make b0``),
-ran ``signoff run --release`` on each and then the project's own checks. The rows marked by hand were run on another
-build whose routed DEFs and SPEF files are identical byte for byte to those of the release run.
+The release 1.1 run is one ``make signoff`` in a fresh checkout of commit 100b001 with an empty build folder. It
+built the A0 database ``build/rpq/final.def`` (``make final``), the B0 database ``build/rpq_b0/final.def`` (``make
+b0``) and the grade's ``build/rpq_1ghz/final.def`` (``make GRADE=1ghz final``), ran ``signoff run --release`` on each
+and then the project's own checks. The A0 and B0 DEFs are those of release 1.0 (commit f6c4787) byte for byte. The
+rows marked by hand were run on another build whose routed DEFs and SPEF files are identical byte for byte to those
+of the release run.
 
 ==================================  ===========================================================================
 figures                             command and database
 ==================================  ===========================================================================
 outline, pins, keep-out, straps     ``make boundary`` in the release run, which runs ``scripts/boundary.py`` on
-                                    both routed DEFs, and on the placed A0 DEF for the routing blockages
+                                    the three routed DEFs, and on the placed A0 DEF for the routing blockages
 insertion delay, budget reference,  ``make clock-insertion`` in the release run, which runs
-offsets between the clock pins and  ``scripts/clock_insertion.tcl`` in openroad, one session for each revision
-their bounding paths                and corner, with the corner's Liberty, the revision's functional
-                                    constraints and the corner's SPEF from ``make views`` and ``make views-b0``
+offsets between the clock pins and  ``scripts/clock_insertion.tcl`` in openroad, one session for each level
+their bounding paths                and corner, with the corner's Liberty, the level's functional constraints
+                                    and the corner's SPEF from ``make views``, ``make views-b0`` and ``make
+                                    GRADE=1ghz views``
 port registers, clock transition    ``make check-clocks`` at ss on A0 in the release run, and by hand with
                                     ``CHECK_DEF`` and ``CLOCK_SPEF`` on B0, which gives the same figures
 scan chains                         ``make check-scan`` on A0 in the release run, and by hand with
                                     ``CHECK_DEF`` on B0, each tracing the chains with ``scripts/scan_chains.tcl``
                                     and shifting them in simulation
-slacks, transition, IR drop,        the release run's ``signoff run signoff/rpq.toml --release`` (A0) and
-power                               ``signoff run signoff/rpq_b0.toml --release`` (B0), checks slack,
-                                    electrical, ir and power
+slacks, transition, IR drop,        the release run's ``signoff run signoff/rpq.toml --release`` (A0),
+power                               ``signoff run signoff/rpq_b0.toml --release`` (B0) and ``signoff run
+                                    signoff/rpq_1ghz.toml --release`` (grade), checks slack, electrical, ir
+                                    and power
+grade's scan chains, SLVT share     ``make GRADE=1ghz check-scan check-cells`` in the release run
 sign-off's hold of the read-out     the same A0 sign-off run, report ``timing/shift/FF/hold.rpt``
 path
 ECO cells                           ``make b0-disturbance`` in the release run, and the ECO's log of the same

@@ -217,3 +217,14 @@ functional mode; hold is at the fast corner unless stated.
      - 80,039
      - 11,128 (cells)
      - `1.0 GHz grade <grade_1ghz.rst>`_
+   * - release: make signoff from a clean checkout, all three levels
+     - 100b001
+     - sign-off --release, SIGNOFF PASS for A0, B0 and the grade
+     - +69.4 (A0), +69.4 (B0), +60.4 (grade)
+     - 0
+     - +12.1 (A0), +6.4 (B0), +4.6 (grade)
+     - 0 (A0), 1 track on 4 edges after repair (grade)
+     - 0 (sign-off)
+     - 76,807 (A0), 76,929 (B0), 80,039 (grade)
+     - 10,650 (A0), 10,658 (B0), 11,128 (grade)
+     - `Release 1.1 <release_1_1.rst>`_

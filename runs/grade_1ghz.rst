@@ -166,6 +166,12 @@ the arbiter's hold bookkeeping +60.4 ps, the queue pointers +61.7 ps, the starva
 counter +93.2 ps, the picker to the SRAM address +135.4 ps, the ``exe_`` ports +207.7 ps and the AXI ports +655.3 ps.
 The static drop rose from A0's 1.02% and 1.34% with the 6.5% of power, as planned.
 
+Each class of *A0 at 1.0 GHz* was met in layout, without an RTL change and without skew at the port registers. The
+replay counter, the only path that missed, and the transition misses were both taken by the fresh layout's sizing
+and threshold choice against the grade's own period and limit: SLVT rose from 2.08% of the cells in A0 to 9.21%,
+and the counter's worst path from −1.9 ps to +93.2 ps. Every port class already kept over 70 ps at 1.0 ns, so the
+port registers are clocked with the tree as built (port skew 13.6 ps at SS against a bar of 50 ps).
+
 Own checks
 ----------
 
