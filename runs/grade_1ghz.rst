@@ -36,7 +36,10 @@ SRAM read to read buffer                       114        0        0          +4
 AXI ports                                      80         0        0          +624.2
 =============================================  =========  =======  =========  ==========
 
-Endpoints are counted in the class of their worst path. Only the 32-bit replay counter misses, by 1.9 ps, which
+Endpoints are counted in the class of their worst path. The fill class holds the paths from the ``fill_`` pins to
+the fill register. The fan-out from that register to every row's mask and the shadow masks is the worst path of 18
+endpoints, at +398.6 ps or more (``u_marker.fill_slot_q[0]`` to ``u_marker.history_live_q[3][0]``), so it is far
+from critical at 1.0 ns. Only the 32-bit replay counter misses, by 1.9 ps, which
 A0's own +69.4 ps less the 71.3 ps that every ``clk`` path loses predicts. Every port class keeps over 70 ps, so the
 specification's budgets need no skew at the port registers. The transition limit is the larger gap: 140 pins at SS
 lie over 100 ps, the worst at 144.7 ps. Hold at FF reads +7.1 ps with 10 ps of uncertainty. The grade therefore
