@@ -68,8 +68,8 @@ Release 1.1 adds:
 **Release 1.0: both revisions are signed off.** One `make signoff` from a clean checkout of commit f6c4787 gave
 SIGNOFF PASS under the release bars for `signoff/rpq.toml` (A0) and `signoff/rpq_b0.toml` (B0), with nothing open.
 Every own check in it passed and each failing twin failed. It took 68 minutes on this machine, with 13.1 GB in its
-largest process, and repeated the recorded figures exactly. Release 1.0 is commit 7ee5258. The commits from f6c4787 to 7ee5258 change only the README, doc/ and runs/, and the Murphi
-pipeline model (`make model`, which `make signoff` does not run), which gained the run that reaches deliberate fault
+largest process, and repeated the recorded figures exactly. Release 1.0 is commit 7ee5258. The commits from f6c4787
+to 7ee5258 change only the README, doc/ and runs/, and the Murphi pipeline model (`make model`, which `make signoff` does not run), which gained the run that reaches deliberate fault
 10. `make ci` passed in a fresh checkout of commit c6a82f9 with an empty `HOME` in 8 minutes.
 
 Release 1.0 contains:
@@ -85,11 +85,13 @@ Release 1.0 contains:
 
 ## Open items
 
-- Sign-off counts each register file at 6.4 mW, its Liberty clock power plus the 1.2 mW of the limits
-  (`power.macro_mw`), where the specification counts 1.2 mW. Power and drop are therefore judged higher than
+- Sign-off counts each register file at 6.4 mW (6.7 mW in the grade at 1.0 GHz), its Liberty clock power plus the
+  1.2 mW of the limits (`power.macro_mw`), where the specification counts 1.2 mW. Power and drop are therefore judged higher than
   specified, and are estimates, since the register files have a typical-only Liberty view.
 - The size limit in the locked limits plans 96,000 cells (bar 144,000), twice the specification's 48,000. The
-  design's 52,906 cells (sign-off's count, buffers and ties aside) are checked against it as locked.
+  design's 52,906 cells (sign-off's count, buffers and ties aside) are checked against it as locked. The grade's
+  locked limits carry the same size limit and register-file power; neither fails, so neither can stand as a pending
+  row.
 - The bump sites sit on a 21.6 um checkerboard; the package must confirm that pitch.
 - Mutant survivors 18 (all) and 102, 103 and 108 (control) have reasons in runs/mutants.rst, none proved by a tool.
 - Hold buffers are LVT, not the RVT of the first plan; doc/plan.rst gives the reason.
