@@ -1,4 +1,4 @@
-# a0's flow and hooks
+# the 1.0 ghz grade: a0's flow and hooks, with the differences below
 include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
 
 export SDC_FILE = $(PROJECT_DIR)/constraints/rpq_1ghz_func.sdc
