@@ -10,7 +10,8 @@ minutes (from 16:51 to 18:46 UTC), and the largest single process held 14.0 GB. 
 went beside it for the first 13 minutes.
 
 Release 1.1 is named by commit 100b001. The commits after it change only the README, doc/, runs/ and
-tools/README.rst, and add the grade's layout picture with its make rule.
+tools/README.rst, and add the grade's layout picture with its make rule. A comment of ``flow/config_1ghz.mk`` was
+changed after it and restored, so no flow input differs from 100b001.
 
 Verdicts
 --------

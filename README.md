@@ -51,7 +51,8 @@ commit 100b001 gave SIGNOFF PASS under the release bars for `signoff/rpq.toml` (
 `signoff/rpq_1ghz.toml` (the grade), with nothing open, and every own check passed on all three levels (run record
 *Release 1.1*). [signoff/pending](signoff/pending) is empty. Release 1.1 is named by commit 100b001, from which the run
 was made; the commits after it change only the README, doc/, runs/ and tools/README.rst, and add the grade's layout
-picture and its make rule. The run took 1 hour 55 minutes, with 14.0 GB in its largest process, and A0 and B0
+picture and its make rule. A comment of `flow/config_1ghz.mk` was changed after it and restored, so no flow input
+differs from 100b001. The run took 1 hour 55 minutes, with 14.0 GB in its largest process, and A0 and B0
 repeated their recorded figures and DEFs exactly. `make ci` passed on the same commit in a fresh checkout with an
 empty `HOME` in 13 minutes at 4 threads.
 
