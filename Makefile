@@ -57,6 +57,10 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc
 
 FLOORPLAN_HOOKS := $(LAYOUT_SETTINGS) flow/rc.tcl flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl $(GIVEN_PINS)
 PLACE_HOOKS := $(LAYOUT_SETTINGS) flow/pins.tcl flow/scan_stitch.tcl
+ifeq ($(GRADE),1ghz)
+PLACE_HOOKS += flow/spares.tcl
+REPAIR_HOOKS := flow/port_buffers.tcl
+endif
 PLACED_DEF := $(BUILD)/place.def
 DEF ?= $(PLACED_DEF)
 
@@ -123,7 +127,7 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # repair and detailed placement
-$(STAMPS)/place: $(RESULTS)/3_3_place_gp.odb $(LAYOUT_SETTINGS) $(STAMPS)/layout_tool FORCE
+$(STAMPS)/place: $(RESULTS)/3_3_place_gp.odb $(LAYOUT_SETTINGS) $(REPAIR_HOOKS) $(STAMPS)/layout_tool FORCE
 	$(stamp)
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place
@@ -142,6 +146,9 @@ place: $(PLACED_DEF)
 
 # clock tree, with the register files hung on the register tree and timing repaired against the tree
 CTS_HOOKS := $(LAYOUT_SETTINGS) flow/rc.tcl flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_report.tcl
+ifeq ($(GRADE),1ghz)
+CTS_HOOKS += flow/spares_tree.tcl
+endif
 
 $(STAMPS)/cts: $(RESULTS)/3_place.odb $(CTS_HOOKS) $(FUNC_SDC) $(STAMPS)/layout_tool FORCE
 	$(stamp)

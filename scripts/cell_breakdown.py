@@ -14,6 +14,7 @@ RULES = [
     ("register files", r".*", r".*", r"BLOCK", "LEF class BLOCK"),
     ("fill and decap", r"FILLER_.*", r"(FILLER|DECAP).*", r"CORE SPACER", "FILLER_*, FILLER or DECAP master"),
     ("taps and end caps", r"(TAP|PHY_EDGE)_.*", r"TAPCELL.*", r"CORE WELLTAP", "TAP_* and PHY_EDGE_*, TAPCELL master"),
+    ("spare cells", r"spare_\d+_\w+", r"\w+", r"CORE( TIE(HIGH|LOW))?", "spare_*, any core master"),
     ("flops", NETLIST, r"(SDF|DFF)\w+", r"CORE", "netlist names, SDF (scan) or DFF master"),
     ("clock tree and gates", NETLIST, r"ICG\w+", r"CORE", "netlist names, ICG master"),
     ("clock tree and gates", r"clkbuf_\S+|\S+_clock_buffer|axi_clk_delay_\d+", DRIVER, r"CORE",

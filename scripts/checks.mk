@@ -186,3 +186,39 @@ probe-seeds: $(CELL_MODELS)
 	if [ -n "$$failed" ]; then echo "FAIL: seeds$$failed"; exit 1; fi
 
 .PHONY: probe-seeds
+
+# Spare cells of the grade's base: one mix in every cluster, and no logic cell farther from a cluster than the reach
+# (Manhattan, between centres). The grid's pitch of 24.2 by 25.7 um reaches 25 um at the middle of each tile.
+SPARE_REACH_UM := 25
+
+spare-reach: $(PLACED_DEF) $(FINAL_DEF)
+	python3 scripts/spare_reach.py $(PLACED_DEF) $(SPARE_REACH_UM) $(LEFS)
+	python3 scripts/spare_reach.py $(FINAL_DEF) $(SPARE_REACH_UM) $(LEFS)
+
+# the same measurement must fail on the routed layout without its cluster 16, near the middle of the core
+spare-reach-bad: $(FINAL_DEF)
+	@if grep -v '^ *- spare_16_' $(FINAL_DEF) | python3 scripts/spare_reach.py - $(SPARE_REACH_UM) $(LEFS) \
+		> $(CHECKS_DIR)/spare_reach_bad.log; then echo "spare_reach passed a missing cluster"; exit 1; fi
+	@grep -m1 '^FAIL: reach' $(CHECKS_DIR)/spare_reach_bad.log | sed 's/^FAIL: /caught as expected: /'
+
+# The base's reserve for metal-only fixes, read from its last whole sign-off run: hold at the fast corner at least
+# 5 ps over the uncertainty and transition at most 95 ps.
+RESERVE_REPORT := build/signoff-1ghz/report.json
+RESERVE_HOLD_PS := 5
+RESERVE_SLEW_PS := 95
+
+reserve:
+	python3 scripts/reserve.py $(RESERVE_REPORT) $(RESERVE_HOLD_PS) $(RESERVE_SLEW_PS)
+
+# the same reading must fail on a copy of that report whose first slew item reads 96.1 ps
+reserve-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 -c 'import json, re, sys; report = json.load(open(sys.argv[1])); \
+		item = next(i for i in report["checks"]["electrical"]["items"] if i["name"].startswith("slew/")); \
+		item["text"] = re.sub(r" [0-9.]+ ns", " 0.0961 ns", item["text"], count=1); \
+		json.dump(report, open(sys.argv[2], "w"))' $(RESERVE_REPORT) $(CHECKS_DIR)/reserve_bad.json
+	@if python3 scripts/reserve.py $(CHECKS_DIR)/reserve_bad.json $(RESERVE_HOLD_PS) $(RESERVE_SLEW_PS) \
+		> $(CHECKS_DIR)/reserve_bad.log; then echo "reserve passed a slew over the reserve"; exit 1; fi
+	@grep -m1 '^FAIL' $(CHECKS_DIR)/reserve_bad.log | sed 's/^FAIL: /caught as expected: /'
+
+.PHONY: spare-reach spare-reach-bad reserve reserve-bad
