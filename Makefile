@@ -212,13 +212,13 @@ check-bumps-bad: $(FINAL_DEF)
 		echo "check-bumps passed a moved bump"; exit 1; fi
 	@sed 's/^FAIL: /caught as expected: /' $(LOG_DIR)/check_bumps_bad.log
 
-# Hand-off views. Each corner's Liberty view is written in a router session of its own, because with several corners
-# loaded a view takes the slow clock to output at the fast corner too. The Liberty views are timed without the
-# driving cell of the constraints, which would otherwise be counted into every arc from the clock port.
-# The SPEF views come from flow/spef.tcl in openroad on the routed DEF, the extraction that sign-off times with. The
-# router's own extraction, which flow/views.tcl keeps in its work folder for the Liberty timing, puts about 9% more
-# capacitance on the wires. ASAP7 has one set of extraction rules, with no corner in them, so one extraction is the
-# SPEF of every corner and is copied to the three names.
+# Hand-off views. The SPEF comes from flow/spef.tcl in openroad on the routed DEF, the extraction that sign-off times
+# with, and the Liberty views are timed on it. The router's own extraction puts about 9% more capacitance on the
+# wires. ASAP7 has one set of extraction rules, with no corner in them, so one extraction is the SPEF of every corner
+# and is copied to the three names. Each corner's Liberty view is written in a router session of its own, because
+# with several corners loaded a view takes the slow clock to output at the fast corner too. The Liberty views are
+# timed without the driving cell of the constraints, which would otherwise be counted into every arc from the clock
+# port.
 VIEWS := $(BUILD)/views
 VIEWS_WORK := $(BUILD)/views_work
 VIEWS_SLACK := build/views-slack-$(REVISION)
@@ -237,6 +237,10 @@ flat_sdc = awk '$$1 == "source" && $$2 ~ /^constraints\// {while ((getline line 
 # $(call write_views,REVISION,RESULTS,FUNC SDC,SHIFT SDC,VIEW FOLDER,WORK FOLDER)
 define write_views
 	rm -rf $(5) && mkdir -p $(5) $(6)
+	@echo "$(1) SPEF"
+	LEFS="$(LEFS)" DEF=$(2)/6_final.def RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$(5)/rpq_$(1)_ss.spef \
+		openroad -no_splash -threads $(THREADS) -exit flow/spef.tcl > $(6)/write_spef.log 2>&1 \
+		|| { tail -20 $(6)/write_spef.log; exit 1; }
 	$(call flat_sdc,$(3)) | grep -v '^set_driving_cell' > $(6)/liberty_func.sdc
 	@for corner in ss tt ff; do \
 		case $$corner in \
@@ -246,14 +250,10 @@ define write_views
 		esac; \
 		lef=; [ $$corner = ss ] && lef=$(5)/rpq_$(1).lef; \
 		echo "$(1) views at $$corner"; \
-		ODB=$(2)/6_final.odb LIBS="$$libs" SDC=$(6)/liberty_func.sdc RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-			SPEF=$(6)/liberty_$$corner.spef LIBERTY=$(5)/rpq_$(1)_$${corner}_$$pvt.lib LEF=$$lef \
+		ODB=$(2)/6_final.odb LIBS="$$libs" SDC=$(6)/liberty_func.sdc SPEF=$(5)/rpq_$(1)_ss.spef \
+			LIBERTY=$(5)/rpq_$(1)_$${corner}_$$pvt.lib LEF=$$lef \
 			$(ROUTER) flow/views.tcl > $(6)/write_$$corner.log 2>&1 || { tail -20 $(6)/write_$$corner.log; exit 1; }; \
 	done
-	@echo "$(1) SPEF"
-	LEFS="$(LEFS)" DEF=$(2)/6_final.def RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$(5)/rpq_$(1)_ss.spef \
-		openroad -no_splash -threads $(THREADS) -exit flow/spef.tcl > $(6)/write_spef.log 2>&1 \
-		|| { tail -20 $(6)/write_spef.log; exit 1; }
 	cp $(5)/rpq_$(1)_ss.spef $(5)/rpq_$(1)_tt.spef
 	cp $(5)/rpq_$(1)_ss.spef $(5)/rpq_$(1)_ff.spef
 	cp $(2)/6_final.gds $(5)/rpq_$(1).gds

@@ -1,15 +1,9 @@
 # Liberty view of one corner, and the abstract where LEF is set. Environment: ODB, LIBS, SDC (without
-# set_driving_cell), RULES, SPEF, LIBERTY, LEF (may be empty). SPEF is a work file of the router's extraction, which
-# times the Liberty view only; the hand-off SPEF comes from flow/spef.tcl.
+# set_driving_cell), SPEF (the hand-off SPEF of flow/spef.tcl, sign-off's extraction), LIBERTY, LEF (may be empty).
 read_db $env(ODB)
 foreach lib $env(LIBS) {
   read_liberty $lib
 }
-
-# wires of the routed layout, which the timer takes only from the SPEF
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $env(RULES)
-write_spef $env(SPEF)
 read_spef $env(SPEF)
 
 # port budgets against the built tree, as sign-off reads them
