@@ -454,30 +454,37 @@ ci: versions
 versions:
 	@$(TOOL_VERSIONS)
 
-# All three levels from the sources to GDS, then the sign-off command on each and the own checks. Every part runs
+# All four levels from the sources to GDS, then the sign-off command on each and the own checks. Every part runs
 # even when an earlier one fails, and the target fails if any part did.
 # The release bars are the default, so that nothing may stand open; SIGNOFF_FLAGS= gives a plain run, in which
-# rows of signoff/pending leave the verdict open. While rows of the grade stand in signoff/pending, the grade runs
+# rows of signoff/pending leave the verdict open. While rows of a level stand in signoff/pending, that level runs
 # without the bars, and its run must then end open rather than pass or fail.
 SIGNOFF_FLAGS ?= --release
-GRADE_PENDING := $(shell grep -c '^rpq_1ghz:' signoff/pending)
+
+# $(call signoff_level,CONFIGURATION,NAME,FOLDER): one level's whole run, by the rule above
+define signoff_level
+	if ! grep -q '^$(2):' signoff/pending; then \
+		signoff run $(1) $(SIGNOFF_FLAGS) --out $(3) || failed="$$failed $(2)-signoff"; \
+	else \
+		signoff run $(1) --out $(3) | tee $(3).log; \
+		tail -1 $(3).log | grep -q '^SIGNOFF OPEN' || failed="$$failed $(2)-signoff-not-open"; \
+	fi
+endef
 
 signoff:
 	@failed=""; \
 	$(MAKE) final views b0 views-b0 views-check-bad || failed="$$failed a0-b0-build"; \
 	$(MAKE) GRADE=1ghz final views views-check-bad || failed="$$failed 1ghz-build"; \
-	signoff run signoff/rpq.toml $(SIGNOFF_FLAGS) --out build/signoff-a0 || failed="$$failed a0-signoff"; \
-	signoff run signoff/rpq_b0.toml $(SIGNOFF_FLAGS) --out build/signoff-b0 || failed="$$failed b0-signoff"; \
-	if [ $(GRADE_PENDING) -eq 0 ]; then \
-		signoff run signoff/rpq_1ghz.toml $(SIGNOFF_FLAGS) --out build/signoff-1ghz || failed="$$failed 1ghz-signoff"; \
-	else \
-		signoff run signoff/rpq_1ghz.toml --out build/signoff-1ghz | tee build/signoff-1ghz.log; \
-		tail -1 build/signoff-1ghz.log | grep -q '^SIGNOFF OPEN' || failed="$$failed 1ghz-signoff-not-open"; \
-	fi; \
+	$(MAKE) m1 views-m1 || failed="$$failed m1-build"; \
+	$(call signoff_level,signoff/rpq.toml,rpq,build/signoff-a0); \
+	$(call signoff_level,signoff/rpq_b0.toml,rpq_b0,build/signoff-b0); \
+	$(call signoff_level,signoff/rpq_1ghz.toml,rpq_1ghz,build/signoff-1ghz); \
+	$(call signoff_level,signoff/rpq_1ghz_m1.toml,rpq_1ghz_m1,build/signoff-1ghz-m1); \
 	$(MAKE) checks check-bumps check-bumps-bad check-floorplan-routed check-floorplan-routed-bad b0-disturbance \
 		b0-disturbance-bad probe-seeds || failed="$$failed a0-b0-checks"; \
 	$(MAKE) GRADE=1ghz check-scan check-xprop check-cells check-clocks check-bumps check-floorplan \
-		check-floorplan-routed || failed="$$failed 1ghz-checks"; \
+		check-floorplan-routed spare-reach spare-reach-bad reserve reserve-bad || failed="$$failed 1ghz-checks"; \
+	$(MAKE) m1-checks m1-wires m1-wires-bad || failed="$$failed m1-checks"; \
 	$(MAKE) cell-breakdown cell-breakdown-bad boundary clock-insertion || failed="$$failed reports"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed every part"
@@ -490,6 +497,7 @@ FORCE:
 # own checks of what sign-off does not measure
 include scripts/checks.mk
 include eco/eco.mk
+include eco/m1.mk
 include model/model.mk
 
 # the grade's layout and views, for the reports that set the levels side by side

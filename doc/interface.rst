@@ -340,6 +340,27 @@ read of ``STATUS`` during a core reset      OKAY      bit 0 is 1
 any address from 0x010 to 0xFFF             DECERR    none, read data 0
 ==========================================  ========  ===================================
 
+The metal-only revision ``rpq_1ghz_m1`` of the 1.0 GHz grade adds the outstanding miss slots to ``STATUS``.
+Its map is the same in every other register and bit.
+
+======  ================  ======  ======  ================================================================
+offset  name              access  reset   meaning in ``rpq_1ghz_m1``
+======  ================  ======  ======  ================================================================
+0x000   ``LIMIT``         RW      0xFF    as above
+0x004   ``REPLAY_COUNT``  RO      0       as above
+0x008   ``STALL_COUNT``   RO      0       as above
+0x00C   ``STATUS``        RO              bit 0 and bits 15:8 as above; bit 16+s reads 1 while miss slot s
+                                          is outstanding, 0 whenever bit 0 reads 1
+======  ================  ======  ======  ================================================================
+
+A miss on ``ld_*`` in cycle N makes its slot outstanding from cycle N+2, and a fill on ``fill_*`` in cycle N ends it
+from cycle N+2. Where a fill and a new miss name one slot in the same cycle, the slot stays outstanding. Bits 23:16
+follow the same rule as the other core values and give the slots outstanding in the ``clk`` cycle that ends at the
+edge accepting the read address. A core reset ends every outstanding slot. The bits read 0 whenever bit 0 reads 1,
+which includes a read accepted at the first edge of a core reset, and ``ld_*`` and ``fill_*`` are ignored until the
+reset is left, so a read in the first cycle after a core reset returns 0 in bits 23:16. An AXI reset does not
+change the slots.
+
 One read and one write can be outstanding. The address and data of a write may arrive in either order or
 together. The write takes effect at the edge that accepts the later of the two, and ``bvalid`` rises in the cycle
 after that edge, as ``rvalid`` rises in the cycle after the edge that accepts the read address. ``awready`` and

@@ -1,0 +1,346 @@
+# rpq_1ghz_m1: STATUS bits 23:16 from the marker's outstanding-slot register, built from spare cells on the grade's
+# routed database. Writes the patched DEF, with the wires of every net whose pins change taken off, and the list of
+# those nets for the routing session.
+foreach name {BASE_ODB LIBS SDC SETRC_TCL PLATFORM_DIR OUT_DEF CHANGED_NETS REPORT REPEATER_SPACING_UM REPEATER_COST_UM GATE_REACH_UM} {
+  if {![info exists ::env($name)]} {
+    puts "ERROR: $name is not set"
+    exit 1
+  }
+}
+
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_db $::env(BASE_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set spacing [expr {$::env(REPEATER_SPACING_UM) * $dbu}]
+set repeater_cost [expr {$::env(REPEATER_COST_UM) * $dbu}]
+set report [open $::env(REPORT) w]
+
+proc um {value} {
+  format %.1f [expr {double($value) / $::dbu}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# spare clusters: their cells by kind, their centres, and what is still free
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> cluster kind]} {
+    dict set clusters $cluster cells $kind $inst
+  }
+}
+dict for {cluster entry} $clusters {
+  set xs {}
+  set ys {}
+  dict for {kind inst} [dict get $entry cells] {
+    lassign [centre $inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  dict set clusters $cluster centre [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+puts "spare clusters: [dict size $clusters]"
+
+proc free_cell {cluster kind} {
+  dict for {name inst} [dict get $::clusters $cluster cells] {
+    if {[regexp "^${kind}(_\\d+)?$" $name] && ![info exists ::used([$inst getName])]} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+# A repeater is a free buffer or the cluster's second inverter. The first inverter abuts the tie cell, whose net is
+# rerouted as well, and with both inverters in use their four pins left the router no access between the held wires.
+proc repeater_free {cluster kind} {
+  if {$kind eq "inv"} {
+    set inst [dict get $::clusters $cluster cells inv_1]
+    return [expr {[info exists ::used([$inst getName])] ? "" : $inst}]
+  }
+  return [free_cell $cluster $kind]
+}
+
+proc nearest_cluster {point kinds} {
+  set best ""
+  set best_distance 1e30
+  dict for {cluster entry} $::clusters {
+    set complete 1
+    foreach kind $kinds {
+      if {[free_cell $cluster $kind] eq ""} {
+        set complete 0
+      }
+    }
+    set d [distance $point [dict get $entry centre]]
+    if {$complete && $d < $best_distance} {
+      set best $cluster
+      set best_distance $d
+    }
+  }
+  if {$best eq ""} {
+    error "no spare cluster with free $kinds"
+  }
+  return $best
+}
+
+# Each spare input leaves its tie net for the given net, the output drives a new net, and every net whose pins change
+# is listed for rerouting.
+set changed [dict create]
+proc take {cluster kind inputs output {inst ""}} {
+  if {$inst eq ""} {
+    set inst [free_cell $cluster $kind]
+  }
+  if {$inst eq ""} {
+    error "spare cluster $cluster has no free $kind"
+  }
+  set ::used([$inst getName]) 1
+  $inst setDoNotTouch 0
+  foreach {pin net} $inputs {
+    set iterm [$inst findITerm $pin]
+    set tie [$iterm getNet]
+    dict set ::changed [$tie getName] 1
+    $tie setDoNotTouch 0
+    $iterm disconnect
+    $tie setDoNotTouch 1
+    $iterm connect $net
+    dict set ::changed [$net getName] 1
+  }
+  set out [$::block findNet $output]
+  if {$out eq "NULL"} {
+    set out [odb::dbNet_create $::block $output]
+  }
+  [$inst findITerm Y] connect $out
+  dict set ::changed $output 1
+  puts $::report [format "%-22s %-22s %6s %6s  %s" [$inst getName] [[$inst getMaster] getName] \
+    {*}[lmap value [centre $inst] {um $value}] $output]
+  return $out
+}
+
+# the registers around the change
+set slots {}
+set rdata {}
+for {set slot 0} {$slot < 8} {incr slot} {
+  lappend slots [$block findInst "u_marker.outstanding_q\[$slot\]\$_SDFF_PP0_"]
+  lappend rdata [$block findInst "u_axi.s_axi_rdata\[[expr {16 + $slot}]\]\$_SDFF_PP0_"]
+}
+foreach inst [concat $slots $rdata] {
+  if {$inst eq "NULL"} {
+    error "a register of the change is missing"
+  }
+}
+set xs [lmap inst $rdata {lindex [centre $inst] 0}]
+set ys [lmap inst $rdata {lindex [centre $inst] 1}]
+set read_point [list [expr {[tcl::mathop::+ {*}$xs] / 8}] [expr {[tcl::mathop::+ {*}$ys] / 8}]]
+
+# The read term is the synthesized STATUS select outside an AXI reset, active low (the net that gates the free-row
+# bits), and the core reset. The core reset is taken from its repeater chain where it has the right polarity,
+# nearest to the read data register.
+set status_select_n [$block findNet _014268_]
+if {$status_select_n eq "NULL" || ![string match OR2* [[[[driver_of $status_select_n] getInst] getMaster] getName]]} {
+  error "the STATUS select net _014268_ is not driven by an OR2"
+}
+set queue [list [list [[[$block findInst "u_core_reset.stages\[1\]\$_DFF_PN0_"] findITerm QN] getNet] 0]]
+set core_reset ""
+set best 1e30
+while {[llength $queue] > 0} {
+  set queue [lassign $queue entry]
+  lassign $entry net inverted
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {!$inverted && [distance [centre $inst] $read_point] < $best} {
+      set best [distance [centre $inst] $read_point]
+      set core_reset $net
+    }
+    set master [[$inst getMaster] getName]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} $master]} {
+      lappend queue [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]]
+    }
+  }
+}
+puts "core reset taken from [$core_reset getName], [um $best] um from the read data register"
+
+# The three clusters nearest the read data register take the gates, three slots in each of the first two and two in
+# the third. Each makes its own status read enable and complement from the select and the core reset, so that no
+# enable runs between clusters. A cluster farther than GATE_REACH_UM from the register drives each new data pin
+# through one of its buffers.
+set plan {ao21 xor2 nand2 ao21 xor2 nand2 ao21 xor2}
+set cluster_of_slot {0 0 0 1 1 1 2 2}
+set reach [expr {$::env(GATE_REACH_UM) * $dbu}]
+set gate_clusters [dict create]
+set by_distance [lsort -real -index 1 [lmap {cluster entry} $clusters {
+  list $cluster [distance $read_point [dict get $entry centre]]
+}]]
+foreach entry $by_distance {
+  set cluster [lindex $entry 0]
+  if {[dict size $gate_clusters] == 3} break
+  dict set gate_clusters $cluster [dict size $gate_clusters]
+  set enable($cluster) [take $cluster nor2 [list A $status_select_n B $core_reset] m1_status_read_$cluster]
+  set enable_n($cluster) [take $cluster inv [list A $enable($cluster)] m1_status_read_n_$cluster]
+}
+
+# Per slot, one of three gate sets ORs the slot into the old read data. The old read data is 0 whenever the enable
+# is high, since it decodes another word, so the xor2 set is an OR as well.
+#   ao21   (enable & slot) | old
+#   xor2   old ^ nor(enable_n, ~slot)
+#   nand2  nand(nand(enable, slot), ~old)
+# The four-pin AO22 is left out: beside a used XOR2, its pins gave the router no access between the held wires.
+set gate_cluster_of [dict create]
+for {set slot 0} {$slot < 8} {incr slot} {
+  set recipe [lindex $plan $slot]
+  set cluster [lindex [dict keys $gate_clusters] [lindex $cluster_of_slot $slot]]
+  dict set gate_cluster_of $slot $cluster
+  set data_pin [[lindex $rdata $slot] findITerm D]
+  set old [$data_pin getNet]
+  puts $report "slot $slot: $recipe in spare cluster $cluster"
+  set slot_net [odb::dbNet_create $block m1_slot$slot]
+  set data_name m1_rdata[expr {16 + $slot}]
+  switch $recipe {
+    ao21 {
+      set new [take $cluster ao21 [list A1 $enable($cluster) A2 $slot_net B $old] $data_name]
+    }
+    xor2 {
+      set term [take $cluster nor2 [list A $enable_n($cluster) B $slot_net] m1_slot${slot}_read]
+      set new [take $cluster xor2 [list A $old B $term] $data_name]
+    }
+    nand2 {
+      set term [take $cluster nand2 [list A $enable($cluster) B $slot_net] m1_slot${slot}_read_n]
+      set old_n [take $cluster inv [list A $old] m1_rdata[expr {16 + $slot}]_old_n]
+      set new [take $cluster nand2 [list A $term B $old_n] $data_name]
+    }
+  }
+  if {[distance [dict get $clusters $cluster centre] $read_point] > $reach} {
+    $new rename ${data_name}_near
+    set new [take $cluster buf [list A $new] $data_name]
+  }
+  $data_pin disconnect
+  $data_pin connect $new
+  dict set changed [$old getName] 1
+}
+
+proc shortest_chain {from to} {
+  set cost [dict create $from 0]
+  set previous [dict create]
+  set open [list $from]
+  set done [dict create]
+  while {[llength $open] > 0} {
+    set open [lsort -command [list apply {{cost a b} {expr {[dict get $cost $a] < [dict get $cost $b] ? -1 : 1}}} $cost] $open]
+    set open [lassign $open here]
+    if {$here eq $to} break
+    dict set done $here 1
+    set here_centre [dict get $::clusters $here centre]
+    dict for {cluster entry} $::clusters {
+      if {[dict exists $done $cluster]} continue
+      if {$cluster ne $to && ([dict exists $::gate_clusters $cluster] ||
+          ([repeater_free $cluster buf] eq "" && [repeater_free $cluster inv] eq ""))} continue
+      set step [distance $here_centre [dict get $entry centre]]
+      if {$step > $::spacing} continue
+      set total [expr {[dict get $cost $here] + $step + $::repeater_cost}]
+      if {![dict exists $cost $cluster] || $total < [dict get $cost $cluster]} {
+        dict set cost $cluster $total
+        dict set previous $cluster $here
+        if {$cluster ni $open} {
+          lappend open $cluster
+        }
+      }
+    }
+  }
+  if {![dict exists $previous $to]} {
+    error "no chain of spare clusters from $from to $to"
+  }
+  set chain [list $to]
+  while {[lindex $chain 0] ne $from} {
+    set chain [linsert $chain 0 [dict get $previous [lindex $chain 0]]]
+  }
+  return $chain
+}
+
+# then each slot's path: a tap buffer beside its register and repeaters toward its gates
+for {set slot 0} {$slot < 8} {incr slot} {
+  set recipe [lindex $plan $slot]
+  set flop [lindex $slots $slot]
+  set target [dict get $clusters [dict get $gate_cluster_of $slot] centre]
+  set tap_cluster [nearest_cluster [centre $flop] buf]
+  set signal [take $tap_cluster buf [list A [[$flop findITerm QN] getNet]] m1_slot${slot}_tap]
+  set point [dict get $clusters $tap_cluster centre]
+
+  # The repeaters follow the shortest chain of clusters with a free buffer or inverter, no two more than the
+  # spacing apart, each repeater counting as REPEATER_COST_UM of wire. The tap carries the register's QN, and ao21,
+  # nand2 and ao22 want the slot itself, so the last repeater is of the kind that leaves the right polarity.
+  set chain [shortest_chain $tap_cluster [dict get $gate_cluster_of $slot]]
+  set invert [expr {$recipe ne "xor2"}]
+  set stops [lrange $chain 1 end-1]
+  if {[llength $stops] == 0} {
+    error "slot $slot's gates lie within one repeater spacing of its tap"
+  }
+  set kinds [lmap cluster $stops {expr {[repeater_free $cluster buf] ne "" ? "buf" : "inv"}}]
+  if {[llength [lsearch -all $kinds inv]] % 2 != $invert} {
+    set swapped 0
+    for {set index [expr {[llength $stops] - 1}]} {$index >= 0 && !$swapped} {incr index -1} {
+      set other [expr {[lindex $kinds $index] eq "buf" ? "inv" : "buf"}]
+      if {[repeater_free [lindex $stops $index] $other] ne ""} {
+        lset kinds $index $other
+        set swapped 1
+      }
+    }
+    if {!$swapped} {
+      error "slot $slot's repeaters cannot give the right polarity"
+    }
+  }
+  for {set index 0} {$index < [llength $stops]} {incr index} {
+    set last [expr {$index == [llength $stops] - 1}]
+    set output [expr {$last ? "m1_slot$slot" : "m1_slot${slot}_repeat$index"}]
+    set cluster [lindex $stops $index]
+    set kind [lindex $kinds $index]
+    set signal [take $cluster $kind [list A $signal] $output [repeater_free $cluster $kind]]
+  }
+}
+
+# wires off every changed net; the routing session routes them while the rest stay as they are
+set channel [open $::env(CHANGED_NETS) w]
+foreach name [lsort [dict keys $changed]] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts $channel $name
+}
+close $channel
+puts "spare cells used: [array size used], nets to route: [dict size $changed]"
+puts $report "spare cells used: [array size used], nets to route: [dict size $changed]"
+
+# placement estimates of the new paths, before routing
+read_sdc $::env(SDC)
+source $::env(SETRC_TCL)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach name [lsort [dict keys $changed]] {
+  if {[string match m1_* $name]} {
+    set pins [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+    foreach pin $pins {
+      puts $report [format "%-28s %-40s slew %6.1f ps" $name [get_full_name $pin] [get_property $pin slew_max]]
+    }
+  }
+}
+report_checks -through [get_nets m1_rdata*] -group_path_count 8 -format end
+close $report
+
+write_def $::env(OUT_DEF)
