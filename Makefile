@@ -32,6 +32,8 @@ endif
 
 GRADE_BUILD := build/rpq_1ghz
 GRADE_FUNC_SDC := constraints/rpq_1ghz_func.sdc
+M1_BUILD := build/rpq_1ghz_m1
+M1_VIEWS := $(M1_BUILD)/views
 
 LOG_DIR := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
@@ -64,7 +66,7 @@ endif
 PLACED_DEF := $(BUILD)/place.def
 DEF ?= $(PLACED_DEF)
 
-.PHONY: all synth floorplan place cts grt route final bumps check-bumps check-bumps-bad views picture floorplan-picture cell-breakdown cell-breakdown-bad ci-flow equivalence early check-floorplan check-floorplan-bad check-floorplan-routed check-floorplan-routed-bad check-stage-bad ci signoff versions clean FORCE
+.PHONY: all synth floorplan place cts grt route final bumps check-bumps check-bumps-bad views picture signoff-level hold-endpoints floorplan-picture cell-breakdown cell-breakdown-bad ci-flow equivalence early check-floorplan check-floorplan-bad check-floorplan-routed check-floorplan-routed-bad check-stage-bad ci signoff versions clean FORCE
 all: place
 
 # sums of the named files; the stamp keeps its date unless they change
@@ -357,11 +359,18 @@ floorplan-picture: doc/floorplan.png
 
 picture: doc/layout.png doc/layout_1ghz.png doc/floorplan.png
 
-# cells of the routed A0 and B0 layouts by class
-cell-breakdown: $(FINAL_DEF) b0 $(GRADE_BUILD)/final.def
+# cells of the routed layouts by class
+cell-breakdown: $(FINAL_DEF) b0 $(GRADE_BUILD)/final.def $(M1_BUILD)/final.def
 	python3 scripts/cell_breakdown.py $(FINAL_DEF) $(LEFS)
 	python3 scripts/cell_breakdown.py $(B0_BUILD)/final.def $(LEFS)
 	python3 scripts/cell_breakdown.py $(GRADE_BUILD)/final.def $(LEFS)
+	python3 scripts/cell_breakdown.py $(M1_BUILD)/final.def $(LEFS)
+
+# hold buffers of the grade's base by the pin that each chain protects
+hold-endpoints: $(GRADE_BUILD)/final.def
+	ODB=$(GRADE_BUILD)/orfs/results/asap7/rpq/base/6_final.odb $(ROUTER) scripts/hold_endpoints.tcl \
+		> $(GRADE_BUILD)/hold_endpoints.log 2>&1 || { tail -5 $(GRADE_BUILD)/hold_endpoints.log; exit 1; }
+	@sed -n '/^class/,$$p' $(GRADE_BUILD)/hold_endpoints.log
 
 # the same count must fail on a copy of the A0 layout with one instance of an unknown name and master
 cell-breakdown-bad: $(FINAL_DEF)
@@ -450,6 +459,9 @@ ci: versions
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-bad check-stage-bad
 	$(MAKE) GRADE=1ghz ci-flow early check-floorplan
+	$(MAKE) m1-src m1-synth
+	signoff run signoff/rpq_1ghz_m1.toml --only design,bench --out build/signoff-ci-m1
+	signoff run signoff/rpq_1ghz_m1.toml --early $(M1_SYNTH_NETLIST)
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -471,6 +483,13 @@ define signoff_level
 	fi
 endef
 
+# one level's whole run by the same rule, for example LEVEL=rpq_1ghz_m1
+signoff-level:
+	@failed=""; \
+	$(call signoff_level,signoff/$(LEVEL).toml,$(LEVEL),build/signoff-level-$(LEVEL)); \
+	if [ -n "$$failed" ]; then echo "make signoff-level failed:$$failed"; exit 1; fi; \
+	echo "make signoff-level passed"
+
 signoff:
 	@failed=""; \
 	$(MAKE) final views b0 views-b0 views-check-bad || failed="$$failed a0-b0-build"; \
@@ -485,7 +504,7 @@ signoff:
 	$(MAKE) GRADE=1ghz check-scan check-xprop check-cells check-clocks check-bumps check-floorplan \
 		check-floorplan-routed spare-reach spare-reach-bad reserve reserve-bad || failed="$$failed 1ghz-checks"; \
 	$(MAKE) m1-checks m1-wires m1-wires-bad || failed="$$failed m1-checks"; \
-	$(MAKE) cell-breakdown cell-breakdown-bad boundary clock-insertion || failed="$$failed reports"; \
+	$(MAKE) cell-breakdown cell-breakdown-bad boundary clock-insertion hold-endpoints || failed="$$failed reports"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed every part"
 
@@ -511,7 +530,7 @@ endif
 
 # What a parent sees of each level. The grade is routed afresh, so only its own signal wires over and beside the
 # keep-out may differ from A0's.
-boundary: $(PLACED_DEF) $(FINAL_DEF) $(B0_BUILD)/final.def $(GRADE_BUILD)/final.def
+boundary: $(PLACED_DEF) $(FINAL_DEF) $(B0_BUILD)/final.def $(GRADE_BUILD)/final.def $(M1_BUILD)/final.def
 	@python3 scripts/boundary.py $(PLACED_DEF) | grep '^keep-out routing' | sed 's/^/placed layout: /'
 	python3 scripts/boundary.py $(FINAL_DEF)
 	python3 scripts/boundary.py $(B0_BUILD)/final.def | diff <(python3 scripts/boundary.py $(FINAL_DEF)) - \
@@ -519,17 +538,20 @@ boundary: $(PLACED_DEF) $(FINAL_DEF) $(B0_BUILD)/final.def $(GRADE_BUILD)/final.
 	python3 scripts/boundary.py $(GRADE_BUILD)/final.def | grep -v -E '^(signal wires over|north of|east of) the keep-out' \
 		| diff <(python3 scripts/boundary.py $(FINAL_DEF) | grep -v -E '^(signal wires over|north of|east of) the keep-out') - \
 		&& echo "1ghz outline, keep-out, pins and straps are the same as a0's"
+	python3 scripts/boundary.py $(M1_BUILD)/final.def | diff <(python3 scripts/boundary.py $(GRADE_BUILD)/final.def) - \
+		&& echo "1ghz_m1 boundary is the same as 1ghz's"
 
 # insertion delay of each clock at each corner, and the offset allowed between the clk and axi_clk pins
 INSERTION_DIR ?= build/insertion
 
-clock-insertion: $(VIEWS)/done $(B0_VIEWS)/done $(GRADE_BUILD)/views/done scripts/clock_insertion.tcl
+clock-insertion: $(VIEWS)/done $(B0_VIEWS)/done $(GRADE_BUILD)/views/done $(M1_VIEWS)/done scripts/clock_insertion.tcl
 	@mkdir -p $(INSERTION_DIR)
-	@for revision in a0 b0 1ghz; do \
+	@for revision in a0 b0 1ghz 1ghz_m1; do \
 		case $$revision in \
 			a0) def=$(FINAL_DEF); sdc=$(FUNC_SDC); views=$(VIEWS);; \
 			b0) def=$(B0_BUILD)/final.def; sdc=$(B0_FUNC_SDC); views=$(B0_VIEWS);; \
 			1ghz) def=$(GRADE_BUILD)/final.def; sdc=$(GRADE_FUNC_SDC); views=$(GRADE_BUILD)/views;; \
+			1ghz_m1) def=$(M1_BUILD)/final.def; sdc=$(GRADE_FUNC_SDC); views=$(M1_VIEWS);; \
 		esac; \
 		for corner in ss tt ff; do \
 			case $$corner in ss) libs="$(SLOW_LIBS)";; tt) libs="$(TYPICAL_LIBS)";; ff) libs="$(FAST_LIBS)";; esac; \

@@ -1,7 +1,6 @@
 # Metal-only revision rpq_1ghz_m1 of the grade. Its RTL and testbench are the released ones with the patches of
 # eco/ applied to copies, and its layout is the grade's routed database with spare cells rewired.
 
-M1_BUILD := build/rpq_1ghz_m1
 M1_STAMPS := $(M1_BUILD)/stamps
 M1_SRC := $(M1_BUILD)/src
 M1_LOGS := $(M1_BUILD)/logs
@@ -52,17 +51,10 @@ M1_WORK := $(M1_BUILD)/eco
 GRADE_RESULTS := $(GRADE_BUILD)/orfs/results/asap7/rpq/base
 M1_RESULTS := $(GRADE_BUILD)/orfs/results/asap7/rpq/m1
 
-# Repeaters on the slot paths stand at most this far apart. A BUFx4 drove 70 um of M4 and M5 at the slow corner with
-# about 40 ps of slew at the far end in the placement estimate, well inside the 100 ps limit.
-M1_REPEATER_SPACING_UM := 60
-M1_REPEATER_COST_UM := 15
-
-# A gate cluster farther than this from the read data register drives the data pins through its buffers. An XOR2x1
-# driving 35 um read 103 ps of slew in the placement estimate.
-M1_GATE_REACH_UM := 25
+include eco/m1_settings.mk
 
 $(M1_STAMPS)/eco: $(GRADE_BUILD)/final.def eco/m1.tcl eco/m1_route.tcl eco/m1_splice.py eco/m1_finish.tcl \
-	$(GRADE_FUNC_SDC) flow/rc.tcl eco/m1.mk FORCE
+	$(GRADE_FUNC_SDC) flow/rc.tcl eco/m1_settings.mk FORCE
 	$(stamp)
 
 $(M1_RESULTS)/6_1_fill.odb: $(M1_STAMPS)/eco
@@ -71,6 +63,7 @@ $(M1_RESULTS)/6_1_fill.odb: $(M1_STAMPS)/eco
 		PLATFORM_DIR=$(PLATFORM_DIR) OUT_DEF=$(M1_WORK)/patched.def CHANGED_NETS=$(M1_WORK)/changed_nets.txt \
 		REPORT=$(M1_WORK)/spares_used.txt REPEATER_SPACING_UM=$(M1_REPEATER_SPACING_UM) \
 		REPEATER_COST_UM=$(M1_REPEATER_COST_UM) GATE_REACH_UM=$(M1_GATE_REACH_UM) \
+		INVERTER_SPACING_UM=$(M1_INVERTER_SPACING_UM) \
 		$(ROUTER) eco/m1.tcl > $(M1_LOGS)/m1_netlist.log 2>&1 || { tail -30 $(M1_LOGS)/m1_netlist.log; exit 1; }
 	LEFS="$(LEFS)" PATCHED_DEF=$(M1_WORK)/patched.def CHANGED_NETS=$(M1_WORK)/changed_nets.txt \
 		ROUTED_DEF=$(M1_WORK)/routed.def REPORT_DIR=$(M1_WORK) \
@@ -99,7 +92,7 @@ m1-wires: $(M1_BUILD)/final.def
 
 # the same comparison must fail on a copy of the revision with the first wire of the clock port's net moved
 m1-wires-bad: $(M1_BUILD)/final.def
-	@awk '/^NETS / {nets = 1} nets && /^    - / {clock = ($$2 == "clk")} clock && !done && /\+ ROUTED M[0-9] \( [0-9]+ / \
+	@awk '/^NETS / {nets = 1} nets && /^    - / {clock = ($$2 == "clk")} clock && !done && / M[0-9] (TAPER )?\( [0-9]+ / \
 		{sub(/\( [0-9]+ /, "( 36 "); done = 1} {print}' $(M1_BUILD)/final.def > $(M1_BUILD)/moved_wire.def
 	@if python3 scripts/compare_wires.py $(GRADE_BUILD)/final.def $(M1_BUILD)/moved_wire.def \
 		$(M1_WORK)/changed_nets.txt > $(M1_LOGS)/wires_bad.log; then echo "compare_wires passed a moved wire"; exit 1; fi
@@ -108,7 +101,6 @@ m1-wires-bad: $(M1_BUILD)/final.def
 .PHONY: m1-wires m1-wires-bad
 
 # hand-off views of the revision, read back against sign-off's setup figure on its layout
-M1_VIEWS := $(M1_BUILD)/views
 M1_VIEWS_WORK := $(M1_BUILD)/views_work
 M1_VIEWS_SLACK := build/views-slack-1ghz_m1
 GRADE_SHIFT_SDC := constraints/rpq_1ghz_shift.sdc

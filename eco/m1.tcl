@@ -1,7 +1,7 @@
 # rpq_1ghz_m1: STATUS bits 23:16 from the marker's outstanding-slot register, built from spare cells on the grade's
 # routed database. Writes the patched DEF, with the wires of every net whose pins change taken off, and the list of
 # those nets for the routing session.
-foreach name {BASE_ODB LIBS SDC SETRC_TCL PLATFORM_DIR OUT_DEF CHANGED_NETS REPORT REPEATER_SPACING_UM REPEATER_COST_UM GATE_REACH_UM} {
+foreach name {BASE_ODB LIBS SDC SETRC_TCL PLATFORM_DIR OUT_DEF CHANGED_NETS REPORT REPEATER_SPACING_UM REPEATER_COST_UM INVERTER_SPACING_UM GATE_REACH_UM} {
   if {![info exists ::env($name)]} {
     puts "ERROR: $name is not set"
     exit 1
@@ -16,6 +16,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set spacing [expr {$::env(REPEATER_SPACING_UM) * $dbu}]
 set repeater_cost [expr {$::env(REPEATER_COST_UM) * $dbu}]
+set inverter_spacing [expr {$::env(INVERTER_SPACING_UM) * $dbu}]
 set report [open $::env(REPORT) w]
 
 proc um {value} {
@@ -178,9 +179,10 @@ while {[llength $queue] > 0} {
 puts "core reset taken from [$core_reset getName], [um $best] um from the read data register"
 
 # The three clusters nearest the read data register take the gates, three slots in each of the first two and two in
-# the third. Each makes its own status read enable and complement from the select and the core reset, so that no
-# enable runs between clusters. A cluster farther than GATE_REACH_UM from the register drives each new data pin
-# through one of its buffers.
+# the third. The nearest makes the status read enable from the select and the core reset, and its complement, and
+# drives both to the three through its two buffers, so that the select's and the core reset's own nets gain one
+# short branch each. A cluster farther than GATE_REACH_UM from the register drives each new data pin through one of
+# its buffers.
 set plan {ao21 xor2 nand2 ao21 xor2 nand2 ao21 xor2}
 set cluster_of_slot {0 0 0 1 1 1 2 2}
 set reach [expr {$::env(GATE_REACH_UM) * $dbu}]
@@ -188,12 +190,17 @@ set gate_clusters [dict create]
 set by_distance [lsort -real -index 1 [lmap {cluster entry} $clusters {
   list $cluster [distance $read_point [dict get $entry centre]]
 }]]
-foreach entry $by_distance {
-  set cluster [lindex $entry 0]
-  if {[dict size $gate_clusters] == 3} break
-  dict set gate_clusters $cluster [dict size $gate_clusters]
-  set enable($cluster) [take $cluster nor2 [list A $status_select_n B $core_reset] m1_status_read_$cluster]
-  set enable_n($cluster) [take $cluster inv [list A $enable($cluster)] m1_status_read_n_$cluster]
+foreach entry [lrange $by_distance 0 2] {
+  dict set gate_clusters [lindex $entry 0] [dict size $gate_clusters]
+}
+set first [lindex [dict keys $gate_clusters] 0]
+set local_enable [take $first nor2 [list A $status_select_n B $core_reset] m1_status_read_local]
+set local_enable_n [take $first inv [list A $local_enable] m1_status_read_n_local]
+set status_read [take $first buf [list A $local_enable] m1_status_read]
+set status_read_n [take $first buf [list A $local_enable_n] m1_status_read_n]
+foreach cluster [dict keys $gate_clusters] {
+  set enable($cluster) $status_read
+  set enable_n($cluster) $status_read_n
 }
 
 # Per slot, one of three gate sets ORs the slot into the old read data. The old read data is 0 whenever the enable
@@ -235,7 +242,7 @@ for {set slot 0} {$slot < 8} {incr slot} {
   dict set changed [$old getName] 1
 }
 
-proc shortest_chain {from to} {
+proc shortest_chain {from to first_spacing} {
   set cost [dict create $from 0]
   set previous [dict create]
   set open [list $from]
@@ -251,7 +258,7 @@ proc shortest_chain {from to} {
       if {$cluster ne $to && ([dict exists $::gate_clusters $cluster] ||
           ([repeater_free $cluster buf] eq "" && [repeater_free $cluster inv] eq ""))} continue
       set step [distance $here_centre [dict get $entry centre]]
-      if {$step > $::spacing} continue
+      if {$step > ($here eq $from ? $first_spacing : $::spacing)} continue
       set total [expr {[dict get $cost $here] + $step + $::repeater_cost}]
       if {![dict exists $cost $cluster] || $total < [dict get $cost $cluster]} {
         dict set cost $cluster $total
@@ -272,37 +279,94 @@ proc shortest_chain {from to} {
   return $chain
 }
 
-# then each slot's path: a tap buffer beside its register and repeaters toward its gates
+# Taps. Each slot register's QN drives the marker through repair buffers, which carry the same value with far more
+# drive than the register, so a slot is tapped on the output of the strongest buffer or inverter that its QN drives,
+# and on QN itself only where there is none. The QN nets are then not touched, and the tapped copy gains one short
+# branch. The tap is the free buffer, or else the second inverter, of the cluster nearest to the copy's driver,
+# nearest pairs first.
+proc drive {master} {
+  expr {[regexp {x(\d+)} $master -> strength] ? $strength : 0}
+}
+set sources [dict create]
+for {set slot 0} {$slot < 8} {incr slot} {
+  set qn [[[lindex $slots $slot] findITerm QN] getNet]
+  set source [list $qn 0 [lindex $slots $slot]]
+  set strongest 0
+  foreach iterm [$qn getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} $master] || [drive $master] <= $strongest} continue
+    set strongest [drive $master]
+    set source [list [[$inst findITerm Y] getNet] [string match INV* $master] $inst]
+  }
+  dict set sources $slot $source
+}
+
+set tapped [dict create]
+while {[dict size $tapped] < 8} {
+  set best ""
+  set best_distance 1e30
+  for {set slot 0} {$slot < 8} {incr slot} {
+    if {[dict exists $tapped $slot]} continue
+    set driver_centre [centre [lindex [dict get $sources $slot] 2]]
+    dict for {cluster entry} $clusters {
+      if {[dict exists $gate_clusters $cluster]} continue
+      if {[repeater_free $cluster buf] eq "" && [repeater_free $cluster inv] eq ""} continue
+      set d [distance $driver_centre [dict get $entry centre]]
+      if {$d < $best_distance} {
+        set best_distance $d
+        set best [list $slot $cluster]
+      }
+    }
+  }
+  lassign $best slot cluster
+  lassign [dict get $sources $slot] source source_inverted driver
+  set kind [expr {[repeater_free $cluster buf] ne "" ? "buf" : "inv"}]
+  take $cluster $kind [list A $source] m1_slot${slot}_tap [repeater_free $cluster $kind]
+  dict set tapped $slot [list $cluster [expr {$source_inverted ^ ($kind eq "inv")}] $kind]
+  puts $report [format "slot %d tapped on %s from %s, %.1f um away" $slot [$source getName] [$driver getName] \
+    [expr {double($best_distance) / $dbu}]]
+}
+
+# then each slot's path from its tap to its gates
 for {set slot 0} {$slot < 8} {incr slot} {
   set recipe [lindex $plan $slot]
-  set flop [lindex $slots $slot]
-  set target [dict get $clusters [dict get $gate_cluster_of $slot] centre]
-  set tap_cluster [nearest_cluster [centre $flop] buf]
-  set signal [take $tap_cluster buf [list A [[$flop findITerm QN] getNet]] m1_slot${slot}_tap]
-  set point [dict get $clusters $tap_cluster centre]
+  lassign [dict get $tapped $slot] tap_cluster tap_gives_slot tap_kind
+  set signal [$block findNet m1_slot${slot}_tap]
 
   # The repeaters follow the shortest chain of clusters with a free buffer or inverter, no two more than the
-  # spacing apart, each repeater counting as REPEATER_COST_UM of wire. The tap carries the register's QN, and ao21,
-  # nand2 and ao22 want the slot itself, so the last repeater is of the kind that leaves the right polarity.
-  set chain [shortest_chain $tap_cluster [dict get $gate_cluster_of $slot]]
-  set invert [expr {$recipe ne "xor2"}]
+  # spacing apart, each repeater counting as REPEATER_COST_UM of wire. xor2 wants the register's QN, ao21 and nand2
+  # the slot itself, so the inverters on the path, from the copy to the tap, leave the polarity that the gates want.
+  set first_spacing [expr {$tap_kind eq "inv" ? $inverter_spacing : $spacing}]
+  set chain [shortest_chain $tap_cluster [dict get $gate_cluster_of $slot] $first_spacing]
+  set invert [expr {($recipe ne "xor2") != $tap_gives_slot}]
   set stops [lrange $chain 1 end-1]
   if {[llength $stops] == 0} {
     error "slot $slot's gates lie within one repeater spacing of its tap"
   }
+  # An INVx2 drives less than a BUFx4, so where the polarity needs one more inverter it goes to the stop with the
+  # shortest wire after it, within INVERTER_SPACING_UM where there is one.
   set kinds [lmap cluster $stops {expr {[repeater_free $cluster buf] ne "" ? "buf" : "inv"}}]
   if {[llength [lsearch -all $kinds inv]] % 2 != $invert} {
-    set swapped 0
-    for {set index [expr {[llength $stops] - 1}]} {$index >= 0 && !$swapped} {incr index -1} {
+    set swap ""
+    set swap_length 1e30
+    for {set index 0} {$index < [llength $stops]} {incr index} {
       set other [expr {[lindex $kinds $index] eq "buf" ? "inv" : "buf"}]
-      if {[repeater_free [lindex $stops $index] $other] ne ""} {
-        lset kinds $index $other
-        set swapped 1
+      if {[repeater_free [lindex $stops $index] $other] eq ""} continue
+      set length [distance [dict get $clusters [lindex $chain [expr {$index + 1}]] centre] \
+        [dict get $clusters [lindex $chain [expr {$index + 2}]] centre]]
+      if {$other eq "inv" && $length > $inverter_spacing} {
+        set length [expr {$length + 1e9}]
+      }
+      if {$length < $swap_length} {
+        set swap $index
+        set swap_length $length
       }
     }
-    if {!$swapped} {
+    if {$swap eq ""} {
       error "slot $slot's repeaters cannot give the right polarity"
     }
+    lset kinds $swap [expr {[lindex $kinds $swap] eq "buf" ? "inv" : "buf"}]
   }
   for {set index 0} {$index < [llength $stops]} {incr index} {
     set last [expr {$index == [llength $stops] - 1}]

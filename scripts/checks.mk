@@ -195,9 +195,10 @@ spare-reach: $(PLACED_DEF) $(FINAL_DEF)
 	python3 scripts/spare_reach.py $(PLACED_DEF) $(SPARE_REACH_UM) $(LEFS)
 	python3 scripts/spare_reach.py $(FINAL_DEF) $(SPARE_REACH_UM) $(LEFS)
 
-# the same measurement must fail on the routed layout without its cluster 16, near the middle of the core
+# The same measurement must fail on the routed layout without clusters 6 and 11, two neighbours west of the middle.
+# Without one cluster alone the Manhattan reach of its neighbours still covers its tile.
 spare-reach-bad: $(FINAL_DEF)
-	@if grep -v '^ *- spare_16_' $(FINAL_DEF) | python3 scripts/spare_reach.py - $(SPARE_REACH_UM) $(LEFS) \
+	@if grep -v -E '^ *- spare_(06|11)_' $(FINAL_DEF) | python3 scripts/spare_reach.py - $(SPARE_REACH_UM) $(LEFS) \
 		> $(CHECKS_DIR)/spare_reach_bad.log; then echo "spare_reach passed a missing cluster"; exit 1; fi
 	@grep -m1 '^FAIL: reach' $(CHECKS_DIR)/spare_reach_bad.log | sed 's/^FAIL: /caught as expected: /'
 
