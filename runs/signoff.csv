@@ -26,19 +26,19 @@ rpq_1ghz,bench_capture_ops_per_cycle,6
 rpq_1ghz,bench_cycles,6403
 rpq_1ghz,bench_fill_to_replay_cycles,5
 rpq_1ghz,bench_replay_ops_per_cycle,6
-rpq_1ghz,cell_area_um2,11128.4
+rpq_1ghz,cell_area_um2,11355.1
 rpq_1ghz,core_area_um2,24894.1
 rpq_1ghz,die_area_um2,25594.7
 rpq_1ghz,excepted_endpoints,16
 rpq_1ghz,exceptions,9
-rpq_1ghz,hold_slack_ns,0.004634
+rpq_1ghz,hold_slack_ns,0.007498
 rpq_1ghz,max_delays_ns,3
 rpq_1ghz,period_ns,1
-rpq_1ghz,power_mw,102.779
-rpq_1ghz,setup_slack_ns,0.060393
+rpq_1ghz,power_mw,103.624
+rpq_1ghz,setup_slack_ns,0.053108
 rpq_1ghz,synth_cells,53449
-rpq_1ghz,timed_endpoints,59620
-rpq_1ghz,wire_length_um,691687
+rpq_1ghz,timed_endpoints,59740
+rpq_1ghz,wire_length_um,708085
 rpq_b0,bench_activity_end_ns,3671
 rpq_b0,bench_activity_start_ns,457
 rpq_b0,bench_cancel_latency_cycles,3
