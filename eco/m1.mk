@@ -59,8 +59,8 @@ $(M1_STAMPS)/eco: $(GRADE_BUILD)/final.def eco/m1.tcl eco/m1_route.tcl eco/m1_sp
 
 $(M1_RESULTS)/6_1_fill.odb: $(M1_STAMPS)/eco
 	rm -rf $(M1_WORK) $(M1_RESULTS) && mkdir -p $(M1_WORK) $(M1_RESULTS) $(M1_LOGS) $(GRADE_BUILD)/orfs/logs/asap7/rpq/m1
-	BASE_ODB=$(GRADE_RESULTS)/6_final.odb LIBS="$(SLOW_LIBS)" SDC=$(GRADE_FUNC_SDC) SETRC_TCL=flow/rc.tcl \
-		PLATFORM_DIR=$(PLATFORM_DIR) OUT_DEF=$(M1_WORK)/patched.def CHANGED_NETS=$(M1_WORK)/changed_nets.txt \
+	BASE_ODB=$(GRADE_RESULTS)/6_final.odb LIBS="$(SLOW_LIBS)" SDC=$(GRADE_FUNC_SDC) SETRC_TCL=flow/rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+		RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules CORE_RESET_SLEW_PS=$(M1_CORE_RESET_SLEW_PS) OUT_DEF=$(M1_WORK)/patched.def CHANGED_NETS=$(M1_WORK)/changed_nets.txt \
 		REPORT=$(M1_WORK)/spares_used.txt REPEATER_SPACING_UM=$(M1_REPEATER_SPACING_UM) \
 		REPEATER_COST_UM=$(M1_REPEATER_COST_UM) GATE_REACH_UM=$(M1_GATE_REACH_UM) \
 		INVERTER_SPACING_UM=$(M1_INVERTER_SPACING_UM) \
@@ -138,3 +138,28 @@ m1-checks: $(M1_BUILD)/final.def $(M1_SRC)/patched
 	DEF=$(M1_BUILD)/final.def LEFS="$(LEFS)" $(ROUTER) scripts/check_floorplan.tcl
 
 .PHONY: m1-checks
+
+# Worst paths and slews of the new wires at SS and FF, timed with the revision's hand-off SPEF. The transition limit
+# is the grade's 100 ps.
+M1_PATHS_DIR := $(M1_BUILD)/paths
+eco_paths = DEF=$(M1_BUILD)/final.def LEFS="$(LEFS)" LIBS="$(2)" SDC=$(GRADE_FUNC_SDC) SPEF=$(3) CORNER=$(1) \
+	SLEW_LIMIT_PS=100 openroad -no_splash -threads $(THREADS) -exit scripts/eco_paths.tcl > $(4) 2>&1
+
+m1-paths: $(M1_VIEWS)/done
+	@mkdir -p $(M1_PATHS_DIR)
+	@$(call eco_paths,ss,$(SLOW_LIBS),$(M1_VIEWS)/rpq_1ghz_m1_ss.spef,$(M1_PATHS_DIR)/ss.log) \
+		|| { grep -E '^(FAIL|Error)' $(M1_PATHS_DIR)/ss.log; exit 1; }
+	@$(call eco_paths,ff,$(FAST_LIBS),$(M1_VIEWS)/rpq_1ghz_m1_ff.spef,$(M1_PATHS_DIR)/ff.log) \
+		|| { grep -E '^(FAIL|Error)' $(M1_PATHS_DIR)/ff.log; exit 1; }
+	@sed -n '/^corner/,$$p' $(M1_PATHS_DIR)/ss.log $(M1_PATHS_DIR)/ff.log
+
+# the same report must fail on the SS SPEF with every capacitance doubled
+m1-paths-bad: $(M1_VIEWS)/done
+	@mkdir -p $(M1_PATHS_DIR)
+	@awk '/^\*D_NET/ {$$3 *= 2} /^\*CAP/ {cap = 1} /^\*(RES|END)/ {cap = 0} cap && NF >= 3 {$$NF *= 2} {print}' \
+		$(M1_VIEWS)/rpq_1ghz_m1_ss.spef > $(M1_PATHS_DIR)/doubled_cap.spef
+	@if $(call eco_paths,ss,$(SLOW_LIBS),$(M1_PATHS_DIR)/doubled_cap.spef,$(M1_PATHS_DIR)/bad.log); then \
+		echo "eco_paths passed a SPEF with doubled capacitance"; exit 1; fi
+	@grep -m1 '^FAIL' $(M1_PATHS_DIR)/bad.log | sed 's/^FAIL: /caught as expected: /'
+
+.PHONY: m1-paths m1-paths-bad

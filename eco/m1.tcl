@@ -1,7 +1,7 @@
 # rpq_1ghz_m1: STATUS bits 23:16 from the marker's outstanding-slot register, built from spare cells on the grade's
 # routed database. Writes the patched DEF, with the wires of every net whose pins change taken off, and the list of
 # those nets for the routing session.
-foreach name {BASE_ODB LIBS SDC SETRC_TCL PLATFORM_DIR OUT_DEF CHANGED_NETS REPORT REPEATER_SPACING_UM REPEATER_COST_UM INVERTER_SPACING_UM GATE_REACH_UM} {
+foreach name {BASE_ODB LIBS SDC SETRC_TCL RCX_RULES CORE_RESET_SLEW_PS OUT_DEF CHANGED_NETS REPORT REPEATER_SPACING_UM REPEATER_COST_UM INVERTER_SPACING_UM GATE_REACH_UM} {
   if {![info exists ::env($name)]} {
     puts "ERROR: $name is not set"
     exit 1
@@ -152,23 +152,41 @@ set ys [lmap inst $rdata {lindex [centre $inst] 1}]
 set read_point [list [expr {[tcl::mathop::+ {*}$xs] / 8}] [expr {[tcl::mathop::+ {*}$ys] / 8}]]
 
 # The read term is the synthesized STATUS select outside an AXI reset, active low (the net that gates the free-row
-# bits), and the core reset. The core reset is taken from its repeater chain where it has the right polarity,
-# nearest to the read data register.
+# bits), and the core reset. The core reset is tapped on the net of its buffer tree, of either polarity, nearest to
+# the read data register among those whose slew leaves room for one more branch (at most CORE_RESET_SLEW_PS with
+# the router's extraction of the routed wires), and brought to the enable through repeaters like a slot. On the base
+# of commit 3c74933 the nearest such net lies about 100 um away.
 set status_select_n [$block findNet _014268_]
 if {$status_select_n eq "NULL" || ![string match OR2* [[[[driver_of $status_select_n] getInst] getMaster] getName]]} {
   error "the STATUS select net _014268_ is not driven by an OR2"
 }
+read_sdc $::env(SDC)
+source $::env(SETRC_TCL)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+proc net_slew {net} {
+  set slews [lmap pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    get_property $pin slew_max
+  }]
+  tcl::mathfunc::max {*}$slews
+}
+
 set queue [list [list [[[$block findInst "u_core_reset.stages\[1\]\$_DFF_PN0_"] findITerm QN] getNet] 0]]
 set core_reset ""
 set best 1e30
 while {[llength $queue] > 0} {
   set queue [lassign $queue entry]
   lassign $entry net inverted
+  set room [expr {[net_slew $net] <= $::env(CORE_RESET_SLEW_PS)}]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {!$inverted && [distance [centre $inst] $read_point] < $best} {
+    if {$room && [distance [centre $inst] $read_point] < $best} {
       set best [distance [centre $inst] $read_point]
       set core_reset $net
+      set core_reset_inverted $inverted
+      set core_reset_point [centre $inst]
     }
     set master [[$inst getMaster] getName]
     if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} $master]} {
@@ -176,7 +194,11 @@ while {[llength $queue] > 0} {
     }
   }
 }
-puts "core reset taken from [$core_reset getName], [um $best] um from the read data register"
+if {$core_reset eq ""} {
+  error "no net of the core reset's tree has room for a branch"
+}
+puts $report [format "core reset taken from %s%s, %.1f ps, %s um from the read data register" [$core_reset getName] \
+  [expr {$core_reset_inverted ? " (inverted)" : ""}] [net_slew $core_reset] [um $best]]
 
 # The three clusters nearest the read data register take the gates, three slots in each of the first two and two in
 # the third. The nearest makes the status read enable from the select and the core reset, and its complement, and
@@ -194,7 +216,8 @@ foreach entry [lrange $by_distance 0 2] {
   dict set gate_clusters [lindex $entry 0] [dict size $gate_clusters]
 }
 set first [lindex [dict keys $gate_clusters] 0]
-set local_enable [take $first nor2 [list A $status_select_n B $core_reset] m1_status_read_local]
+set local_enable [take $first nor2 [list A $status_select_n B [odb::dbNet_create $block m1_core_reset]] \
+  m1_status_read_local]
 set local_enable_n [take $first inv [list A $local_enable] m1_status_read_n_local]
 set status_read [take $first buf [list A $local_enable] m1_status_read]
 set status_read_n [take $first buf [list A $local_enable_n] m1_status_read_n]
@@ -242,41 +265,66 @@ for {set slot 0} {$slot < 8} {incr slot} {
   dict set changed [$old getName] 1
 }
 
-proc shortest_chain {from to first_spacing} {
-  set cost [dict create $from 0]
+# Shortest chain of repeaters from a tap to a target cluster, as a list of stops {cluster kind}. A state is a cluster,
+# the kind of cell that drives from it and whether the signal is inverted there, since a buffer drives up to the
+# spacing, an inverter up to INVERTER_SPACING_UM, and the chain must reach the target with the polarity it wants.
+proc shortest_chain {from from_kind from_inverted to want_inverted} {
+  set start [list $from $from_kind $from_inverted]
+  set cost [dict create $start 0]
   set previous [dict create]
-  set open [list $from]
+  set open [list $start]
   set done [dict create]
+  set goal ""
   while {[llength $open] > 0} {
     set open [lsort -command [list apply {{cost a b} {expr {[dict get $cost $a] < [dict get $cost $b] ? -1 : 1}}} $cost] $open]
-    set open [lassign $open here]
-    if {$here eq $to} break
-    dict set done $here 1
+    set open [lassign $open state]
+    lassign $state here kind inverted
+    if {$here eq $to} {
+      set goal $state
+      break
+    }
+    dict set done $state 1
+    set reach [expr {$kind eq "inv" ? $::inverter_spacing : $::spacing}]
     set here_centre [dict get $::clusters $here centre]
     dict for {cluster entry} $::clusters {
-      if {[dict exists $done $cluster]} continue
-      if {$cluster ne $to && ([dict exists $::gate_clusters $cluster] ||
-          ([repeater_free $cluster buf] eq "" && [repeater_free $cluster inv] eq ""))} continue
       set step [distance $here_centre [dict get $entry centre]]
-      if {$step > ($here eq $from ? $first_spacing : $::spacing)} continue
-      set total [expr {[dict get $cost $here] + $step + $::repeater_cost}]
-      if {![dict exists $cost $cluster] || $total < [dict get $cost $cluster]} {
-        dict set cost $cluster $total
-        dict set previous $cluster $here
-        if {$cluster ni $open} {
-          lappend open $cluster
+      if {$step > $reach || $cluster eq $here} continue
+      if {$cluster eq $to} {
+        set options [expr {$inverted == $want_inverted ? [list [list $to none $inverted]] : {}}]
+      } elseif {[dict exists $::gate_clusters $cluster]} {
+        continue
+      } else {
+        set options {}
+        if {[repeater_free $cluster buf] ne ""} {
+          lappend options [list $cluster buf $inverted]
+        }
+        if {[repeater_free $cluster inv] ne ""} {
+          lappend options [list $cluster inv [expr {!$inverted}]]
+        }
+      }
+      foreach next $options {
+        if {[dict exists $done $next]} continue
+        set total [expr {[dict get $cost $state] + $step + $::repeater_cost}]
+        if {![dict exists $cost $next] || $total < [dict get $cost $next]} {
+          dict set cost $next $total
+          dict set previous $next $state
+          if {$next ni $open} {
+            lappend open $next
+          }
         }
       }
     }
   }
-  if {![dict exists $previous $to]} {
+  if {$goal eq ""} {
     error "no chain of spare clusters from $from to $to"
   }
-  set chain [list $to]
-  while {[lindex $chain 0] ne $from} {
-    set chain [linsert $chain 0 [dict get $previous [lindex $chain 0]]]
+  set stops {}
+  set state [dict get $previous $goal]
+  while {$state ne $start} {
+    set stops [linsert $stops 0 [lrange $state 0 1]]
+    set state [dict get $previous $state]
   }
-  return $chain
+  return $stops
 }
 
 # Taps. Each slot register's QN drives the marker through repair buffers, which carry the same value with far more
@@ -328,53 +376,43 @@ while {[dict size $tapped] < 8} {
     [expr {double($best_distance) / $dbu}]]
 }
 
-# then each slot's path from its tap to its gates
-for {set slot 0} {$slot < 8} {incr slot} {
-  set recipe [lindex $plan $slot]
-  lassign [dict get $tapped $slot] tap_cluster tap_gives_slot tap_kind
-  set signal [$block findNet m1_slot${slot}_tap]
-
-  # The repeaters follow the shortest chain of clusters with a free buffer or inverter, no two more than the
-  # spacing apart, each repeater counting as REPEATER_COST_UM of wire. xor2 wants the register's QN, ao21 and nand2
-  # the slot itself, so the inverters on the path, from the copy to the tap, leave the polarity that the gates want.
-  set first_spacing [expr {$tap_kind eq "inv" ? $inverter_spacing : $spacing}]
-  set chain [shortest_chain $tap_cluster [dict get $gate_cluster_of $slot] $first_spacing]
-  set invert [expr {($recipe ne "xor2") != $tap_gives_slot}]
-  set stops [lrange $chain 1 end-1]
+# A path from a tap to a target cluster follows the shortest chain of clusters with a free buffer or inverter, each
+# repeater counting as REPEATER_COST_UM of wire, and ends on the named net with the polarity that the target wants.
+proc repeat {name tap_cluster tap_kind tap_inverted target want_inverted output} {
+  set stops [shortest_chain $tap_cluster $tap_kind $tap_inverted $target $want_inverted]
   if {[llength $stops] == 0} {
-    error "slot $slot's gates lie within one repeater spacing of its tap"
+    error "$name: the target lies within reach of the tap"
   }
-  # An INVx2 drives less than a BUFx4, so where the polarity needs one more inverter it goes to the stop with the
-  # shortest wire after it, within INVERTER_SPACING_UM where there is one.
-  set kinds [lmap cluster $stops {expr {[repeater_free $cluster buf] ne "" ? "buf" : "inv"}}]
-  if {[llength [lsearch -all $kinds inv]] % 2 != $invert} {
-    set swap ""
-    set swap_length 1e30
-    for {set index 0} {$index < [llength $stops]} {incr index} {
-      set other [expr {[lindex $kinds $index] eq "buf" ? "inv" : "buf"}]
-      if {[repeater_free [lindex $stops $index] $other] eq ""} continue
-      set length [distance [dict get $clusters [lindex $chain [expr {$index + 1}]] centre] \
-        [dict get $clusters [lindex $chain [expr {$index + 2}]] centre]]
-      if {$other eq "inv" && $length > $inverter_spacing} {
-        set length [expr {$length + 1e9}]
-      }
-      if {$length < $swap_length} {
-        set swap $index
-        set swap_length $length
-      }
-    }
-    if {$swap eq ""} {
-      error "slot $slot's repeaters cannot give the right polarity"
-    }
-    lset kinds $swap [expr {[lindex $kinds $swap] eq "buf" ? "inv" : "buf"}]
-  }
+  set signal [$::block findNet ${name}_tap]
   for {set index 0} {$index < [llength $stops]} {incr index} {
     set last [expr {$index == [llength $stops] - 1}]
-    set output [expr {$last ? "m1_slot$slot" : "m1_slot${slot}_repeat$index"}]
-    set cluster [lindex $stops $index]
-    set kind [lindex $kinds $index]
-    set signal [take $cluster $kind [list A $signal] $output [repeater_free $cluster $kind]]
+    lassign [lindex $stops $index] cluster kind
+    set signal [take $cluster $kind [list A $signal] [expr {$last ? $output : "${name}_repeat$index"}] \
+      [repeater_free $cluster $kind]]
   }
+}
+
+# the core reset's path from the free repeater nearest its tapped net to the enable
+set best_distance 1e30
+dict for {cluster entry} $clusters {
+  if {[dict exists $gate_clusters $cluster]} continue
+  if {[repeater_free $cluster buf] eq "" && [repeater_free $cluster inv] eq ""} continue
+  set d [distance $core_reset_point [dict get $entry centre]]
+  if {$d < $best_distance} {
+    set best_distance $d
+    set tap_cluster $cluster
+  }
+}
+set tap_kind [expr {[repeater_free $tap_cluster buf] ne "" ? "buf" : "inv"}]
+take $tap_cluster $tap_kind [list A $core_reset] m1_core_reset_tap [repeater_free $tap_cluster $tap_kind]
+repeat m1_core_reset $tap_cluster $tap_kind [expr {$core_reset_inverted ^ ($tap_kind eq "inv")}] $first 0 m1_core_reset
+
+# each slot's path from its tap to its gates; xor2 wants the register's QN, ao21 and nand2 the slot itself
+for {set slot 0} {$slot < 8} {incr slot} {
+  lassign [dict get $tapped $slot] tap_cluster tap_gives_slot tap_kind
+  set want_slot [expr {[lindex $plan $slot] ne "xor2"}]
+  repeat m1_slot$slot $tap_cluster $tap_kind [expr {!$tap_gives_slot}] [dict get $gate_cluster_of $slot] \
+    [expr {!$want_slot}] m1_slot$slot
 }
 
 # wires off every changed net; the routing session routes them while the rest stay as they are
@@ -392,9 +430,6 @@ puts "spare cells used: [array size used], nets to route: [dict size $changed]"
 puts $report "spare cells used: [array size used], nets to route: [dict size $changed]"
 
 # placement estimates of the new paths, before routing
-read_sdc $::env(SDC)
-source $::env(SETRC_TCL)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach name [lsort [dict keys $changed]] {
   if {[string match m1_* $name]} {

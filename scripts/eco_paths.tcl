@@ -45,7 +45,7 @@ foreach delay {max min} {
 # transition at every load of the new nets, and of the existing nets that the taps load
 set worst 0
 set worst_pin ""
-set taps [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets m1_slot*_tap] \
+set taps [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets m1_*_tap] \
   -filter "direction == output"]] -filter "direction == input"]]
 set slews {}
 foreach net [concat $nets $taps] {
