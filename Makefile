@@ -473,37 +473,46 @@ versions:
 # without the bars, and its run must then end open rather than pass or fail.
 SIGNOFF_FLAGS ?= --release
 
-# $(call signoff_level,CONFIGURATION,NAME,FOLDER): one level's whole run, by the rule above
+# $(call signoff_level,CONFIGURATION,NAME,FOLDER): one level's whole run by the rule above, its output in FOLDER.log
+# and a failure noted in SIGNOFF_FAILED, so that levels can run side by side
+SIGNOFF_JOBS ?= 6
+SIGNOFF_FAILED := build/signoff-failed.txt
 define signoff_level
 	if ! grep -q '^$(2):' signoff/pending; then \
-		signoff run $(1) $(SIGNOFF_FLAGS) --out $(3) || failed="$$failed $(2)-signoff"; \
+		signoff run $(1) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(3) > $(3).log 2>&1 \
+			|| echo "$(2)-signoff" >> $(SIGNOFF_FAILED); \
 	else \
-		signoff run $(1) --out $(3) | tee $(3).log; \
-		tail -1 $(3).log | grep -q '^SIGNOFF OPEN' || failed="$$failed $(2)-signoff-not-open"; \
-	fi
+		signoff run $(1) -j $(SIGNOFF_JOBS) --out $(3) > $(3).log 2>&1; \
+		tail -1 $(3).log | grep -q '^SIGNOFF OPEN' || echo "$(2)-signoff-not-open" >> $(SIGNOFF_FAILED); \
+	fi; \
+	tail -1 $(3).log
 endef
 
 # one level's whole run by the same rule, for example LEVEL=rpq_1ghz_m1
 signoff-level:
-	@failed=""; \
-	$(call signoff_level,signoff/$(LEVEL).toml,$(LEVEL),build/signoff-level-$(LEVEL)); \
-	if [ -n "$$failed" ]; then echo "make signoff-level failed:$$failed"; exit 1; fi; \
-	echo "make signoff-level passed"
+	@mkdir -p build && rm -f $(SIGNOFF_FAILED)
+	@$(call signoff_level,signoff/$(LEVEL).toml,$(LEVEL),build/signoff-level-$(LEVEL))
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff-level failed: $$(cat $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "make signoff-level passed"
 
+# The whole runs go two at a time, A0 beside B0 and the grade beside the revision, each with SIGNOFF_JOBS jobs.
 signoff:
-	@failed=""; \
+	@failed=""; rm -f $(SIGNOFF_FAILED); \
 	$(MAKE) final views b0 views-b0 views-check-bad || failed="$$failed a0-b0-build"; \
 	$(MAKE) GRADE=1ghz final views views-check-bad || failed="$$failed 1ghz-build"; \
 	$(MAKE) m1 views-m1 || failed="$$failed m1-build"; \
-	$(call signoff_level,signoff/rpq.toml,rpq,build/signoff-a0); \
-	$(call signoff_level,signoff/rpq_b0.toml,rpq_b0,build/signoff-b0); \
-	$(call signoff_level,signoff/rpq_1ghz.toml,rpq_1ghz,build/signoff-1ghz); \
-	$(call signoff_level,signoff/rpq_1ghz_m1.toml,rpq_1ghz_m1,build/signoff-1ghz-m1); \
+	{ $(call signoff_level,signoff/rpq.toml,rpq,build/signoff-a0); } & \
+	{ $(call signoff_level,signoff/rpq_b0.toml,rpq_b0,build/signoff-b0); } & \
+	wait; \
+	{ $(call signoff_level,signoff/rpq_1ghz.toml,rpq_1ghz,build/signoff-1ghz); } & \
+	{ $(call signoff_level,signoff/rpq_1ghz_m1.toml,rpq_1ghz_m1,build/signoff-1ghz-m1); } & \
+	wait; \
+	[ -s $(SIGNOFF_FAILED) ] && failed="$$failed $$(cat $(SIGNOFF_FAILED) | tr '\n' ' ')"; \
 	$(MAKE) checks check-bumps check-bumps-bad check-floorplan-routed check-floorplan-routed-bad b0-disturbance \
 		b0-disturbance-bad probe-seeds || failed="$$failed a0-b0-checks"; \
 	$(MAKE) GRADE=1ghz check-scan check-xprop check-cells check-clocks check-bumps check-floorplan \
 		check-floorplan-routed spare-reach spare-reach-bad reserve reserve-bad || failed="$$failed 1ghz-checks"; \
-	$(MAKE) m1-checks m1-wires m1-wires-bad || failed="$$failed m1-checks"; \
+	$(MAKE) m1-checks m1-wires m1-wires-bad m1-paths m1-paths-bad || failed="$$failed m1-checks"; \
 	$(MAKE) cell-breakdown cell-breakdown-bad boundary clock-insertion hold-endpoints || failed="$$failed reports"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed every part"

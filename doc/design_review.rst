@@ -261,3 +261,89 @@ and are kept in the same table.
      - The SPEF views of every level are written at each corner from the extraction that sign-off uses.
      - view read-back (``make views``, ``make views-b0``, ``make GRADE=1ghz views``), which compares the netlist
        timed with the hand-off SPEF with sign-off's setup figure, run records *Hand-off views* and *1.0 GHz grade*
+
+Release 1.2
+-----------
+
+The section Spare cells and Metal-only revision of *Replay queue plan* was reviewed before any spare or ECO script,
+against the requirements, the whole plan, the grade's locked limits, the grade's figures of release 1.1 and
+sign-off's notes on frozen checks and ECOs. Its findings are MO-1 to MO-6. RV-3 to RV-5 come from the review of
+release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - MO-1
+     - The base closed hold at FF at +4.6 ps and transition at 96.8 ps, and a metal fix can add no hold buffer.
+       The router also moves neighbouring wires and clock trunks on a routed database, even when they are marked
+       fixed, and a full reroute has moved slack by up to 7 ps. The worst hold endpoint would then read −2.4 ps
+       with nothing left to mend it.
+     - serious
+     - The base keeps a reserve: sign-off hold at FF at least 5 ps over the 10 ps uncertainty and a worst
+       transition of at most 95 ps. The revision routes its changed nets while every other net is held as
+       special wiring, and their wiring is then spliced in.
+     - ``make reserve`` on the base's whole sign-off run, ``make m1-wires`` (every held net against the base), and
+       the revision's sign-off, run records *Spare cells* and *Metal-only revision*
+   * - MO-2
+     - Every spare cell was to be dont_touch from creation. A dont_touch flop on ``clk`` stops the tree builder
+       (ODB-0370), so the base would not build.
+     - serious
+     - Spare gates and tie cells are dont_touch from creation, and spare flops from the end of clock-tree
+       synthesis.
+     - the base's layout through the clock tree (``spare flops kept from repair: 40``), and its cell breakdown
+       with 600 spare cells at the end, run record *Spare cells*
+   * - MO-3
+     - Spare flops were left outside the scan chains. A later fix that adds a pipeline bit with one of them leaves
+       a register unscanned and breaks full scan.
+     - serious
+     - Spare flops are scan flops with D tied low, stitched into a chain of their own clock, so a fix rewires
+       only D.
+     - ``make GRADE=1ghz check-scan`` and the revision's ``make m1-checks``, which trace every chain with the spare
+       flops and shift it in simulation, run record *Release 1.2*
+   * - MO-4
+     - The 25 um grid was counted over the whole outline. Four points fall in each register-file row and four in
+       the keep-out, which leaves 28 clusters, and a cell between the north row and the keep-out lies 47 um of
+       routing from the nearest cluster. The 18 um reach was a half-diagonal, not a routed distance.
+     - minor
+     - Blocked points move to the nearest free place beside the keep-out and the register-file rows, so 40
+       clusters remain. Reach is the Manhattan distance, measured on the placed layout.
+     - ``make GRADE=1ghz spare-reach``: 24.92 um on the placed and the routed base, run record *Spare cells*
+   * - MO-5
+     - A core reset asserts asynchronously, so at the first edge of a reset STATUS bit 0 already reads 1 while the
+       outstanding-slot register clears only at that edge. A read accepted there would return stale slot bits
+       during a core reset.
+     - minor
+     - Bits 23:16 are masked by the same core-reset term as bit 0, in the RTL patch and in the ECO.
+     - the patched testbench, whose reset run reads STATUS at the first edge of a core reset with slots
+       outstanding, run record *Metal-only revision*
+   * - MO-6
+     - The base-layer comparison sees cells only, so a change on M8, M9 or the vias above M7 would pass although
+       the revision claims M1 to M7.
+     - minor
+     - The revision's [frozen] table lists V7, M8, V8 and M9 under layers.
+     - sign-off ``frozen`` of ``rpq_1ghz_m1``, run record *Metal-only revision*
+   * - RV-3
+     - The Liberty views of every level were timed on the router's extraction, which puts about 9% more wire
+       capacitance than sign-off's, so a parent timed with them sees other parasitics than those signed off.
+     - serious
+     - Each corner's Liberty view is timed on the hand-off SPEF, which is sign-off's extraction.
+     - ``make views``, ``make views-b0``, ``make GRADE=1ghz views`` and ``make views-m1``, run record
+       *Release 1.2*
+   * - RV-4
+     - ``make signoff`` has a path for a level with pending rows, without the release bars and required to end in
+       SIGNOFF OPEN, which release 1.1 never ran.
+     - minor
+     - The path was run once for the revision while its record row was pending.
+     - run record *Metal-only revision*, section Stopping rule
+   * - RV-5
+     - The grade's last layout of release 1.1 needed 7,767 hold buffers where its first needed 6,904 at the same
+       margin, and nothing explained it.
+     - minor
+     - The buffers were traced to the pins they protect on both layouts of release 1.1 and on the 1.2 base.
+     - ``scripts/hold_endpoints.tcl``, run record *Spare cells*, section Hold buffers

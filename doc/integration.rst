@@ -427,6 +427,41 @@ and so on) and are written and read back by ``make GRADE=1ghz views``. Its Liber
 output and hold at the ports, so a parent must time the grade with its own views. Power rises with the clock and with
 the grade's SLVT cells, which draw 0.20 mW of leakage against 0.12 mW in A0.
 
+Spare cells and the revision rpq_1ghz_m1
+----------------------------------------
+
+From release 1.2 the grade's base carries 40 clusters of spare cells, and ``rpq_1ghz_m1`` is its first metal-only
+revision. The revision has the grade's base layers, outline, pins and their order, clock tree, supply grid and bump
+sites, so a parent that holds the grade takes the revision with new masks for M1 to M7 and V1 to V6 alone.
+
+For software the revision differs in one register: STATUS bits 23:16 report the outstanding miss slots
+(*Replay queue interface*, section Registers, the second register table). Every other port, register and latency is
+the grade's. The revision's views are named as the grade's with ``1ghz_m1`` for ``1ghz``
+(``rpq_1ghz_m1_ss_0p63v_100c.lib``, ``rpq_1ghz_m1_ss.spef`` and so on) and are written and read back by ``make
+views-m1`` into build/rpq_1ghz_m1/views. Its Liberty views are timed on its own layout, so a parent must time the
+revision with them.
+
+The clusters stand on a grid of 8 columns by 5 rows, a pitch of 24.2 by 25.7 um, and twelve of them beside the
+keep-out and the register-file rows (*Replay queue plan*, section Spare cells). Each holds two INVx2, two NAND2x1,
+two NOR2x1, an AOI22x1, an OAI22x1, an AO21x1, an XOR2x1, an AO22x1 in place of a 2:1 mux, two BUFx4, one SDFHx1
+and the TIELOx1 that holds all their inputs low. Every cell is LVT, and every logic cell lies within 24.92 um
+(Manhattan) of a cluster's centre. The cells are named ``spare_NN_KIND`` by cluster and kind (``spare_13_buf_0``,
+``spare_30_nand2_1``), and a spare flop ``spare_NN_flop`` is clocked by the clock of most registers around
+it, which is ``clk`` for all 40, sits in a scan chain of that clock and has D tied low.
+
+A later metal fix takes cells of the kinds it needs from the clusters nearest to its logic, moves their inputs
+from the tie net to its own nets, and routes only the nets whose pins change, with every other net held as in
+``eco/m1.tcl`` and ``eco/m1_route.tcl``. A used flop keeps its clock and chain and needs only its D rewired. The
+router found no pin access between held wires where two abutting small cells of one cluster were both in use, or an
+inverter beside the tie cell, so a fix should spread its cells over clusters. The base keeps at least 5 ps of hold
+at FF over the 10 ps uncertainty and at most 95 ps of transition, since a metal fix can add no hold buffer.
+
+``rpq_1ghz_m1`` used 65 of the 600 spare cells in 24 clusters: 40 buffers and 11 inverters as taps, repeaters and
+drivers on the eight slot paths and the core reset's, and 14 gates in the three clusters nearest the AXI read-data
+register. The clusters still
+free of any used cell, and the unused cells of the others, remain for the next fix. ``build/rpq_1ghz_m1/eco/spares_used.txt``
+lists each used cell with its place and net.
+
 Sources of the figures
 ----------------------
 

@@ -667,15 +667,16 @@ The grade runs A0's flow and hooks. It differs only in the settings of ``flow/co
 given outline and pins, two repair margins and the buffering of timing-driven placement. The Makefile builds it into build/rpq_1ghz when ``GRADE=1ghz`` is given
 (``make GRADE=1ghz final``, for example).
 
-=========  ======  ======
-repair     A0      grade
-=========  ======  ======
-setup      10 ps   10 ps
-hold       15 ps   5 ps
-slew       none    5%
-=========  ======  ======
+=========  ======  ===========  ===========
+repair     A0      grade 1.1    grade 1.2
+=========  ======  ===========  ===========
+setup      10 ps   10 ps        10 ps
+hold       15 ps   5 ps         11 ps
+slew       none    5%           10%
+=========  ======  ===========  ===========
 
-Hold is repaired with 5 ps of margin over the 10 ps uncertainty. A0's flow repaired to 15 ps over its 5 ps, and
+Release 1.2 raised the hold and slew margins to keep a reserve for metal-only fixes (section Spare cells). In
+release 1.1 hold was repaired with 5 ps of margin over the 10 ps uncertainty. A0's flow repaired to 15 ps over its 5 ps, and
 sign-off read 2.9 ps less at FF (+12.1 ps), so 5 ps covers the difference between the router's timing and
 sign-off's. A0's 15 ps also padded paths that already met, and A0 ended with 8,460 hold buffers, 6.44% of the cell
 area (run record *Release 1.0*). Slew is repaired 5% inside the 100 ps limit, because the routed wires add to what
@@ -730,3 +731,104 @@ run without the release bars and must end in SIGNOFF OPEN, so that one run still
 own check (review finding SG-4). A0 and B0 keep the release bars. The SPEF views of every level are written at each
 corner from the extraction that sign-off uses (review finding RV-2). A0 and B0 keep their layouts and recorded
 figures, and only their SPEF views change.
+
+Spare cells
+-----------
+
+The grade has not gone to tapeout, so its base carries spare cells from release 1.2 on, and a fix after tapeout can
+be made on the metal layers alone. A0 and B0 carry none and keep their layouts.
+
+The spares stand in clusters of one mix, chosen so that a small fix of a cone of logic, a missed enable or an added
+pipeline bit can be built anywhere from the cells at hand.
+
+==================  ========  =============  ==============================================================
+cell                per       master         use in a fix
+                    cluster
+==================  ========  =============  ==============================================================
+inverter            2         INVx2          polarity, small repeater
+NAND2, NOR2         2 each    NAND2x1, NOR2  any function in two levels
+AOI22, OAI22        1 each    x1             and-or and or-and terms, inverted
+AO21                1         AO21x1         an OR into an existing term
+XOR2                1         XOR2x1         parity, compare
+2:1 mux             1         AO22x1         ASAP7 has no mux cell, so an AO22 with one of the inverters
+buffer              2         BUFx4          repeater on a long wire, medium drive
+scan flop           1         SDFHx1         a pipeline bit, already clocked and scanned
+tie cell            1         TIELOx1        holds every spare input low
+==================  ========  =============  ==============================================================
+
+A cluster holds 15 cells, 1.76 um² in two rows 3.3 um wide. The clusters stand on a grid of 8 columns by 5 rows over
+the core, a pitch of 24.2 by 25.7 um, at the centre of each tile. The largest Manhattan distance from a cell to the
+centre of its tile is half of each pitch added, 12.1 + 12.9 = 25 um, which is the reach that a fix may need to wire
+to the nearest cluster. A grid point that falls in the keep-out, in a register-file row or its pin channel, where
+there are no rows, moves to the nearest place with room for a cluster, which lies in the strips beside the keep-out
+and the register-file rows. Twelve of the 40 points move, by 8.7 to 17.7 um, so the reach near them stays within
+the 25 um (review finding MO-4). The 40 clusters hold 600 cells, 0.72% of the grade's 83,194 cells, and 70.6 um² of
+area.
+
+Spare cells are created once global placement has spread the logic, at fixed places, and the second placement and
+every legalization after it work around them. Each cluster's tie cell holds every gate input and the flop's D low,
+and gate outputs are left open. A spare flop is clocked by the clock of most of the 16 registers nearest to it, which
+on this base is ``clk`` for all 40, and joins the scan chain of that clock after the nearest register of the domain, so that a fix that uses it rewires only D and stays fully scanned (review finding MO-3). Spare gates and tie
+cells are dont_touch from creation, and spare flops from the end of clock-tree synthesis, since the tree builder
+stops on a register that it may not touch (review finding MO-2). The cell breakdown counts the spares as a class of
+their own, and the hold-buffer share, the SLVT share, the utilization and the scan chains include them.
+
+A metal fix cannot add a hold buffer, so the base keeps a reserve: hold at FF at least 5 ps over the 10 ps
+uncertainty in sign-off, and a worst transition of at most 95 ps (review finding MO-1). Hold is repaired 11 ps over
+the uncertainty, because sign-off read 3.6 ps less than the repair's aim on the first base with spares, and slew
+10% inside the limit. Port buffers that global placement pulls more than 10 um from their pins are put back beside
+them before repair, because the port's own wire cannot be buffered, and on the first base with spares one input
+wire of 67 um read 109.5 ps. The layouts are in run record *Spare cells*.
+
+Metal-only revision
+-------------------
+
+``rpq_1ghz_m1`` is the first metal-only revision of the grade. STATUS bits 23:16 report the marker's
+outstanding-slot register, so that software can name the fill that a waiting queue needs (*Replay queue interface*,
+section Registers). Nothing else changes. The RTL change and the testbench's are patches in eco/, which make applies
+to copies (``make m1-src``), so that A0, B0 and the grade still build from the released sources.
+
+``eco/m1.tcl`` works on the grade's routed database and uses spare cells and nets that exist. It finds by query the
+eight slot registers (``u_marker.outstanding_q``), the eight read-data registers (``u_axi.s_axi_rdata[23:16]``), the
+synthesized select of a STATUS read outside an AXI reset (the net that gates the free-row bits) and the core
+reset's buffer tree. The three clusters nearest the read-data registers take the gates. The nearest makes the read
+enable, the select and the core reset through a NOR2, and its complement, and drives both to the three through its
+two buffers, so that the new bits read 0 whenever bit 0 reads 1 (review finding MO-5) and the select's net gains one
+short branch. Each slot is ORed into the old read data by one of three gate sets.
+
+======  =================================  ============================================================
+set     cells                              function
+======  =================================  ============================================================
+ao21    AO21                               (enable & slot) | old
+xor2    NOR2, XOR2                         old ^ (enable & slot), an OR because old is 0 when enabled
+nand2   NAND2, NAND2, inverter             nand(nand(enable, slot), ~old)
+======  =================================  ============================================================
+
+The old read data is 0 whenever the enable is high, because it decodes another word. The third cluster lies more
+than 25 um from the registers and drives their D pins through its buffers. The four-pin AO22 is not used, because
+beside a used XOR2 its pins left the router no access between the held wires.
+
+The slot registers lie in the marker in the west quarter and the read-data registers in the south-east corner,
+about 200 um apart. Each slot register drives the marker through a repair buffer, which carries the same value with
+more drive, so each slot is tapped on that buffer's output by the free buffer nearest to it, and the registers' own
+nets are not touched. The core reset's tree has no net near the read-data registers with room for one more branch
+on this base, so it is tapped where it has (at most 60 ps), about 100 um away. Every tapped signal reaches its
+gates through repeaters on the shortest chain of clusters in which a buffer drives at most 55 um and an inverter at
+most 35 um, each repeater counting as 15 um of wire, and the chain ends with the polarity that its gates want.
+With 100 um between repeaters their inputs read up to 103 ps in the placement estimate, and an inverter that drove
+49 um read 97 ps once routed. A cluster gives repeaters its buffers and its second inverter only, because the first
+inverter abuts the tie cell, and with both inverters of one cluster in use the router found no access to their pins.
+
+The router moves neighbouring wires and clock trunks even when they are marked fixed. ``eco/m1_route.tcl`` therefore
+reads the patched layout in a session of its own, turns every net that the change does not touch into a special net
+whose wires become special shapes, routes the changed nets, and ``eco/m1_splice.py`` puts their routes into the
+patched layout. Every other statement of that layout is the base's. The report stage and the GDS of the flow then
+run on it as variant m1 of the grade. ``scripts/compare_wires.py`` compares every held net, the supply nets, the
+cells and the pins with the base (``make m1-wires``).
+
+The revision is signed off with ``signoff/rpq_1ghz_m1.toml``, which includes the grade's locked limits. Its design
+file names the patched copies, and its synthesis netlist is the patched RTL's, synthesized with A0's settings, so
+equivalence is proved against the patched RTL. Its [frozen] table keeps, against the grade's routed layout, the
+base layers (every cell of the base in its place), the clock tree, the ports, the pins and their order and the
+outline, and lists V7, M8, V8 and M9 under layers, because the base-layer comparison sees cells alone and the
+supply grid above M7 must not change either (review finding MO-6). Every target of the grade holds at 1.0 GHz.

@@ -228,3 +228,47 @@ functional mode; hold is at the fast corner unless stated.
      - 76,807 (A0), 76,929 (B0), 80,039 (grade)
      - 10,650 (A0), 10,658 (B0), 11,128 (grade)
      - `Release 1.1 <release_1_1.rst>`_
+   * - grade base with spare cells, hold margin 9 ps, no port-buffer step
+     - 3c74933 with those two settings
+     - GDS; sign-off slack, electrical, equiv
+     - +42.4 (sign-off, SS)
+     - 0
+     - +5.36 (sign-off, FF, 10 ps uncertainty)
+     - not recorded
+     - 0 (router)
+     - 83,425
+     - 11,397 (cells)
+     - `Spare cells <spares.rst>`_
+   * - grade base with spare cells, whole run with --record
+     - 3c74933 (recorded in 46ce7ac)
+     - sign-off, SIGNOFF PASS
+     - +53.1 (sign-off, SS)
+     - 0
+     - +7.50 (sign-off, FF, 10 ps uncertainty)
+     - not recorded
+     - 0 (sign-off)
+     - 83,194
+     - 11,355 (cells)
+     - `Spare cells <spares.rst>`_
+   * - revision, enables in every gate cluster, taps on QN
+     - 2d28eab with the three-cluster gates
+     - sign-off without the bench checks; electrical fails
+     - +53.1 (sign-off, SS)
+     - 0
+     - not recorded
+     - not recorded
+     - 0 (router, one call)
+     - 83,194, 63 spare cells used
+     - 11,355 (cells)
+     - `Metal-only revision <m1_eco.rst>`_
+   * - revision, one enable, taps on repair buffers
+     - 8d0dd2f
+     - sign-off, stopped after electrical fails on one pin
+     - +53.1 (sign-off, SS)
+     - 0
+     - not recorded
+     - not recorded
+     - 0 (router, one call)
+     - 83,194, 63 spare cells used
+     - 11,355 (cells)
+     - `Metal-only revision <m1_eco.rst>`_

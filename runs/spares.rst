@@ -20,9 +20,10 @@ cells, 600 cells in all, and moved 12 grid points off the grid::
     spare cells: 40 clusters, 600 cells, 12 clusters moved off the grid
 
 The eight points in the register-file rows moved to the strips north and south of the rows, or beside the first and
-last register file, and the four in the keep-out to its west or south side, or to the 3 um strip east of it. The 40
-spare flops joined the chains of their clocks: the clusters in the AXI corner took ``axi_clk`` and chain 15, the rest
-``clk``. Sign-off's equivalence check passed on the first layout with the spare flops in the chains (6 of 6 items,
+last register file, and the four in the keep-out to its west or south side, or to the 3 um strip east of it. Each
+spare flop takes the clock of most of the 16 registers nearest to it, and all 40 took ``clk``, since the AXI slave's
+70 registers stand among the arbiter's even in the south-east corner. They joined chains 0 to 14, which now hold
+11,134 flops, and ``make GRADE=1ghz check-scan`` traced and shifted all 16 chains with them (11,204 scan flops). Sign-off's equivalence check passed on the first layout with the spare flops in the chains (6 of 6 items,
 scan held off).
 
 ``scripts/spare_reach.py`` measures the reach from the centre of every logic cell to the centre of its nearest

@@ -7,7 +7,9 @@ two-port SRAMs until the fill returns. It then reinserts them into their own iss
 new issue. An AXI4-Lite port at half the core clock sets the starvation limit and reads the replay and stall
 counters. The block is built in ASAP7 for 933 MHz, flat, at a queue depth of 96 rows, in two revisions: A0, and B0,
 a hold and transition ECO on the routed A0 database. A speed grade for cores at 1.0 GHz, `rpq_1ghz`, is a new layout
-of the same RTL on A0's outline and pins, with B0's hold and transition rules from the start.
+of the same RTL on A0's outline and pins, with B0's hold and transition rules from the start. Its base carries 600
+spare cells, and its first metal-only revision, `rpq_1ghz_m1`, reports the outstanding miss slots in STATUS bits
+23:16, built from those cells on M1 to M7 alone.
 
 ![Placed A0 floorplan, units coloured as in the legend: register files in the even row along the north edge and the odd row along the south edge, keep-out in the north-east corner, pins on all four edges](doc/floorplan.png)
 
@@ -20,29 +22,30 @@ integrator's manual is [doc/integration.rst](doc/integration.rst), and the grade
 
 ## Targets
 
-Every figure below comes from one `make signoff` in a fresh checkout of commit 100b001 with an empty build folder
-(run record *Release 1.1*), which rebuilt all three levels from the sources and ran `signoff run --release` on each.
-Sign-off's figures are from its whole runs, the shares of cells and the disturbance from the project's own checks in
-the same run. A0 and B0 repeat the figures of release 1.0.
+A0 and B0 are the layouts of release 1.0, unchanged, with the figures of the release 1.1 run (commit 100b001). The
+grade's figures come from its whole sign-off run with `--record` on the base with spare cells (commit 46ce7ac records
+it), and the revision's from its whole sign-off run with `--record` (run record *Metal-only revision*). Sign-off's
+figures are from whole runs, the shares of cells, the reach and the disturbance from the project's own checks.
 
-| target | specification | A0 measured | B0 measured | 1.0 GHz grade measured |
-|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0713 ns (A0, B0), 1.000 ns (grade), setup slack >= 0 | +69.4 ps | +69.4 ps | +60.4 ps |
-| hold at SS and FF | >= 0 with 5 ps (A0), 10 ps (B0, grade) uncertainty | +12.1 ps (FF) | +6.4 ps (FF) | +4.6 ps (FF) |
-| maximum transition | 150 ps (A0), 100 ps (B0, grade) | 144.7 ps | 94.9 ps | 96.8 ps |
-| hold-buffer area | under 8% of cell area | 6.44% (`make checks`) | 6.44%, one hold buffer added (ECO report) | 5.56% |
-| SLVT cells | at most 35% | 2.08% (`make checks`) | 2.1% (ECO report) | 9.21% |
-| outline (die area) | at most 25,850 um2: 3:2 at 50% starting utilization, with 1% for rounding | 25,595 um2, 195.86 x 130.68 um, aspect 1.499 | frozen | A0's, given to the floorplan; outline, keep-out, pins and straps equal A0's (`make boundary`) |
-| starting utilization | 50%, 3:2 outline | 50% of the core less the keep-out, from 8,605 um2 of scan cells and 2,809 um2 of SRAM; 55.1% once placed (`make check-floorplan`, CI run of c6a82f9) | frozen | 50%, from A0's netlist; 54.7% once placed |
-| keep-out | about 8% of the outline, placement and M1-M4 | 8.03%, open on M1-M4 in the abstract | frozen | 8.03%, A0's |
-| signal layers | M1-M7, supply M8/M9 | routed M2-M7 | rerouted M2-M7 | routed M2-M7 |
-| static IR drop per rail | at most 2% | VDD 1.02%, VSS 1.34% | VDD 1.02%, VSS 1.34% | VDD 1.08%, VSS 1.42% (at 1.0 GHz) |
-| cells | about 48,000 | 53,449 synthesized at depth 96; 76,807 after layout, 52,906 as sign-off counts them without buffers and ties | same netlist, 122 added and 42 resized | A0's netlist; 80,039 after layout |
-| ECO disturbance | at most 4% of instances, no cell moved over 2 um | - | 0.21% (122 added, 42 resized), worst move 1.62 um; sign-off's frozen check passes | - |
-| capture rate | 6 operations per cycle | 6 | same RTL | same RTL, 6 in its own run |
-| replay rate during a drain | 6 operations per cycle | 6 | same RTL | 6 |
-| miss to cancel | at most 3 cycles | 3 | same RTL | 3 |
-| fill to first replay | at most 6 cycles | 5 | same RTL | 5 |
+| target | specification | A0 measured | B0 measured | 1.0 GHz grade measured | revision `rpq_1ghz_m1` measured |
+|---|---|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 1.0713 ns (A0, B0), 1.000 ns (grade, revision), setup slack >= 0 | +69.4 ps | +69.4 ps | +53.1 ps | M1_SETUP |
+| hold at SS and FF | >= 0 with 5 ps (A0), 10 ps (B0, grade, revision) uncertainty | +12.1 ps (FF) | +6.4 ps (FF) | +7.5 ps (FF), 5 ps kept for metal fixes | M1_HOLD |
+| maximum transition | 150 ps (A0), 100 ps (B0, grade, revision); the grade's base keeps 95 ps | 144.7 ps | 94.9 ps | 91.6 ps | M1_SLEW |
+| hold-buffer area | under 8% of cell area | 6.44% (`make checks`) | 6.44%, one hold buffer added (ECO report) | 6.94% | the grade's, no cell added |
+| SLVT cells | at most 35% | 2.08% (`make checks`) | 2.1% (ECO report) | 13.14% | the grade's |
+| outline (die area) | at most 25,850 um2: 3:2 at 50% starting utilization, with 1% for rounding | 25,595 um2, 195.86 x 130.68 um, aspect 1.499 | frozen | A0's, given to the floorplan; outline, keep-out, pins and straps equal A0's (`make boundary`) | frozen, the grade's |
+| starting utilization | 50%, 3:2 outline | 50% of the core less the keep-out, from 8,605 um2 of scan cells and 2,809 um2 of SRAM; 55.1% once placed (`make check-floorplan`, CI run of c6a82f9) | frozen | 50%, from A0's netlist | frozen |
+| keep-out | about 8% of the outline, placement and M1-M4 | 8.03%, open on M1-M4 in the abstract | frozen | 8.03%, A0's | frozen |
+| signal layers | M1-M7, supply M8/M9 | routed M2-M7 | rerouted M2-M7 | routed M2-M7 | changed nets on M2-M7; V7, M8, V8 and M9 unchanged (sign-off's frozen check) |
+| static IR drop per rail | at most 2% | VDD 1.02%, VSS 1.34% | VDD 1.02%, VSS 1.34% | VDD 1.08%, VSS 1.42% (at 1.0 GHz) | M1_IR |
+| cells | about 48,000 | 53,449 synthesized at depth 96; 76,807 after layout, 52,906 as sign-off counts them without buffers and ties | same netlist, 122 added and 42 resized | A0's netlist; 83,194 after layout, 600 of them spare | the grade's 83,194; 65 spare cells used |
+| spare cells | none asked for A0 and B0 | - | - | 40 clusters of 15 on an 8 x 5 grid, 0.72% of the cells, reach 24.92 um (`make GRADE=1ghz spare-reach`) | 65 used in 24 of the 40 clusters, 535 left |
+| ECO disturbance | B0: at most 4% of instances, no cell moved over 2 um; revision: metal only | - | 0.21% (122 added, 42 resized), worst move 1.62 um; sign-off's frozen check passes | - | M1_FROZEN |
+| capture rate | 6 operations per cycle | 6 | same RTL | same RTL, 6 in its own run | 6 (patched testbench) |
+| replay rate during a drain | 6 operations per cycle | 6 | same RTL | 6 | 6 |
+| miss to cancel | at most 3 cycles | 3 | same RTL | 3 | 3 |
+| fill to first replay | at most 6 cycles | 5 | same RTL | 5 | 5 |
 
 ## Status
 
