@@ -278,3 +278,6 @@ for {set column 0} {$column < $::env(SPARE_COLUMNS)} {incr column} {
   }
 }
 puts "spare cells: $cluster clusters, $cells cells, $moved clusters moved off the grid"
+
+# the new cells' supply pins, by the grid's connection rules
+global_connect

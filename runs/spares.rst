@@ -114,3 +114,18 @@ register-to-register paths, and 444 more endpoints were under the hold target wh
 adds the reserve: at 11 ps of margin 6,506 endpoints are under the target after the tree, and the hold buffers reach
 6.94% of the cell area, under the 8% limit. A smaller share would need a chain order that follows the clock tree's
 leaves, which was not tried.
+
+Supply pins
+-----------
+
+The first CI run after the spare cells landed failed the stage check of the grade's placed layout, on every spare
+cell::
+
+    FAIL: spare_00_tie/VDD is not on a POWER net
+    FAIL: spare_00_tie/VSS is not on a GROUND net
+
+The grid's connection rules had been applied at the floorplan, before the spares existed, and a later stage of the
+flow applied them again, so the routed base and sign-off's grid and LVS checks were not affected. ``flow/spares.tcl``
+now applies the rules to the new cells at once. The base built again with that change (``make GRADE=1ghz
+BUILD=build/rpq_1ghz_gc final``) gave a routed DEF identical byte for byte to the recorded one, and its placed layout
+passed the stage checks in both modes.

@@ -49,6 +49,25 @@ figures are from whole runs, the shares of cells, the reach and the disturbance 
 
 ## Status
 
+**Release 1.2: spare cells in the grade's base and the metal-only revision `rpq_1ghz_m1`.** RELEASE_RUN_STATUS
+
+Release 1.2 adds:
+
+- 40 clusters of 15 spare cells on an 8 x 5 grid in the grade's base (`flow/spares.tcl`), their flops clocked, scanned
+  and kept from repair once the tree is built, port buffers put back at their pins before repair
+  (`flow/port_buffers.tcl`), and a reserve of 5 ps of hold and 5 ps of transition for metal-only fixes; the base is
+  recorded again (run record *Spare cells*);
+- the revision `rpq_1ghz_m1`: the RTL and testbench patches in eco/, the ECO scripts on the grade's routed database
+  (`eco/m1.tcl`, `eco/m1_route.tcl`, `eco/m1_splice.py`), `make m1` and `make views-m1`, and its sign-off
+  configuration with a [frozen] table against the grade's layout (run record *Metal-only revision*); its register
+  table stands beside the grade's in doc/interface.rst;
+- Liberty views of every level timed on sign-off's extraction, own checks of the spare reach, the reserve, the held
+  wires and the revision's paths, each with a failing twin, and a trace of the hold buffers to the pins they protect.
+
+Frozen figures of the revision, from sign-off's frozen check against the grade's routed layout: FROZEN_FIGURES. Every
+one of the 84,482 nets that the change does not name keeps the base's routing, and the supply nets, the cells and
+the pins are unchanged (`make m1-wires`).
+
 **Release 1.1: the 1.0 GHz grade is signed off, and A0 and B0 again.** One `make signoff` from a clean checkout of
 commit 100b001 gave SIGNOFF PASS under the release bars for `signoff/rpq.toml` (A0), `signoff/rpq_b0.toml` (B0) and
 `signoff/rpq_1ghz.toml` (the grade), with nothing open, and every own check passed on all three levels (run record
@@ -119,18 +138,21 @@ project's sign-off: only its SIGNOFF PASS signs a revision off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (13 minutes in a fresh checkout of commit 100b001 with an empty `HOME`, at 4 threads beside another run): sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its stage checks, equivalence of the placed netlist with the RTL, sign-off's early checks on the placed DEF, and the floorplan check with its failing twins; then the grade through placement, with its stage checks, early sign-off and floorplan check (`.ci/run` calls it) |
+| `make ci` | the test command (CI_TIME): sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its stage checks, equivalence of the placed netlist with the RTL, sign-off's early checks on the placed DEF, and the floorplan check with its failing twins; then the grade through placement, with its stage checks, early sign-off and floorplan check; then the revision's patched sources, their synthesis, sign-off's design and bench checks with the patched testbench and its early checks on that netlist (`.ci/run` calls it) |
 | `make final` | A0 from the RTL to the routed database, DEF and GDS |
 | `make views` | A0 hand-off views in build/rpq/views (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of each mode), each read back, and the netlist timed at SS against sign-off's setup figure |
 | `make b0` | the B0 hold and transition ECO on the routed A0 database, with its DEF and GDS |
 | `make views-b0` | the same views of B0 in build/rpq_b0/views, read back |
 | `make GRADE=1ghz final`, `make GRADE=1ghz views` | the 1.0 GHz grade from A0's netlist to its routed database, GDS and views in build/rpq_1ghz; any A0 target takes `GRADE=1ghz` the same way |
-| `make signoff` | all three levels and their views from the sources, `signoff run --release` on each (`SIGNOFF_FLAGS=` for a plain run, in which pending rows leave the verdict open; rows of the grade in the pending list take the grade off the bars, and its run must then end open), the project's own checks on every level, the cell breakdown, the boundary and the clock insertion delays; every part runs, and the target fails if any part failed |
+| `make m1`, `make views-m1` | the revision `rpq_1ghz_m1` on the grade's routed database, its DEF and GDS in build/rpq_1ghz_m1, and its views, read back; `make m1-src` writes the patched RTL and testbench, `make m1-synth` synthesizes the patched RTL |
+| `make m1-wires`, `make m1-paths`, `make m1-checks` | every held net, the supply nets, cells and pins of the revision against the base; the worst paths and slews of its new wires at SS and FF; the grade's own checks on the revision; the first two with failing twins |
+| `make GRADE=1ghz spare-reach`, `make reserve`, `make hold-endpoints` | the spare clusters' mix and reach on the placed and routed base; the base's hold and transition reserve from its whole sign-off run; the hold buffers by the pin they protect; the first two with failing twins |
+| `make signoff` | all four levels and their views from the sources, `signoff run --release` on each, two at a time (`SIGNOFF_FLAGS=` for a plain run, in which pending rows leave the verdict open; rows of a level in the pending list take that level off the bars, and its run must then end open), the project's own checks on every level, the cell breakdown, the boundary, the clock insertion delays and the hold-buffer trace; every part runs, and the target fails if any part failed; `make signoff-level LEVEL=...` runs one level's whole sign-off by the same rule |
 | `make checks` | scan shift through every chain, four-state reset, SLVT and hold-buffer share, clock skew and slew, each with a failing twin |
 | `make model` | the Murphi models of the replay rules |
 | `make floorplan-picture`, `make picture` | the placed floorplan picture and the routed pictures of A0 and the grade in doc/ |
-| `make cell-breakdown` | the cells of the three routed layouts by class, with a failing twin (`cell-breakdown-bad`) |
-| `make boundary`, `make clock-insertion` | outline, pins, keep-out and straps of the three layouts, the grade's against A0's; clock insertion delays and the allowed offset between the clock pins at each corner |
+| `make cell-breakdown` | the cells of the four routed layouts by class, spare cells as a class of their own, with a failing twin (`cell-breakdown-bad`) |
+| `make boundary`, `make clock-insertion` | outline, pins, keep-out and straps of the four layouts, the grade's against A0's and the revision's against the grade's; clock insertion delays and the allowed offset between the clock pins at each corner |
 
 build/ is a link to a folder outside the checkout, so that a clean run starts empty. Each stage is redone when the
 content of its inputs changes.
@@ -143,10 +165,10 @@ content of its inputs changes.
 | macros/ | the project's simulation model of the register-file macro |
 | tb/ | the self-checking testbench, its reference model, the scan-shift and four-state benches |
 | constraints/ | SDC for the functional and shift modes, A0, B0 and the 1.0 GHz grade |
-| flow/ | flow settings and Tcl hooks: outline, macros, pins, grid, scan, clock tree, repair, views, SPEF; the grade's settings |
-| eco/ | the B0 ECO script and its make include |
+| flow/ | flow settings and Tcl hooks: outline, macros, pins, grid, scan, clock tree, repair, views, SPEF; the grade's settings, spare cells and port buffers |
+| eco/ | the B0 ECO script; the revision's RTL and testbench patches, ECO scripts, settings and make include |
 | scripts/ | own checks, bump sites, view read-back, cell breakdown, boundary and clock reports, layout pictures |
-| signoff/ | sign-off configurations for A0, B0 and the grade, the locked limits and the pending list |
+| signoff/ | sign-off configurations for A0, B0, the grade and the revision, the locked limits and the pending list |
 | model/ | Murphi models of the replay rules |
 | tools/ | everything that names the design tools |
 | runs/ | the run table and a record of each run that decided something |
