@@ -39,6 +39,26 @@ rpq_1ghz,setup_slack_ns,0.053108
 rpq_1ghz,synth_cells,53449
 rpq_1ghz,timed_endpoints,59740
 rpq_1ghz,wire_length_um,708085
+rpq_1ghz_m1,bench_activity_end_ns,3427
+rpq_1ghz_m1,bench_activity_start_ns,427
+rpq_1ghz_m1,bench_cancel_latency_cycles,3
+rpq_1ghz_m1,bench_capture_ops_per_cycle,6
+rpq_1ghz_m1,bench_cycles,6403
+rpq_1ghz_m1,bench_fill_to_replay_cycles,5
+rpq_1ghz_m1,bench_replay_ops_per_cycle,6
+rpq_1ghz_m1,cell_area_um2,11355.1
+rpq_1ghz_m1,core_area_um2,24894.1
+rpq_1ghz_m1,die_area_um2,25594.7
+rpq_1ghz_m1,excepted_endpoints,16
+rpq_1ghz_m1,exceptions,9
+rpq_1ghz_m1,hold_slack_ns,0.00742
+rpq_1ghz_m1,max_delays_ns,3
+rpq_1ghz_m1,period_ns,1
+rpq_1ghz_m1,power_mw,103.635
+rpq_1ghz_m1,setup_slack_ns,0.053136
+rpq_1ghz_m1,synth_cells,53351
+rpq_1ghz_m1,timed_endpoints,59740
+rpq_1ghz_m1,wire_length_um,710492
 rpq_b0,bench_activity_end_ns,3671
 rpq_b0,bench_activity_start_ns,457
 rpq_b0,bench_cancel_latency_cycles,3

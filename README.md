@@ -29,19 +29,19 @@ figures are from whole runs, the shares of cells, the reach and the disturbance 
 
 | target | specification | A0 measured | B0 measured | 1.0 GHz grade measured | revision `rpq_1ghz_m1` measured |
 |---|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0713 ns (A0, B0), 1.000 ns (grade, revision), setup slack >= 0 | +69.4 ps | +69.4 ps | +53.1 ps | M1_SETUP |
-| hold at SS and FF | >= 0 with 5 ps (A0), 10 ps (B0, grade, revision) uncertainty | +12.1 ps (FF) | +6.4 ps (FF) | +7.5 ps (FF), 5 ps kept for metal fixes | M1_HOLD |
-| maximum transition | 150 ps (A0), 100 ps (B0, grade, revision); the grade's base keeps 95 ps | 144.7 ps | 94.9 ps | 91.6 ps | M1_SLEW |
+| core clock at SS, 0.63 V, 100 C | 1.0713 ns (A0, B0), 1.000 ns (grade, revision), setup slack >= 0 | +69.4 ps | +69.4 ps | +53.1 ps | +53.1 ps; through the new wires +170.2 ps (`make m1-paths`) |
+| hold at SS and FF | >= 0 with 5 ps (A0), 10 ps (B0, grade, revision) uncertainty | +12.1 ps (FF) | +6.4 ps (FF) | +7.5 ps (FF), 5 ps kept for metal fixes | +7.4 ps (FF); through the new wires +38.7 ps (FF) |
+| maximum transition | 150 ps (A0), 100 ps (B0, grade, revision); the grade's base keeps 95 ps | 144.7 ps | 94.9 ps | 91.6 ps | 91.6 ps; 79.8 ps on the new and tapped nets |
 | hold-buffer area | under 8% of cell area | 6.44% (`make checks`) | 6.44%, one hold buffer added (ECO report) | 6.94% | the grade's, no cell added |
 | SLVT cells | at most 35% | 2.08% (`make checks`) | 2.1% (ECO report) | 13.14% | the grade's |
 | outline (die area) | at most 25,850 um2: 3:2 at 50% starting utilization, with 1% for rounding | 25,595 um2, 195.86 x 130.68 um, aspect 1.499 | frozen | A0's, given to the floorplan; outline, keep-out, pins and straps equal A0's (`make boundary`) | frozen, the grade's |
 | starting utilization | 50%, 3:2 outline | 50% of the core less the keep-out, from 8,605 um2 of scan cells and 2,809 um2 of SRAM; 55.1% once placed (`make check-floorplan`, CI run of c6a82f9) | frozen | 50%, from A0's netlist | frozen |
 | keep-out | about 8% of the outline, placement and M1-M4 | 8.03%, open on M1-M4 in the abstract | frozen | 8.03%, A0's | frozen |
 | signal layers | M1-M7, supply M8/M9 | routed M2-M7 | rerouted M2-M7 | routed M2-M7 | changed nets on M2-M7; V7, M8, V8 and M9 unchanged (sign-off's frozen check) |
-| static IR drop per rail | at most 2% | VDD 1.02%, VSS 1.34% | VDD 1.02%, VSS 1.34% | VDD 1.08%, VSS 1.42% (at 1.0 GHz) | M1_IR |
+| static IR drop per rail | at most 2% | VDD 1.02%, VSS 1.34% | VDD 1.02%, VSS 1.34% | VDD 1.08%, VSS 1.42% (at 1.0 GHz) | VDD 1.08%, VSS 1.42% |
 | cells | about 48,000 | 53,449 synthesized at depth 96; 76,807 after layout, 52,906 as sign-off counts them without buffers and ties | same netlist, 122 added and 42 resized | A0's netlist; 83,194 after layout, 600 of them spare | the grade's 83,194; 65 spare cells used |
 | spare cells | none asked for A0 and B0 | - | - | 40 clusters of 15 on an 8 x 5 grid, 0.72% of the cells, reach 24.92 um (`make GRADE=1ghz spare-reach`) | 65 used in 24 of the 40 clusters, 535 left |
-| ECO disturbance | B0: at most 4% of instances, no cell moved over 2 um; revision: metal only | - | 0.21% (122 added, 42 resized), worst move 1.62 um; sign-off's frozen check passes | - | M1_FROZEN |
+| ECO disturbance | B0: at most 4% of instances, no cell moved over 2 um; revision: metal only | - | 0.21% (122 added, 42 resized), worst move 1.62 um; sign-off's frozen check passes | - | 0 cells added, removed, resized or moved, 107 nets rerouted; base layers, clock tree, ports, pins, pin order, outline, V7, M8, V8 and M9 unchanged (sign-off's frozen check) |
 | capture rate | 6 operations per cycle | 6 | same RTL | same RTL, 6 in its own run | 6 (patched testbench) |
 | replay rate during a drain | 6 operations per cycle | 6 | same RTL | 6 | 6 |
 | miss to cancel | at most 3 cycles | 3 | same RTL | 3 | 3 |
@@ -64,7 +64,7 @@ Release 1.2 adds:
 - Liberty views of every level timed on sign-off's extraction, own checks of the spare reach, the reserve, the held
   wires and the revision's paths, each with a failing twin, and a trace of the hold buffers to the pins they protect.
 
-Frozen figures of the revision, from sign-off's frozen check against the grade's routed layout: FROZEN_FIGURES. Every
+Frozen figures of the revision, from sign-off's frozen check against the grade's routed layout: 0 cells added, 0 removed, 0 resized, 0 moved and 107 nets rerouted, with no change to the base layers, clock tree, ports, pins, pin order, outline or the layers V7, M8, V8 and M9. Every
 one of the 84,482 nets that the change does not name keeps the base's routing, and the supply nets, the cells and
 the pins are unchanged (`make m1-wires`).
 
