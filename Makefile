@@ -346,6 +346,12 @@ doc/layout_1ghz.png: $(GRADE_BUILD)/final.def scripts/layout_picture.tcl
 		|| { tail -20 $(LOG_DIR)/layout_picture_1ghz.log; exit 1; }
 	@ls -l $@
 
+# the revision's new nets in yellow over the spare clusters in green
+doc/layout_1ghz_m1.png: $(M1_BUILD)/final.def scripts/revision_picture.tcl
+	DEF=$(M1_BUILD)/final.def LEFS="$(LEFS)" PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit \
+		scripts/revision_picture.tcl > $(LOG_DIR)/layout_picture_m1.log 2>&1 || { tail -20 $(LOG_DIR)/layout_picture_m1.log; exit 1; }
+	@ls -l $@
+
 # floorplan picture for the README: units coloured from the placed layout, then cut to a palette
 doc/floorplan.png: $(PLACED_DEF) scripts/floorplan_picture.tcl scripts/indexed_png.py
 	rm -f $@
@@ -357,7 +363,7 @@ doc/floorplan.png: $(PLACED_DEF) scripts/floorplan_picture.tcl scripts/indexed_p
 
 floorplan-picture: doc/floorplan.png
 
-picture: doc/layout.png doc/layout_1ghz.png doc/floorplan.png
+picture: doc/layout.png doc/layout_1ghz.png doc/layout_1ghz_m1.png doc/floorplan.png
 
 # cells of the routed layouts by class
 cell-breakdown: $(FINAL_DEF) b0 $(GRADE_BUILD)/final.def $(M1_BUILD)/final.def
