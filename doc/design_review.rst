@@ -339,8 +339,10 @@ release 1.1.
      - ``make signoff`` has a path for a level with pending rows, without the release bars and required to end in
        SIGNOFF OPEN, which release 1.1 never ran.
      - minor
-     - The path was run once for the revision while its record row was pending.
-     - run record *Metal-only revision*, section Stopping rule
+     - The path was run once for the revision while its record row was pending, and ended in SIGNOFF OPEN with
+       the make target passing.
+     - ``make signoff-level LEVEL=rpq_1ghz_m1``, the same rule as ``make signoff``, run record *Metal-only
+       revision*, section Stopping rule
    * - RV-5
      - The grade's last layout of release 1.1 needed 7,767 hold buffers where its first needed 6,904 at the same
        margin, and nothing explained it.

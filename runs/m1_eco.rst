@@ -94,3 +94,35 @@ The worst setup paths through the new wires start at the core-reset synchronizer
 the old read data into the same registers, which the new gates only lengthen. The worst transition is at
 ``spare_37_buf_0/A`` on the last repeater of slot 6. The tapped buffer outputs read 54.4 to 77.0 ps at SS, against
 35.7 to 51.2 ps on the base, and the core reset's tapped net 51.2 ps.
+
+Sign-off
+--------
+
+The revision's first whole run (``signoff run signoff/rpq_1ghz_m1.toml --record``, on the layout of commit 365f3a1)
+passed 29 checks and wrote its rows of ``runs/signoff.csv``. Its only failure was the pending row that had stood for
+the missing record, which sign-off asked to remove::
+
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row rpq_1ghz_m1:record: remove the row
+
+Its frozen check found no change to the base layers, the clock tree, the ports, the pins and their order, the
+outline and the layers V7, M8, V8 and M9, with 0 cells added, removed, resized or moved and 107 nets rerouted. The
+bench passed all twelve runs of the patched testbench, coverage reached 100% of lines and branches, and 29 of 30
+mutants and 16 of 20 in control logic were caught. The survivors are 18, 102, 103 and 108 of the grade's runs and
+109, the reset of ``fifo_wait`` in the arbiter stuck at 0, which the patched sources' draw adds.
+
+Stopping rule
+-------------
+
+``make signoff`` runs a level with rows in ``signoff/pending`` without the release bars and requires SIGNOFF OPEN
+(review finding RV-4). The path ran through ``make signoff-level LEVEL=rpq_1ghz_m1``, the same macro, with the row
+``rpq_1ghz_m1:record`` pending and the revision's rows absent from ``runs/signoff.csv``::
+
+    OPEN  record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for rpq_1ghz_m1: run once with --record, and commit it [open: ...]
+    SIGNOFF OPEN rpq_1ghz_m1 (not signed off): 29 passed; open: record; not applicable: antenna, rebuilt, levels, faults
+    make signoff-level passed
+
+A first try of the same path ran beside the ``--record`` run, which wrote the revision's rows before the path's run
+read them. That run then found nothing failing under the row and ended in SIGNOFF FAIL, which the path reported as a
+level that did not end open, as it should. The pending row and the rows of the first try were restored afterwards.
