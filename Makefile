@@ -544,7 +544,7 @@ $(GRADE_BUILD)/views/done: FORCE
 endif
 
 # What a parent sees of each level. The grade is routed afresh, so only its own signal wires over and beside the
-# keep-out may differ from A0's.
+# keep-out may differ from A0's, and the revision's new wires may cross the keep-out on M5 to M7 as the grade's do.
 boundary: $(PLACED_DEF) $(FINAL_DEF) $(B0_BUILD)/final.def $(GRADE_BUILD)/final.def $(M1_BUILD)/final.def
 	@python3 scripts/boundary.py $(PLACED_DEF) | grep '^keep-out routing' | sed 's/^/placed layout: /'
 	python3 scripts/boundary.py $(FINAL_DEF)
@@ -553,8 +553,9 @@ boundary: $(PLACED_DEF) $(FINAL_DEF) $(B0_BUILD)/final.def $(GRADE_BUILD)/final.
 	python3 scripts/boundary.py $(GRADE_BUILD)/final.def | grep -v -E '^(signal wires over|north of|east of) the keep-out' \
 		| diff <(python3 scripts/boundary.py $(FINAL_DEF) | grep -v -E '^(signal wires over|north of|east of) the keep-out') - \
 		&& echo "1ghz outline, keep-out, pins and straps are the same as a0's"
-	python3 scripts/boundary.py $(M1_BUILD)/final.def | diff <(python3 scripts/boundary.py $(GRADE_BUILD)/final.def) - \
-		&& echo "1ghz_m1 boundary is the same as 1ghz's"
+	python3 scripts/boundary.py $(M1_BUILD)/final.def | grep -v -E '^(signal wires over|north of|east of) the keep-out' \
+		| diff <(python3 scripts/boundary.py $(GRADE_BUILD)/final.def | grep -v -E '^(signal wires over|north of|east of) the keep-out') - \
+		&& echo "1ghz_m1 outline, keep-out, pins and straps are the same as 1ghz's"
 
 # insertion delay of each clock at each corner, and the offset allowed between the clk and axi_clk pins
 INSERTION_DIR ?= build/insertion
