@@ -10,8 +10,9 @@ The 1.0 GHz grade (``rpq_1ghz``) is a layout of its own for cores at 1.0 GHz, wi
 grid and bump sites, so that either grade fits the same place in the core. Section 1.0 GHz grade gives what differs.
 
 The behaviour of the ports is given in *Replay queue interface*, and the construction in *Replay queue plan*. The
-figures below come from the release 1.1 run, one ``make signoff`` in a fresh checkout of commit 100b001, unless stated
-otherwise. A0 and B0 are the layouts of release 1.0, and only their SPEF views were written again. Section Sources
+figures below come from the release 1.2 run, one ``make signoff`` in a fresh checkout of commit 2223bd8, unless stated
+otherwise. A0 and B0 are the layouts of release 1.0, and only their views were written again. The grade's figures
+are those of its base with spare cells. Section Sources
 of the figures names the command behind each of them.
 
 Outline and pins
@@ -141,9 +142,9 @@ the other two. The offsets below are what the layout allows on top of the 32 ps 
 ======  ==========  ==========  ==========  ==========  ============  ============
 corner  A0 lag      A0 lead     B0 lag      B0 lead     grade lag     grade lead
 ======  ==========  ==========  ==========  ==========  ============  ============
-ss      30.9 ps     135.8 ps    25.9 ps     130.8 ps    42.6 ps       133.1 ps
-tt      21.8 ps     94.2 ps     16.8 ps     89.2 ps     28.6 ps       108.7 ps
-ff      14.7 ps     66.7 ps     9.7 ps      61.7 ps     17.9 ps       78.0 ps
+ss      30.9 ps     135.8 ps    25.9 ps     130.8 ps    39.7 ps       154.4 ps
+tt      21.8 ps     94.2 ps     16.8 ps     89.2 ps     27.6 ps       108.0 ps
+ff      14.7 ps     66.7 ps     9.7 ps      61.7 ps     18.1 ps       76.5 ps
 ======  ==========  ==========  ==========  ==========  ============  ============
 
 At every corner the lag is bound by the hold of paths from ``clk`` registers into the AXI registers, and the lead
@@ -153,9 +154,9 @@ by the hold of paths from ``axi_clk`` registers into the core. At ff these are t
 ff, where the clocks relate at that edge as they do here, which the hand-off SPEF now gives exactly. The fast corner
 sets the requirement. For B0 the ``axi_clk`` edge must reach its pin between 61.7 ps before and 9.7 ps after the
 ``clk`` edge at its pin, and for A0 between 66.7 ps before and 14.7 ps after. In the grade the lag is bound by the
-same kind of read-out path (``u_arbiter.stall_count[27]``), at every corner, and the lead at ss by the setup of
-``scan_en`` into an AXI clock gate. Its ``axi_clk`` edge must reach its pin between 78.0 ps before and 17.9 ps after
-the ``clk`` edge.
+same read-out path (``u_arbiter.stall_count[31]``), at every corner, and the lead at ss by the setup of ``scan_en``
+into an AXI clock gate. Its ``axi_clk`` edge must reach its pin between 76.5 ps before and 18.1 ps after the ``clk``
+edge. The revision's offsets lie within 0.6 ps of the grade's (``make clock-insertion``).
 
 The insertion delay counts from the clock edge at the pin to the register clock pins, each taken midway between its
 early and late arrival. The pins are driven by ``BUFx4_ASAP7_75t_L``, the driving cell of the sign-off constraints,
@@ -168,17 +169,17 @@ corner       ``clk``, 11,096 registers             ``clk``, 24 register-file pin
 ss           211.5 / 223.1 / 235.0 ps              219.3 / 231.0 / 241.9 ps           215.6 / 221.2 / 225.6 ps
 tt           154.8 / 163.2 / 174.1 ps              162.5 / 171.5 / 180.5 ps           158.4 / 162.1 / 165.3 ps
 ff           122.4 / 129.8 / 140.6 ps              130.1 / 138.9 / 147.0 ps           124.3 / 127.2 / 129.9 ps
-grade, ss    209.0 / 218.2 / 231.7 ps              215.0 / 226.2 / 233.6 ps           217.2 / 219.9 / 222.4 ps
-grade, tt    151.5 / 158.8 / 167.8 ps              159.4 / 166.3 / 170.9 ps           159.6 / 161.3 / 162.9 ps
-grade, ff    118.4 / 125.7 / 133.6 ps              128.6 / 133.2 / 137.4 ps           125.3 / 126.6 / 128.0 ps
+grade, ss    205.8 / 216.3 / 230.0 ps              214.0 / 224.5 / 232.2 ps           221.8 / 222.1 / 222.3 ps
+grade, tt    148.5 / 158.4 / 168.8 ps              159.4 / 166.2 / 170.4 ps           162.4 / 162.8 / 163.3 ps
+grade, ff    115.7 / 126.2 / 135.6 ps              129.0 / 134.1 / 138.3 ps           127.3 / 127.9 / 128.3 ps
 ===========  ====================================  =================================  ==================================
 
 The register-file clock pins take their capacitance from the typical-only Liberty view at all three corners, and
 their figures are therefore estimates. The first three rows are A0's. The
 ``axi_clk`` tree has six ``BUFx4`` delay buffers at its root, which bring its mean within 10 ps of the core tree's.
 The mean of ``axi_clk`` lies 1.9 ps before that of ``clk`` at ss, 1.1 ps before it at tt and 2.6 ps before it at ff
-in A0, and 1.8, 2.5 and 0.8 ps after it in the grade. The worst transition on a clock pin is 68.1 ps at ss in A0 and
-64.9 ps in the grade.
+in A0, and 5.8, 4.4 and 1.7 ps after it in the grade. The grade's ``clk`` rows count 11,136 registers, its 40 spare
+flops included. The worst transition on a clock pin is 68.1 ps at ss in A0 and 63.1 ps in the grade.
 
 Port budgets
 ------------
@@ -374,32 +375,33 @@ hold uncertainty                 5 ps                                 10 ps
 maximum transition               150 ps                               100 ps
 scan ports, functional mode      535.65 ps, chain 15 1,071.3 ps       500 ps, chain 15 1,000 ps
 reset bounds                     1,071.3 ps, 2,142.6 ps               1,000 ps, 2,000 ps
-setup slack at ss                +69.4 ps                             +60.4 ps
-hold slack at ff                 +12.1 ps                             +4.6 ps
-worst transition at ss           144.7 ps                             96.8 ps
-``axi_clk`` offset allowed, ff   66.7 ps lead, 14.7 ps lag            78.0 ps lead, 17.9 ps lag
-SLVT cells                       2.08%                                9.21%
-power at the workload            96.52 mW                             102.78 mW
+setup slack at ss                +69.4 ps                             +53.1 ps
+hold slack at ff                 +12.1 ps                             +7.5 ps
+worst transition at ss           144.7 ps                             91.6 ps
+``axi_clk`` offset allowed, ff   66.7 ps lead, 14.7 ps lag            76.5 ps lead, 18.1 ps lag
+SLVT cells                       2.08%                                13.14%
+power at the workload            96.52 mW                             103.62 mW
 static drop, VDD and VSS         1.02%, 1.34%                         1.08%, 1.42%
 views                            ``build/rpq/views/rpq_a0_*``         ``build/rpq_1ghz/views/rpq_1ghz_*``
 ===============================  ===================================  ===================================
 
 The port budgets are the specification's, as in A0, against the grade's shorter period. At ss the grade's reference
-lies 218.2 ps after the ``clk`` edge at its pin and 219.9 ps after the ``axi_clk`` edge.
+lies 216.3 ps after the ``clk`` edge at its pin and 222.1 ps after the ``axi_clk`` edge.
 
 ==============  ===========  ============  ============================================
 ports           clock        budget        at ss, after the edge at the clock pin
 ==============  ===========  ============  ============================================
-``iss_*``       ``clk``      430 ps in     stable by 648.2 ps
-``sched_*``     ``clk``      540 ps out    valid by 678.2 ps
-``exe_*``       ``clk``      480 ps out    valid by 738.2 ps
-``ld_*``        ``clk``      590 ps in     stable by 808.2 ps
-``fill_*``      ``clk``      480 ps in     stable by 698.2 ps
-``s_axi_*``     ``axi_clk``  1,070 ps      inputs stable by 1,289.9 ps, outputs valid by 1,149.9 ps
+``iss_*``       ``clk``      430 ps in     stable by 646.3 ps
+``sched_*``     ``clk``      540 ps out    valid by 676.3 ps
+``exe_*``       ``clk``      480 ps out    valid by 736.3 ps
+``ld_*``        ``clk``      590 ps in     stable by 806.3 ps
+``fill_*``      ``clk``      480 ps in     stable by 696.3 ps
+``s_axi_*``     ``axi_clk``  1,070 ps      inputs stable by 1,292.1 ps, outputs valid by 1,152.1 ps
 ==============  ===========  ============  ============================================
 
-The scan chains have the sizes, clocks and polarities of A0's, and end on other flops, since the grade was stitched
-on its own placement. ``make GRADE=1ghz check-scan`` traces them and shifts every chain in simulation.
+The scan chains have the clocks of A0's and end on other flops, since the grade was stitched on its own placement.
+The table is that of release 1.1's base. On the base with spare cells chains 0 to 14 hold 11,134 flops, the 40 spare
+flops among them, and chain 15 the 70 ``axi_clk`` flops. ``make GRADE=1ghz check-scan`` traces them and shifts every chain in simulation.
 
 =====  ===========  =====  ==========  ==============================================================
 chain  clock        flops  polarity    last flop

@@ -272,3 +272,26 @@ functional mode; hold is at the fast corner unless stated.
      - 83,194, 63 spare cells used
      - 11,355 (cells)
      - `Metal-only revision <m1_eco.rst>`_
+   * - revision, core reset through repeaters, whole run with --record
+     - 365f3a1 (recorded in 2223bd8)
+     - sign-off, every check but the stale pending row
+     - +53.1 (sign-off, SS)
+     - 0
+     - +7.42 (sign-off, FF, 10 ps uncertainty)
+     - not recorded
+     - 0 (sign-off)
+     - 83,194, 65 spare cells used
+     - 11,355 (cells)
+     - `Metal-only revision <m1_eco.rst>`_
+   * - release: make signoff from a clean checkout, all four levels
+     - 2223bd8
+     - sign-off --release, SIGNOFF PASS for A0, B0, the grade and the revision; the report part failed on the
+       boundary rule, fixed in bdd04d3
+     - +69.4 (A0), +69.4 (B0), +53.1 (grade), +53.1 (revision)
+     - 0
+     - +12.1 (A0), +6.4 (B0), +7.50 (grade), +7.42 (revision)
+     - not recorded
+     - 0 (sign-off)
+     - 76,807 (A0), 76,929 (B0), 83,194 (grade and revision)
+     - 10,650 (A0), 10,658 (B0), 11,355 (grade and revision)
+     - `Release 1.2 <release_1_2.rst>`_

@@ -23,10 +23,10 @@ integrator's manual is [doc/integration.rst](doc/integration.rst). The grade's r
 
 ## Targets
 
-A0 and B0 are the layouts of release 1.0, unchanged, with the figures of the release 1.1 run (commit 100b001). The
-grade's figures come from its whole sign-off run with `--record` on the base with spare cells (commit 46ce7ac records
-it), and the revision's from its whole sign-off run with `--record` (run record *Metal-only revision*). Sign-off's
-figures are from whole runs, the shares of cells, the reach and the disturbance from the project's own checks.
+Every figure below comes from one `make signoff` in a fresh checkout of commit 2223bd8 with an empty build folder (run
+record *Release 1.2*), which rebuilt all four levels and ran `signoff run --release` on each, unless a cell names
+another command. A0 and B0 repeat the figures of release 1.0. Sign-off's figures are from its whole runs, the shares
+of cells, the reach and the disturbance from the project's own checks in the same run.
 
 | target | specification | A0 measured | B0 measured | 1.0 GHz grade measured | revision `rpq_1ghz_m1` measured |
 |---|---|---|---|---|---|
@@ -50,7 +50,16 @@ figures are from whole runs, the shares of cells, the reach and the disturbance 
 
 ## Status
 
-**Release 1.2: spare cells in the grade's base and the metal-only revision `rpq_1ghz_m1`.** RELEASE_RUN_STATUS
+**Release 1.2: spare cells in the grade's base and the metal-only revision `rpq_1ghz_m1`.** One `make signoff` from a clean checkout of commit 2223bd8
+gave SIGNOFF PASS under the release bars for A0, B0, `rpq_1ghz` and `rpq_1ghz_m1`, with nothing pending, and every own
+check passed on all four levels (run record *Release 1.2*). A0 and B0 repeated their recorded figures and DEFs,
+and the grade and the revision those of their `--record` runs. The run itself ended in `make signoff failed: reports`,
+because its boundary report compared the revision's signal wires over the keep-out with the grade's; commit bdd04d3
+leaves those out, as for the grade against A0, and the report part then passed in the same build. A whole `make
+signoff` at bdd04d3 was not run. Release 1.2 is named by commit 2223bd8; the commits after it change only the README,
+doc/, runs/, tools/README.rst and report rules of the Makefile, and add the revision's picture. The run took 2 hours
+2 minutes, with 10.1 GB in its largest process. `make ci` passed on commit 2223bd8 in a fresh checkout with an empty
+`HOME` in 17 minutes.
 
 Release 1.2 adds:
 
