@@ -118,6 +118,9 @@ Release 1.0 contains:
 
 ## Open items
 
+- The release run's `make signoff` ended in a failure of its report part, on the boundary comparison of the
+  revision, which commit bdd04d3 corrects; the report part then passed in the same build. A whole `make signoff`
+  from a clean checkout of a commit that holds the correction has not been run yet, and is the next run to make.
 - Sign-off counts each register file at 6.4 mW (6.7 mW in the grade and the revision at 1.0 GHz), its Liberty clock
   power plus the 1.2 mW of the limits (`power.macro_mw`), where the specification counts 1.2 mW. Power and drop are
   therefore judged higher than specified, and are estimates, since the register files have a typical-only Liberty
