@@ -10,7 +10,7 @@ The 1.0 GHz grade (``rpq_1ghz``) is a layout of its own for cores at 1.0 GHz, wi
 grid and bump sites, so that either grade fits the same place in the core. Section 1.0 GHz grade gives what differs.
 
 The behaviour of the ports is given in *Replay queue interface*, and the construction in *Replay queue plan*. The
-figures below come from the release 1.2 run, one ``make signoff`` in a fresh checkout of commit 2223bd8, unless stated
+figures below come from the release 1.2 run, one ``make signoff`` in a fresh checkout of commit 6a9284b, unless stated
 otherwise. A0 and B0 are the layouts of release 1.0, and only their views were written again. The grade's figures
 are those of its base with spare cells. Section Sources
 of the figures names the command behind each of them.

@@ -295,3 +295,14 @@ functional mode; hold is at the fast corner unless stated.
      - 76,807 (A0), 76,929 (B0), 83,194 (grade and revision)
      - 10,650 (A0), 10,658 (B0), 11,355 (grade and revision)
      - `Release 1.2 <release_1_2.rst>`_
+   * - release: make signoff from a clean checkout, all four levels, boundary rule of bdd04d3
+     - 6a9284b
+     - sign-off --release, SIGNOFF PASS for A0, B0, the grade and the revision; every part of make signoff passed
+     - +69.4 (A0), +69.4 (B0), +53.1 (grade), +53.1 (revision)
+     - 0
+     - +12.1 (A0), +6.4 (B0), +7.50 (grade), +7.42 (revision)
+     - not recorded
+     - 0 (sign-off)
+     - 76,807 (A0), 76,929 (B0), 83,194 (grade and revision)
+     - 10,650 (A0), 10,658 (B0), 11,355 (grade and revision)
+     - `Release 1.2 <release_1_2.rst>`_

@@ -1,26 +1,34 @@
 Release 1.2
 ===========
 
-One ``make signoff`` rebuilt all four levels from a fresh checkout of commit 2223bd8 into an empty build folder,
-with ``THREADS=8``. It synthesized the RTL, ran the flow to the routed A0 database and GDS, applied the B0 ECO, laid
-out the grade's base with its spare cells from A0's netlist with A0's pins, applied the revision's patches and ECO on
-the grade's routed database, synthesized the patched RTL, wrote and read back the views of the four levels, ran
-``signoff run --release`` on the four configurations, two at a time with six jobs each, and then the project's own
-checks on every level. It ran from 00:55 to 02:57 UTC, 2 hours 2 minutes,
-and the largest single process held 10.1 GB. It ended with ``make signoff failed: reports``: every sign-off run
-passed and every own check passed, but the boundary report compared the revision with the grade including the
-lengths of signal wire over the keep-out, where the revision's new wires add 25.9 um on M5 and 17.0 um on M6::
+Two runs of ``make signoff`` were made, each from a fresh checkout into an empty build folder with ``THREADS=8``.
+Each synthesized the RTL, ran the flow to the routed A0 database and GDS, applied the B0 ECO, laid out the grade's
+base with its spare cells from A0's netlist with A0's pins, applied the revision's patches and ECO on the grade's
+routed database, synthesized the patched RTL, wrote and read back the views of the four levels, ran ``signoff run
+--release`` on the four configurations, two at a time with six jobs each, and then the project's own checks on every
+level.
+
+The first, from commit 2223bd8 (00:55 to 02:57 UTC, 2 hours 2 minutes, 10.1 GB in the largest process), ended with
+``make signoff failed: reports``. Every sign-off run and every own check passed, but the boundary report compared
+the revision with the grade including the lengths of signal wire over the keep-out, where the revision's new wires
+add 25.9 um on M5 and 17.0 um on M6::
 
     < signal wires over the keep-out: M5 265.9 um of 56 nets, M6 483.2 um of 65 nets, M7 75.3 um of 25 nets
     > signal wires over the keep-out: M5 291.8 um of 58 nets, M6 500.2 um of 67 nets, M7 75.3 um of 25 nets
 
 The keep-out blocks M1 to M4 only, and the grade's comparison with A0 leaves those lines out for the same reason.
-Commit bdd04d3 leaves them out of the revision's comparison as well. In the same checkout, brought to that commit
-(which changes no flow input), ``make boundary clock-insertion hold-endpoints`` then ran the report part that make
-had not reached, rebuilt nothing and passed. A whole ``make signoff`` at that commit was not run.
+Commit bdd04d3 leaves them out of the revision's comparison as well, and changes no flow input.
 
-Release 1.2 is named by commit 2223bd8. The commits after it change only the README, doc/, runs/ and
-tools/README.rst, and add the revision's picture with its script and make rule. No flow input differs from 2223bd8.
+The second, from commit 6a9284b (03:35 to 05:44 UTC, 2 hours 9 minutes, 10.3 GB in the largest process), ended
+with ``make signoff passed every part``. Its four routed DEFs are identical byte for byte to those of the first run,
+and the figures line of each sign-off run is the same. Its boundary report ended::
+
+    b0 boundary is the same as a0's
+    1ghz outline, keep-out, pins and straps are the same as a0's
+    1ghz_m1 outline, keep-out, pins and straps are the same as 1ghz's
+
+Release 1.2 is named by commit 6a9284b. The verdicts, figures and own checks below are those of the second run, and
+each equals the first run's.
 
 Verdicts
 --------
@@ -79,4 +87,5 @@ Every own check passed on all four levels, and every failing twin failed as it s
 - the view read-back of every level against sign-off's setup figure, 0.00 ps apart.
 
 A CI run (``.ci/run`` in a fresh checkout of commit 2223bd8 with an empty ``HOME``, ``THREADS=3``) passed in 1,020
-seconds beside other runs, before this run started.
+seconds beside other runs, before the first run started. The commits from 2223bd8 to 6a9284b change no input of
+``make ci``.

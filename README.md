@@ -23,7 +23,7 @@ integrator's manual is [doc/integration.rst](doc/integration.rst). The grade's r
 
 ## Targets
 
-Every figure below comes from one `make signoff` in a fresh checkout of commit 2223bd8 with an empty build folder (run
+Every figure below comes from one `make signoff` in a fresh checkout of commit 6a9284b with an empty build folder (run
 record *Release 1.2*), which rebuilt all four levels and ran `signoff run --release` on each, unless a cell names
 another command. A0 and B0 repeat the figures of release 1.0. Sign-off's figures are from its whole runs, the shares
 of cells, the reach and the disturbance from the project's own checks in the same run.
@@ -50,16 +50,14 @@ of cells, the reach and the disturbance from the project's own checks in the sam
 
 ## Status
 
-**Release 1.2: spare cells in the grade's base and the metal-only revision `rpq_1ghz_m1`.** One `make signoff` from a clean checkout of commit 2223bd8
-gave SIGNOFF PASS under the release bars for A0, B0, `rpq_1ghz` and `rpq_1ghz_m1`, with nothing pending, and every own
-check passed on all four levels (run record *Release 1.2*). A0 and B0 repeated their recorded figures and DEFs,
-and the grade and the revision those of their `--record` runs. The run itself ended in `make signoff failed: reports`,
-because its boundary report compared the revision's signal wires over the keep-out with the grade's; commit bdd04d3
-leaves those out, as for the grade against A0, and the report part then passed in the same build. A whole `make
-signoff` at bdd04d3 was not run. Release 1.2 is named by commit 2223bd8; the commits after it change only the README,
-doc/, runs/, tools/README.rst and report rules of the Makefile, and add the revision's picture. The run took 2 hours
-2 minutes, with 10.1 GB in its largest process. `make ci` passed on commit 2223bd8 in a fresh checkout with an empty
-`HOME` in 17 minutes.
+**Release 1.2: spare cells in the grade's base and the metal-only revision `rpq_1ghz_m1`.** One `make signoff` from a
+clean checkout of commit 6a9284b gave SIGNOFF PASS under the release bars for A0, B0, `rpq_1ghz` and `rpq_1ghz_m1`,
+with nothing pending, every own check passed on all four levels, and the target ended with every part passed (run
+record *Release 1.2*). A0 and B0 repeated their recorded figures and DEFs, and the grade and the revision those of
+their `--record` runs. The run took 2 hours 9 minutes, with 10.3 GB in its largest process. Release 1.2 is named by
+commit 6a9284b. An earlier run from commit 2223bd8 gave the same verdicts, DEFs and figures, but its report part
+failed on the boundary comparison of the revision, which commit bdd04d3 corrected. `make ci` passed on commit 2223bd8
+in a fresh checkout with an empty `HOME` in 17 minutes; no input of `make ci` changed up to 6a9284b.
 
 Release 1.2 adds:
 
@@ -118,9 +116,6 @@ Release 1.0 contains:
 
 ## Open items
 
-- The release run's `make signoff` ended in a failure of its report part, on the boundary comparison of the
-  revision, which commit bdd04d3 corrects; the report part then passed in the same build. A whole `make signoff`
-  from a clean checkout of a commit that holds the correction has not been run yet, and is the next run to make.
 - Sign-off counts each register file at 6.4 mW (6.7 mW in the grade and the revision at 1.0 GHz), its Liberty clock
   power plus the 1.2 mW of the limits (`power.macro_mw`), where the specification counts 1.2 mW. Power and drop are
   therefore judged higher than specified, and are estimates, since the register files have a typical-only Liberty
