@@ -519,7 +519,8 @@ signoff:
 	$(MAKE) GRADE=1ghz check-scan check-xprop check-cells check-clocks check-bumps check-floorplan \
 		check-floorplan-routed spare-reach spare-reach-bad reserve reserve-bad || failed="$$failed 1ghz-checks"; \
 	$(MAKE) m1-checks m1-wires m1-wires-bad m1-paths m1-paths-bad || failed="$$failed m1-checks"; \
-	$(MAKE) cell-breakdown cell-breakdown-bad boundary clock-insertion hold-endpoints || failed="$$failed reports"; \
+	$(MAKE) cell-breakdown cell-breakdown-bad boundary clock-insertion hold-endpoints view-arcs view-arcs-bad \
+		|| failed="$$failed reports"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed every part"
 
@@ -580,3 +581,55 @@ clock-insertion: $(VIEWS)/done $(B0_VIEWS)/done $(GRADE_BUILD)/views/done $(M1_V
 	done
 
 .PHONY: boundary clock-insertion
+
+# Each level's Liberty view at each corner against its netlist and SPEF at the same corner, port by port, with the
+# clocks ideal at the ports. The view's tables are looked up at the port's slew and load and reduce every path
+# through a port to one arc, where the netlist is timed path by path. The largest difference seen on the four levels
+# at the three corners was 5.2 ps, always with the view the more pessimistic, on AXI valid inputs with many loads.
+# A view that took another corner's delays is off by about 100 ps, so 10 ps tells the two apart. The failing twin
+# compares the fast view with the netlist's slacks at the slow corner.
+VIEW_ARCS_DIR ?= build/view-arcs
+VIEW_ARCS_TOLERANCE_PS := 10
+
+# $(call view_arcs,REVISION,VIEW FOLDER,WORK FOLDER,NETLIST CORNER,LIBS,VIEW CORNER)
+define view_arcs
+	@echo "$(1): $(6) view against the netlist at $(4)"
+	@NETLIST=$(2)/rpq_$(1).v SPEF=$(2)/rpq_$(1)_$(4).spef LIBS="$(5)" SDC=$(3)/liberty_func.sdc \
+		SLACKS=$(VIEW_ARCS_DIR)/$(1)_$(4).txt WRAPPER=$(VIEW_ARCS_DIR)/$(1)_wrapper.v \
+		sta -no_splash -threads $(THREADS) -exit scripts/view_arcs.tcl > $(VIEW_ARCS_DIR)/$(1)_$(4)_netlist.log 2>&1 \
+		&& grep -q ' ports timed$$' $(VIEW_ARCS_DIR)/$(1)_$(4)_netlist.log \
+		|| { grep -E '^(FAIL|Error)' $(VIEW_ARCS_DIR)/$(1)_$(4)_netlist.log || tail -5 $(VIEW_ARCS_DIR)/$(1)_$(4)_netlist.log; exit 1; }
+	@VIEW=$$(ls $(2)/rpq_$(1)_$(6)_*.lib) TOLERANCE_PS=$(VIEW_ARCS_TOLERANCE_PS) LIBS="$(5)" SDC=$(3)/liberty_func.sdc \
+		SLACKS=$(VIEW_ARCS_DIR)/$(1)_$(4).txt WRAPPER=$(VIEW_ARCS_DIR)/$(1)_wrapper.v \
+		sta -no_splash -threads $(THREADS) -exit scripts/view_arcs.tcl > $(VIEW_ARCS_DIR)/$(1)_$(6)_view.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|Error)|not compared' $(VIEW_ARCS_DIR)/$(1)_$(6)_view.log; \
+		[ $$status -eq 0 ] && grep -q '^PASS: ' $(VIEW_ARCS_DIR)/$(1)_$(6)_view.log
+endef
+
+view-arcs: $(VIEWS)/done $(B0_VIEWS)/done $(GRADE_BUILD)/views/done $(M1_VIEWS)/done scripts/view_arcs.tcl
+	@mkdir -p $(VIEW_ARCS_DIR)
+	$(call view_arcs,a0,$(VIEWS),$(VIEWS_WORK),ss,$(SLOW_LIBS),ss)
+	$(call view_arcs,a0,$(VIEWS),$(VIEWS_WORK),tt,$(TYPICAL_LIBS),tt)
+	$(call view_arcs,a0,$(VIEWS),$(VIEWS_WORK),ff,$(FAST_LIBS),ff)
+	$(call view_arcs,b0,$(B0_VIEWS),$(B0_VIEWS_WORK),ss,$(SLOW_LIBS),ss)
+	$(call view_arcs,b0,$(B0_VIEWS),$(B0_VIEWS_WORK),tt,$(TYPICAL_LIBS),tt)
+	$(call view_arcs,b0,$(B0_VIEWS),$(B0_VIEWS_WORK),ff,$(FAST_LIBS),ff)
+	$(call view_arcs,1ghz,$(GRADE_BUILD)/views,$(GRADE_BUILD)/views_work,ss,$(SLOW_LIBS),ss)
+	$(call view_arcs,1ghz,$(GRADE_BUILD)/views,$(GRADE_BUILD)/views_work,tt,$(TYPICAL_LIBS),tt)
+	$(call view_arcs,1ghz,$(GRADE_BUILD)/views,$(GRADE_BUILD)/views_work,ff,$(FAST_LIBS),ff)
+	$(call view_arcs,1ghz_m1,$(M1_VIEWS),$(M1_VIEWS_WORK),ss,$(SLOW_LIBS),ss)
+	$(call view_arcs,1ghz_m1,$(M1_VIEWS),$(M1_VIEWS_WORK),tt,$(TYPICAL_LIBS),tt)
+	$(call view_arcs,1ghz_m1,$(M1_VIEWS),$(M1_VIEWS_WORK),ff,$(FAST_LIBS),ff)
+
+# the fast view read with the fast cells, against the netlist's slacks at the slow corner
+view-arcs-bad: $(VIEWS)/done scripts/view_arcs.tcl
+	@mkdir -p $(VIEW_ARCS_DIR)/bad
+	@if $(MAKE) --no-print-directory VIEW_ARCS_DIR=$(VIEW_ARCS_DIR)/bad view-arcs-bad-pair > $(VIEW_ARCS_DIR)/bad.log 2>&1; then \
+		echo "view-arcs passed the fast view against the slow netlist"; exit 1; fi
+	@grep -h '^FAIL: rpq' $(VIEW_ARCS_DIR)/bad.log | sed 's/^FAIL: /caught as expected: /'
+
+view-arcs-bad-pair:
+	@mkdir -p $(VIEW_ARCS_DIR)
+	$(call view_arcs,a0,$(VIEWS),$(VIEWS_WORK),ss,$(SLOW_LIBS),ff)
+
+.PHONY: view-arcs view-arcs-bad view-arcs-bad-pair

@@ -333,7 +333,8 @@ release 1.1.
        capacitance than sign-off's, so a parent timed with them sees other parasitics than those signed off.
      - serious
      - Each corner's Liberty view is timed on the hand-off SPEF, which is sign-off's extraction.
-     - ``make views``, ``make views-b0``, ``make GRADE=1ghz views`` and ``make views-m1``, run record
+     - ``make views``, ``make views-b0``, ``make GRADE=1ghz views`` and ``make views-m1``, and ``make
+       view-arcs``, which compares every port's slack through each view with the netlist's, run record
        *Release 1.2*
    * - RV-4
      - ``make signoff`` has a path for a level with pending rows, without the release bars and required to end in

@@ -293,16 +293,25 @@ ff      FF, 0.77 V,      ``rpq_a0_ff_0p77v_0c.lib``       ``rpq_b0_ff_0p77v_0c.l
 ======  ===============  ===============================  ===============================  ================
 
 The SPEF of a corner is ``rpq_a0_ss.spef`` and so on. It is the extraction that sign-off times with: openroad on the
-routed DEF, with the platform's extraction rules and via resistances. ASAP7 has one set of rules, so the three files of
-a revision hold the same extraction, and each is identical to sign-off's SPEF of its corner apart from the date. The
-netlist timed with the SS file gives sign-off's setup slack at ss to within 0.01 ps for A0 and B0 (run record *Hand-off
-views*, section SPEF from sign-off's extraction). The Liberty views are timed with the router's own extraction, which
-puts about 9% more capacitance on the wires. The insertion delays and the offsets between the clock pins in section
-Clocks are timed with the hand-off SPEF. The other views are the abstract (``rpq_a0.lef``, written at ss), the routed netlist
-(``rpq_a0.v``), the GDS with the register files as black boxes (``rpq_a0.gds``) and both constraint files
-(``rpq_a0_func.sdc``, ``rpq_a0_shift.sdc``), and the same with ``b0`` for B0. The register files have a typical Liberty
-view only, which timing uses with a 10% derate at every corner. Arcs of the ss and ff views that depend on the register
-files are therefore estimates.
+routed DEF, with the platform's extraction rules and via resistances. ASAP7 has one set of rules, so the three files
+of a revision hold the same extraction, and each is identical to sign-off's SPEF of its corner apart from the date.
+The netlist timed with the SS file gives sign-off's setup slack at ss to within 0.01 ps for A0 and B0 (run record
+*Hand-off views*, section SPEF from sign-off's extraction). The Liberty views are timed on the same SPEF. The
+insertion delays and the offsets between the clock pins in section Clocks are timed with the hand-off SPEF. The other
+views are the abstract (``rpq_a0.lef``, written at ss), the routed netlist (``rpq_a0.v``), the GDS with the register
+files as black boxes (``rpq_a0.gds``) and both constraint files (``rpq_a0_func.sdc``, ``rpq_a0_shift.sdc``), and the
+same with ``b0`` for B0. The register files have a typical Liberty view only, which timing uses with a 10% derate at
+every corner. Arcs of the ss and ff views that depend on the register files are therefore estimates.
+
+The Liberty views hold no on-chip variation. A parent applies its derates to the block's arcs as to any cell, and
+timed so, each view gives every port the setup and hold slack that the netlist with its SPEF gives at the same
+corner, to within 5.2 ps and always on the pessimistic side (``make view-arcs``, with the clocks ideal at the ports
+and every port delay zero, on the four levels at the three corners). The largest differences are on
+``s_axi_awvalid`` and ``s_axi_wvalid``, which reach many registers. The reset inputs are the exception. Their bound
+in section Port budgets ignores the clock latency, but the view's check arc at ``rst_n`` and ``axi_rst_n`` already
+counts from the clock at the synchronizer, less the insertion delay. A parent that sets the same bound with
+``-ignore_clock_latency`` on the view therefore reads 107 to 202 ps more slack than the block has. Bound the reset
+inputs in the parent with the clock latency counted, or check them against the block's own figures.
 
 Power
 -----
@@ -467,33 +476,39 @@ lists each used cell with its place and net.
 Sources of the figures
 ----------------------
 
-The release 1.1 run is one ``make signoff`` in a fresh checkout of commit 100b001 with an empty build folder. It
+The release 1.2 run is one ``make signoff`` in a fresh checkout of commit 6a9284b with an empty build folder. It
 built the A0 database ``build/rpq/final.def`` (``make final``), the B0 database ``build/rpq_b0/final.def`` (``make
-b0``) and the grade's ``build/rpq_1ghz/final.def`` (``make GRADE=1ghz final``), ran ``signoff run --release`` on each
-and then the project's own checks. The A0 and B0 DEFs are those of release 1.0 (commit f6c4787) byte for byte. The
-rows marked by hand were run on another build whose routed DEFs and SPEF files are identical byte for byte to those
-of the release run.
+b0``), the grade's ``build/rpq_1ghz/final.def`` (``make GRADE=1ghz final``) and the revision's
+``build/rpq_1ghz_m1/final.def`` (``make m1``), ran ``signoff run --release`` on each and then the project's own
+checks. The A0 and B0 DEFs are those of release 1.0 (commit f6c4787) byte for byte. The rows marked by hand were run
+in release 1.1 on a build whose A0 and B0 DEFs are identical byte for byte to these. ``make view-arcs`` was run
+after the release run on its build, with the views that it wrote.
 
 ==================================  ===========================================================================
 figures                             command and database
 ==================================  ===========================================================================
 outline, pins, keep-out, straps     ``make boundary`` in the release run, which runs ``scripts/boundary.py`` on
-                                    the three routed DEFs, and on the placed A0 DEF for the routing blockages
+                                    the four routed DEFs, and on the placed A0 DEF for the routing blockages
 insertion delay, budget reference,  ``make clock-insertion`` in the release run, which runs
 offsets between the clock pins and  ``scripts/clock_insertion.tcl`` in openroad, one session for each level
 their bounding paths                and corner, with the corner's Liberty, the level's functional constraints
-                                    and the corner's SPEF from ``make views``, ``make views-b0`` and ``make
-                                    GRADE=1ghz views``
+                                    and the corner's SPEF from ``make views``, ``make views-b0``, ``make
+                                    GRADE=1ghz views`` and ``make views-m1``
 port registers, clock transition    ``make check-clocks`` at ss on A0 in the release run, and by hand with
                                     ``CHECK_DEF`` and ``CLOCK_SPEF`` on B0, which gives the same figures
 scan chains                         ``make check-scan`` on A0 in the release run, and by hand with
                                     ``CHECK_DEF`` on B0, each tracing the chains with ``scripts/scan_chains.tcl``
                                     and shifting them in simulation
 slacks, transition, IR drop,        the release run's ``signoff run signoff/rpq.toml --release`` (A0),
-power                               ``signoff run signoff/rpq_b0.toml --release`` (B0) and ``signoff run
-                                    signoff/rpq_1ghz.toml --release`` (grade), checks slack, electrical, ir
-                                    and power
+power                               ``signoff run signoff/rpq_b0.toml --release`` (B0), ``signoff run
+                                    signoff/rpq_1ghz.toml --release`` (grade) and ``signoff run
+                                    signoff/rpq_1ghz_m1.toml --release`` (revision), checks slack,
+                                    electrical, ir and power
 grade's scan chains, SLVT share     ``make GRADE=1ghz check-scan check-cells`` in the release run
+spare cells, their mix and reach    ``make GRADE=1ghz spare-reach`` in the release run, on the placed and the
+                                    routed base
+revision's frozen figures           the release run's sign-off of the revision, check frozen
+revision's held and new wires       ``make m1-wires m1-paths`` in the release run
 sign-off's hold of the read-out     the same A0 sign-off run, report ``timing/shift/FF/hold.rpt``
 path
 ECO cells                           ``make b0-disturbance`` in the release run, and the ECO's log of the same
@@ -501,4 +516,5 @@ ECO cells                           ``make b0-disturbance`` in the release run, 
                                     buffers
 shift-mode reach of the timer       ``scripts/clock_insertion.tcl`` by hand with ``constraints/rpq_shift.sdc`` at
                                     ff on A0, which stops at the registers that no rising edge reaches
+Liberty views against the netlist   ``make view-arcs`` after the release run, on its build
 ==================================  ===========================================================================

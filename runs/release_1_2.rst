@@ -89,3 +89,41 @@ Every own check passed on all four levels, and every failing twin failed as it s
 A CI run (``.ci/run`` in a fresh checkout of commit 2223bd8 with an empty ``HOME``, ``THREADS=3``) passed in 1,020
 seconds beside other runs, before the first run started. The commits from 2223bd8 to 6a9284b change no input of
 ``make ci``.
+
+Liberty views against the netlist
+---------------------------------
+
+The Liberty views had been read back only for their ports, and the netlist with the hand-off SPEF against sign-off's
+setup figure. ``make view-arcs`` (``scripts/view_arcs.tcl``) now times each view inside a wrapper of the block's
+ports and its netlist with the SPEF, at the view's own corner, with the clocks ideal at the ports and every port
+delay zero, and compares the setup and hold slack of every port. It was run after the second release run on that
+run's build and views, with the Makefile of the commit that adds it, and is part of ``make signoff`` from then on::
+
+    PASS: rpq_a0_ss_0p63v_100c.lib: 2542 port slacks compared, largest difference -5.19 ps (s_axi_wvalid hold), at most 10
+    PASS: rpq_1ghz_ss_0p63v_100c.lib: 2542 port slacks compared, largest difference -4.44 ps (s_axi_awvalid hold), at most 10
+    PASS: rpq_1ghz_m1_ff_0p77v_0c.lib: 2542 port slacks compared, largest difference -2.14 ps (s_axi_awvalid hold), at most 10
+    caught as expected: rpq_a0_ff_0p77v_0c.lib: 2542 port slacks compared, largest difference +250.83 ps (exe_op[303] setup), at most 10, 2424 beyond it
+
+=======  ==========  ==========  ==========
+level    ss          tt          ff
+=======  ==========  ==========  ==========
+A0       -5.19 ps    -3.36 ps    -2.62 ps
+B0       -5.19 ps    -3.36 ps    -2.62 ps
+grade    -4.44 ps    -2.86 ps    -2.13 ps
+revision -4.45 ps    -2.87 ps    -2.14 ps
+=======  ==========  ==========  ==========
+
+Each figure is the largest difference of a port's slack, view less netlist, over 1,273 ports and both checks. Every
+one is negative, so the view is never the more optimistic. The failing twin, the fast view against the netlist's
+slacks at the slow corner, failed on 2,424 of 2,542 slacks, as a view written with several corners loaded would.
+The 37 inputs that nothing reads have no arc in the view and none in the netlist.
+
+Two findings came with it. The views hold no on-chip variation: timed without the constraints' derates on the view,
+A0's ss view read up to 27.0 ps more setup slack than the netlist, in a run by hand, so a parent must derate the
+block's arcs as it derates its own cells. And the bound on ``rst_n`` and ``axi_rst_n``, set with
+``-ignore_clock_latency``, cannot be compared. The view's check arc on a reset input already counts from the clock at
+the synchronizer less the insertion delay, and a bound that ignores the clock latency also leaves out the view's
+clock-tree arc, so the view reads 107 to 202 ps more slack on that bound than the netlist does. These two setup
+slacks are printed and left out of the comparison, and *Replay queue integration*, section Timing views, tells a
+parent how to bound the reset inputs.
+

@@ -131,9 +131,11 @@ Release 1.0 contains:
 - Hold buffers are LVT, not the RVT of the first plan; doc/plan.rst gives the reason. In the grade's base they take
   6.94% of the cell area, under the 8% limit, after the hold margin was raised for the reserve; four in five protect
   a scan input (run record *Spare cells*).
-- The Liberty views are now timed on sign-off's extraction (closed in release 1.2). The read-back compares the
-  netlist timed with the hand-off SPEF with sign-off's setup figure; the Liberty arcs themselves are not compared
-  with sign-off's timing.
+- The Liberty views are timed on sign-off's extraction, and `make view-arcs` compares every port's setup and hold
+  slack through each view with the netlist's at the same corner (within 5.2 ps, the view the more pessimistic). It
+  was run on the release run's build after that run, not inside a whole `make signoff`. The reset inputs' bound,
+  which ignores clock latency, cannot be compared through a view, and doc/integration.rst says how a parent bounds
+  them; the views hold no on-chip variation, so a parent derates them as its own cells.
 - The revision's taps raise the slew of the eight repair-buffer outputs that they load from 35.7-51.2 ps to
   54.4-77.0 ps at SS, within the limit; the slot registers' own nets are not touched.
 - The patched testbench does not drive a miss or fill in the last cycle of a core reset, which the specification
@@ -161,11 +163,12 @@ project's sign-off: only its SIGNOFF PASS signs a revision off.
 | `make m1`, `make views-m1` | the revision `rpq_1ghz_m1` on the grade's routed database, its DEF and GDS in build/rpq_1ghz_m1, and its views, read back; `make m1-src` writes the patched RTL and testbench, `make m1-synth` synthesizes the patched RTL |
 | `make m1-wires`, `make m1-paths`, `make m1-checks` | every held net, the supply nets, cells and pins of the revision against the base; the worst paths and slews of its new wires at SS and FF; the grade's own checks on the revision; the first two with failing twins |
 | `make GRADE=1ghz spare-reach`, `make reserve`, `make hold-endpoints` | the spare clusters' mix and reach on the placed and routed base; the base's hold and transition reserve from its whole sign-off run; the hold buffers by the pin they protect; the first two with failing twins |
-| `make signoff` | all four levels and their views from the sources, `signoff run --release` on each, two at a time (`SIGNOFF_FLAGS=` for a plain run, in which pending rows leave the verdict open; rows of a level in the pending list take that level off the bars, and its run must then end open), the project's own checks on every level, the cell breakdown, the boundary, the clock insertion delays and the hold-buffer trace; every part runs, and the target fails if any part failed; `make signoff-level LEVEL=...` runs one level's whole sign-off by the same rule |
+| `make signoff` | all four levels and their views from the sources, `signoff run --release` on each, two at a time (`SIGNOFF_FLAGS=` for a plain run, in which pending rows leave the verdict open; rows of a level in the pending list take that level off the bars, and its run must then end open), the project's own checks on every level, the cell breakdown, the boundary, the clock insertion delays, the hold-buffer trace and the Liberty views against the netlists; every part runs, and the target fails if any part failed; `make signoff-level LEVEL=...` runs one level's whole sign-off by the same rule |
 | `make checks` | scan shift through every chain, four-state reset, SLVT and hold-buffer share, clock skew and slew, each with a failing twin |
 | `make model` | the Murphi models of the replay rules |
 | `make floorplan-picture`, `make picture` | the placed floorplan picture and the routed pictures of A0 and the grade in doc/ |
 | `make cell-breakdown` | the cells of the four routed layouts by class, spare cells as a class of their own, with a failing twin (`cell-breakdown-bad`) |
+| `make view-arcs` | each level's Liberty view at each corner against its netlist and SPEF, the setup and hold slack of every port, with a failing twin (`view-arcs-bad`: the fast view against the slow netlist) |
 | `make boundary`, `make clock-insertion` | outline, pins, keep-out and straps of the four layouts, the grade's against A0's and the revision's against the grade's; clock insertion delays and the allowed offset between the clock pins at each corner |
 
 build/ is a link to a folder outside the checkout, so that a clean run starts empty. Each stage is redone when the
