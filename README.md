@@ -59,6 +59,11 @@ commit 6a9284b. An earlier run from commit 2223bd8 gave the same verdicts, DEFs 
 failed on the boundary comparison of the revision, which commit bdd04d3 corrected. `make ci` passed on commit 2223bd8
 in a fresh checkout with an empty `HOME` in 17 minutes; no input of `make ci` changed up to 6a9284b.
 
+Commit 59e2845, after the release, adds `make view-arcs` to the reports of `make signoff`: each Liberty view against
+its netlist, port by port. It passed on all four levels at the three corners on the release run's build, and its
+failing twin failed, but no whole `make signoff` has run with it yet. No flow input changed. `make ci` passed on
+commit 59e2845 in a fresh checkout with an empty `HOME` in 15 minutes at 8 threads.
+
 Release 1.2 adds:
 
 - 40 clusters of 15 spare cells on an 8 x 5 grid in the grade's base (`flow/spares.tcl`), their flops clocked, scanned
@@ -154,7 +159,7 @@ project's sign-off: only its SIGNOFF PASS signs a revision off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (17 minutes in a fresh checkout of commit 2223bd8 with an empty `HOME`, at 3 threads beside other runs): sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its stage checks, equivalence of the placed netlist with the RTL, sign-off's early checks on the placed DEF, and the floorplan check with its failing twins; then the grade through placement, with its stage checks, early sign-off and floorplan check; then the revision's patched sources, their synthesis, sign-off's design and bench checks with the patched testbench and its early checks on that netlist (`.ci/run` calls it) |
+| `make ci` | the test command (15 minutes in a fresh checkout of commit 59e2845 with an empty `HOME`, at 8 threads): sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its stage checks, equivalence of the placed netlist with the RTL, sign-off's early checks on the placed DEF, and the floorplan check with its failing twins; then the grade through placement, with its stage checks, early sign-off and floorplan check; then the revision's patched sources, their synthesis, sign-off's design and bench checks with the patched testbench and its early checks on that netlist (`.ci/run` calls it) |
 | `make final` | A0 from the RTL to the routed database, DEF and GDS |
 | `make views` | A0 hand-off views in build/rpq/views (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of each mode), each read back, and the netlist timed at SS against sign-off's setup figure |
 | `make b0` | the B0 hold and transition ECO on the routed A0 database, with its DEF and GDS |
