@@ -299,6 +299,93 @@ if {$chained != $scan_flops} {
   fail "$chained of $scan_flops scan flops are on chains"
 }
 
+# gated register-file clocks: each bank's rclk from its own read gate and wclk from its own write gate
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  set levels 0
+  while {$levels < 64} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "OUTPUT"} {
+        return [list "" $levels "port [$bterm getName]"]
+      }
+    }
+    set drivers {}
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        lappend drivers $pin
+      }
+    }
+    if {[llength $drivers] != 1} {
+      return [list "" $levels "[llength $drivers] drivers on net [$net getName]"]
+    }
+    set inst [[lindex $drivers 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [list $inst $levels ""]
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
+      return [list "" $levels "[$inst getName] ($master)"]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return [list "" $levels "[$inst getName] with its input open"]
+    }
+    set net [$input getNet]
+    incr levels
+  }
+  return [list "" $levels "a loop of buffers"]
+}
+
+if {[info exists env(GATED_REGISTER_FILES)] && $env(GATED_REGISTER_FILES) eq "1"} {
+  set register_files {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_64x64" && [regexp {(u_sram_(?:even|odd)_\d+)\.} [$inst getName] -> name]} {
+      dict lappend register_files $name $inst
+    }
+  }
+  set gates {}
+  foreach bank {even odd} {
+    for {set index 0} {$index < 6} {incr index} {
+      set name u_sram_${bank}_$index
+      set found [expr {[dict exists $register_files $name] ? [dict get $register_files $name] : {}}]
+      if {[llength $found] != 1} {
+        fail "[llength $found] register files named $name, expected 1"
+        continue
+      }
+      set inst [lindex $found 0]
+      set nets {}
+      foreach {pin kind} {rclk read wclk write} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          fail "[$inst getName] $pin is not connected"
+          continue
+        }
+        lappend nets [$iterm getNet]
+        lassign [clock_gate_of $iterm] gate levels source
+        if {$gate eq ""} {
+          fail "[$inst getName] $pin traces back to $source, not to a clock gate"
+          continue
+        }
+        if {![regexp "(?:^|\\.)u_${bank}_${kind}_gate\\." [$gate getName]]} {
+          fail "[$inst getName] $pin is driven from [$gate getName], expected u_${bank}_${kind}_gate"
+        }
+        dict lappend gates [$gate getName] $levels
+      }
+      if {[llength $nets] == 2 && [lindex $nets 0] eq [lindex $nets 1]} {
+        fail "[$inst getName] rclk and wclk share net [[lindex $nets 0] getName]"
+      }
+    }
+  }
+  foreach gate [lsort [dict keys $gates]] {
+    set levels [lsort -integer -unique [dict get $gates $gate]]
+    set depth [expr {[llength $levels] == 1 ? $levels : "[lindex $levels 0] to [lindex $levels end]"}]
+    puts "clock gate $gate: [llength [dict get $gates $gate]] register-file clock pins, buffer levels $depth"
+  }
+  if {[dict size $gates] != 4} {
+    fail "[dict size $gates] clock gates drive the register files, expected 4"
+  }
+}
+
 puts [format "outline %.2f x %.2f um, %.0f um2, aspect %.3f" $die_width $die_height [area $die] $aspect]
 puts [format "utilization %.1f%%, keep-out %.2f%% of the outline, %d register files, %d scan flops" \
   [expr {100 * $utilization}] [expr {100 * $keepout_share}] $macros $scan_flops]
