@@ -6,7 +6,9 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 # A0 by default. GRADE=1ghz lays out the 1.0 GHz grade from A0's synthesis netlist with the same stages and hooks,
-# in a build folder of its own, with its own constraints and the few settings of flow/config_1ghz.mk.
+# in a build folder of its own, with its own constraints and the few settings of flow/config_1ghz.mk. GRADE=c0 lays
+# out the C0 stepping from its own synthesis of the patched RTL (c0/c0.mk), with B0's constraints and the settings
+# of flow/config_c0.mk.
 GRADE ?=
 ifeq ($(GRADE),)
 REVISION := a0
@@ -26,23 +28,42 @@ FLOW_CONFIG := flow/config_1ghz.mk
 GIVEN_PINS := build/rpq/orfs/results/asap7/rpq/base/3_2_place_iop.tcl
 SIGNOFF_CONFIG := signoff/rpq_1ghz.toml
 SIGNOFF_FILES := signoff/rpq_1ghz.toml signoff/rpq_1ghz.limits.toml signoff/rpq_common.toml
+else ifeq ($(GRADE),c0)
+REVISION := c0
+BUILD := build/rpq_c0
+FUNC_SDC := constraints/rpq_func_b0.sdc
+SHIFT_SDC := constraints/rpq_shift_b0.sdc
+LAYOUT_SETTINGS := flow/config.mk flow/config_c0.mk
+FLOW_CONFIG := flow/config_c0.mk
+GIVEN_PINS := build/rpq/orfs/results/asap7/rpq/base/3_2_place_iop.tcl
+SIGNOFF_CONFIG := signoff/rpq_c0.toml
+SIGNOFF_FILES := signoff/rpq_c0.toml signoff/rpq_c0.limits.toml signoff/rpq_common.toml
 else
-$(error GRADE is empty for A0 or 1ghz, not $(GRADE))
+$(error GRADE is empty for A0, 1ghz or c0, not $(GRADE))
 endif
 
 GRADE_BUILD := build/rpq_1ghz
 GRADE_FUNC_SDC := constraints/rpq_1ghz_func.sdc
 M1_BUILD := build/rpq_1ghz_m1
+C0_BUILD := build/rpq_c0
+C0_SRC := $(C0_BUILD)/src
+C0_VIEWS := $(C0_BUILD)/views
+C0_VIEWS_WORK := $(C0_BUILD)/views_work
 M1_VIEWS := $(M1_BUILD)/views
 
 LOG_DIR := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 SYNTH_DIR := build/rpq/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/rpq.v
 ORFS_DIR := $(BUILD)/orfs
 RESULTS := $(ORFS_DIR)/results/asap7/rpq/base
 EQ_DIR := $(BUILD)/equivalence
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_FILE := design.json
+ifeq ($(GRADE),c0)
+SYNTH_DIR := $(BUILD)/synth
+DESIGN_FILE := design_c0.json
+endif
+SYNTH_NETLIST := $(SYNTH_DIR)/rpq.v
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 include tools/flow.mk
 
@@ -59,7 +80,7 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc
 
 FLOORPLAN_HOOKS := $(LAYOUT_SETTINGS) flow/rc.tcl flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl $(GIVEN_PINS)
 PLACE_HOOKS := $(LAYOUT_SETTINGS) flow/pins.tcl flow/scan_stitch.tcl
-ifeq ($(GRADE),1ghz)
+ifneq ($(GRADE),)
 PLACE_HOOKS += flow/spares.tcl
 REPAIR_HOOKS := flow/port_buffers.tcl
 endif
@@ -87,9 +108,19 @@ $(STAMPS)/layout_tool: FORCE
 	@{ echo '$(filter-out NUM_CORES=%,$(ORFS))'; echo '$(filter-out -threads $(THREADS),$(ROUTER))'; $(TOOL_VERSIONS); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# synthesis, which the grade takes from A0
-ifeq ($(GRADE),)
-$(STAMPS)/synth: design.json $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(STAMPS)/synthesis_tool FORCE
+# synthesis, which the grade takes from A0; C0 synthesizes its patched RTL
+ifneq ($(GRADE),1ghz)
+SYNTH_SDC := $(FUNC_SDC)
+ifeq ($(GRADE),c0)
+$(RTL_FILES): $(C0_SRC)/patched
+
+# C0 is synthesized with A0's constraints. B0's 100 ps transition limit added about 1,000 buffers (91 um2) on the
+# fan-out estimates of synthesis, where the layout's repair meets it on the real wires.
+SYNTH_SDC := constraints/rpq_func.sdc
+$(SYNTH_NETLIST): FUNC_SDC := $(SYNTH_SDC)
+endif
+
+$(STAMPS)/synth: $(DESIGN_FILE) $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(STAMPS)/synthesis_tool FORCE
 	$(stamp)
 
 $(SYNTH_NETLIST): $(STAMPS)/synth
@@ -100,13 +131,15 @@ $(SYNTH_NETLIST): $(STAMPS)/synth
 synth: $(SYNTH_NETLIST)
 else
 $(SYNTH_NETLIST): FORCE
-	@$(MAKE) --no-print-directory GRADE= BUILD=build/rpq synth
-
-# the grade's pins are A0's, as A0's pin placement writes them
-$(GIVEN_PINS): FORCE
-	@$(MAKE) --no-print-directory GRADE= BUILD=build/rpq place
+	@$(MAKE) --no-print-directory GRADE= BUILD=build/rpq FLOW_CONFIG=flow/config.mk synth
 
 synth: $(SYNTH_NETLIST)
+endif
+
+# the pins of the grade and of C0 are A0's, as A0's pin placement writes them
+ifneq ($(GRADE),)
+$(GIVEN_PINS): FORCE
+	@$(MAKE) --no-print-directory GRADE= BUILD=build/rpq FLOW_CONFIG=flow/config.mk place
 endif
 
 # floorplan: outline, scan swap, register files, keep-out, taps and grid
@@ -151,6 +184,11 @@ CTS_HOOKS := $(LAYOUT_SETTINGS) flow/rc.tcl flow/cts_prepare.tcl flow/cts_finish
 ifeq ($(GRADE),1ghz)
 CTS_HOOKS += flow/spares_tree.tcl
 endif
+ifeq ($(GRADE),c0)
+FINAL_HOOKS := flow/c0_final_report.tcl flow/register_file_report.tcl
+CTS_HOOKS += flow/c0_tree_prepare.tcl flow/c0_tree.tcl flow/scan_order.tcl flow/register_file_clocks.tcl \
+	flow/register_file_report.tcl
+endif
 
 $(STAMPS)/cts: $(RESULTS)/3_place.odb $(CTS_HOOKS) $(FUNC_SDC) $(STAMPS)/layout_tool FORCE
 	$(stamp)
@@ -186,7 +224,8 @@ route: $(RESULTS)/5_route.odb
 FINAL_DEF := $(BUILD)/final.def
 FINAL_GDS := $(BUILD)/final.gds
 
-$(STAMPS)/final: $(RESULTS)/5_route.odb $(LAYOUT_SETTINGS) flow/layer_rc.tcl flow/final_report.tcl flow/clock_report.tcl $(STAMPS)/layout_tool FORCE
+$(STAMPS)/final: $(RESULTS)/5_route.odb $(LAYOUT_SETTINGS) flow/layer_rc.tcl flow/final_report.tcl flow/clock_report.tcl $(FINAL_HOOKS) \
+	$(STAMPS)/layout_tool FORCE
 	$(stamp)
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final
@@ -346,6 +385,13 @@ doc/layout_1ghz.png: $(GRADE_BUILD)/final.def scripts/layout_picture.tcl
 		|| { tail -20 $(LOG_DIR)/layout_picture_1ghz.log; exit 1; }
 	@ls -l $@
 
+# C0's routed layout, drawn the same way
+doc/layout_c0.png: $(C0_BUILD)/final.def scripts/layout_picture.tcl
+	DEF=$(C0_BUILD)/final.def LEFS="$(LEFS)" PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit \
+		scripts/layout_picture.tcl > $(LOG_DIR)/layout_picture_c0.log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/layout_picture_c0.log; exit 1; }
+	@ls -l $@
+
 # the revision's new nets in yellow over the spare clusters in green
 doc/layout_1ghz_m1.png: $(M1_BUILD)/final.def scripts/revision_picture.tcl
 	DEF=$(M1_BUILD)/final.def LEFS="$(LEFS)" PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit \
@@ -363,20 +409,23 @@ doc/floorplan.png: $(PLACED_DEF) scripts/floorplan_picture.tcl scripts/indexed_p
 
 floorplan-picture: doc/floorplan.png
 
-picture: doc/layout.png doc/layout_1ghz.png doc/layout_1ghz_m1.png doc/floorplan.png
+picture: doc/layout.png doc/layout_1ghz.png doc/layout_1ghz_m1.png doc/layout_c0.png doc/floorplan.png
 
 # cells of the routed layouts by class
-cell-breakdown: $(FINAL_DEF) b0 $(GRADE_BUILD)/final.def $(M1_BUILD)/final.def
+cell-breakdown: $(FINAL_DEF) b0 $(GRADE_BUILD)/final.def $(M1_BUILD)/final.def $(C0_BUILD)/final.def
 	python3 scripts/cell_breakdown.py $(FINAL_DEF) $(LEFS)
 	python3 scripts/cell_breakdown.py $(B0_BUILD)/final.def $(LEFS)
 	python3 scripts/cell_breakdown.py $(GRADE_BUILD)/final.def $(LEFS)
 	python3 scripts/cell_breakdown.py $(M1_BUILD)/final.def $(LEFS)
+	python3 scripts/cell_breakdown.py $(C0_BUILD)/final.def $(LEFS)
 
-# hold buffers of the grade's base by the pin that each chain protects
-hold-endpoints: $(GRADE_BUILD)/final.def
-	ODB=$(GRADE_BUILD)/orfs/results/asap7/rpq/base/6_final.odb $(ROUTER) scripts/hold_endpoints.tcl \
-		> $(GRADE_BUILD)/hold_endpoints.log 2>&1 || { tail -5 $(GRADE_BUILD)/hold_endpoints.log; exit 1; }
-	@sed -n '/^class/,$$p' $(GRADE_BUILD)/hold_endpoints.log
+# hold buffers of the grade's base and of C0 by the pin that each chain protects
+hold-endpoints: $(GRADE_BUILD)/final.def $(C0_BUILD)/final.def
+	@for build in $(GRADE_BUILD) $(C0_BUILD); do \
+		ODB=$$build/orfs/results/asap7/rpq/base/6_final.odb $(ROUTER) scripts/hold_endpoints.tcl \
+			> $$build/hold_endpoints.log 2>&1 || { tail -5 $$build/hold_endpoints.log; exit 1; }; \
+		echo "$$build:"; sed -n '/^class/,$$p' $$build/hold_endpoints.log; \
+	done
 
 # the same count must fail on a copy of the A0 layout with one instance of an unknown name and master
 cell-breakdown-bad: $(FINAL_DEF)
@@ -465,6 +514,8 @@ ci: versions
 	$(MAKE) early
 	$(MAKE) check-floorplan check-floorplan-bad check-stage-bad
 	$(MAKE) GRADE=1ghz ci-flow early check-floorplan
+	signoff run signoff/rpq_c0.toml --only design,bench --out build/signoff-ci-c0
+	$(MAKE) GRADE=c0 ci-flow early c0-check-floorplan
 	$(MAKE) m1-src m1-synth
 	signoff run signoff/rpq_1ghz_m1.toml --only design,bench --out build/signoff-ci-m1
 	signoff run signoff/rpq_1ghz_m1.toml --early $(M1_SYNTH_NETLIST)
@@ -481,7 +532,7 @@ SIGNOFF_FLAGS ?= --release
 
 # $(call signoff_level,CONFIGURATION,NAME,FOLDER): one level's whole run by the rule above, its output in FOLDER.log
 # and a failure noted in SIGNOFF_FAILED, so that levels can run side by side
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 5
 SIGNOFF_FAILED := build/signoff-failed.txt
 define signoff_level
 	if ! grep -q '^$(2):' signoff/pending; then \
@@ -501,14 +552,18 @@ signoff-level:
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff-level failed: $$(cat $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "make signoff-level passed"
 
-# The whole runs go two at a time, A0 beside B0 and the grade beside the revision, each with SIGNOFF_JOBS jobs.
+# The whole runs go three and two at a time, A0 beside B0 and C0, then the grade beside the revision, each with
+# SIGNOFF_JOBS jobs. The largest process of a whole run took 10.3 GB in release 1.2, so three fit in the 47 GB of
+# the build machine.
 signoff:
 	@failed=""; rm -f $(SIGNOFF_FAILED); \
 	$(MAKE) final views b0 views-b0 views-check-bad || failed="$$failed a0-b0-build"; \
 	$(MAKE) GRADE=1ghz final views views-check-bad || failed="$$failed 1ghz-build"; \
 	$(MAKE) m1 views-m1 || failed="$$failed m1-build"; \
+	$(MAKE) GRADE=c0 final views views-check-bad || failed="$$failed c0-build"; \
 	{ $(call signoff_level,signoff/rpq.toml,rpq,build/signoff-a0); } & \
 	{ $(call signoff_level,signoff/rpq_b0.toml,rpq_b0,build/signoff-b0); } & \
+	{ $(call signoff_level,signoff/rpq_c0.toml,rpq_c0,build/signoff-c0); } & \
 	wait; \
 	{ $(call signoff_level,signoff/rpq_1ghz.toml,rpq_1ghz,build/signoff-1ghz); } & \
 	{ $(call signoff_level,signoff/rpq_1ghz_m1.toml,rpq_1ghz_m1,build/signoff-1ghz-m1); } & \
@@ -519,6 +574,9 @@ signoff:
 	$(MAKE) GRADE=1ghz check-scan check-xprop check-cells check-clocks check-bumps check-floorplan \
 		check-floorplan-routed spare-reach spare-reach-bad reserve reserve-bad || failed="$$failed 1ghz-checks"; \
 	$(MAKE) m1-checks m1-wires m1-wires-bad m1-paths m1-paths-bad || failed="$$failed m1-checks"; \
+	$(MAKE) GRADE=c0 check-scan check-xprop check-cells check-clocks check-bumps c0-check-floorplan \
+		c0-check-floorplan-routed c0-check-gates-bad spare-reach spare-reach-bad reserve reserve-bad c0-duty c0-duty-bad \
+		c0-twin-bench || failed="$$failed c0-checks"; \
 	$(MAKE) cell-breakdown cell-breakdown-bad boundary clock-insertion hold-endpoints view-arcs view-arcs-bad \
 		|| failed="$$failed reports"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
@@ -533,6 +591,7 @@ FORCE:
 include scripts/checks.mk
 include eco/eco.mk
 include eco/m1.mk
+include c0/c0.mk
 include model/model.mk
 
 # the grade's layout and views, for the reports that set the levels side by side
@@ -542,11 +601,17 @@ $(GRADE_BUILD)/final.def: FORCE
 
 $(GRADE_BUILD)/views/done: FORCE
 	@$(MAKE) --no-print-directory GRADE=1ghz BUILD=$(GRADE_BUILD) views
+
+$(C0_BUILD)/final.def: FORCE
+	@$(MAKE) --no-print-directory GRADE=c0 BUILD=$(C0_BUILD) FLOW_CONFIG=flow/config_c0.mk final
+
+$(C0_VIEWS)/done: FORCE
+	@$(MAKE) --no-print-directory GRADE=c0 BUILD=$(C0_BUILD) FLOW_CONFIG=flow/config_c0.mk views
 endif
 
 # What a parent sees of each level. The grade is routed afresh, so only its own signal wires over and beside the
 # keep-out may differ from A0's, and the revision's new wires may cross the keep-out on M5 to M7 as the grade's do.
-boundary: $(PLACED_DEF) $(FINAL_DEF) $(B0_BUILD)/final.def $(GRADE_BUILD)/final.def $(M1_BUILD)/final.def
+boundary: $(PLACED_DEF) $(FINAL_DEF) $(B0_BUILD)/final.def $(GRADE_BUILD)/final.def $(M1_BUILD)/final.def $(C0_BUILD)/final.def
 	@python3 scripts/boundary.py $(PLACED_DEF) | grep '^keep-out routing' | sed 's/^/placed layout: /'
 	python3 scripts/boundary.py $(FINAL_DEF)
 	python3 scripts/boundary.py $(B0_BUILD)/final.def | diff <(python3 scripts/boundary.py $(FINAL_DEF)) - \
@@ -557,18 +622,23 @@ boundary: $(PLACED_DEF) $(FINAL_DEF) $(B0_BUILD)/final.def $(GRADE_BUILD)/final.
 	python3 scripts/boundary.py $(M1_BUILD)/final.def | grep -v -E '^(signal wires over|north of|east of) the keep-out' \
 		| diff <(python3 scripts/boundary.py $(GRADE_BUILD)/final.def | grep -v -E '^(signal wires over|north of|east of) the keep-out') - \
 		&& echo "1ghz_m1 outline, keep-out, pins and straps are the same as 1ghz's"
+	python3 scripts/boundary.py $(C0_BUILD)/final.def | grep -v -E '^(signal wires over|north of|east of) the keep-out' \
+		| diff <(python3 scripts/boundary.py $(FINAL_DEF) | grep -v -E '^(signal wires over|north of|east of) the keep-out') - \
+		&& echo "c0 outline, keep-out, pins and straps are the same as a0's"
 
 # insertion delay of each clock at each corner, and the offset allowed between the clk and axi_clk pins
 INSERTION_DIR ?= build/insertion
 
-clock-insertion: $(VIEWS)/done $(B0_VIEWS)/done $(GRADE_BUILD)/views/done $(M1_VIEWS)/done scripts/clock_insertion.tcl
+clock-insertion: $(VIEWS)/done $(B0_VIEWS)/done $(GRADE_BUILD)/views/done $(M1_VIEWS)/done $(C0_VIEWS)/done \
+	scripts/clock_insertion.tcl
 	@mkdir -p $(INSERTION_DIR)
-	@for revision in a0 b0 1ghz 1ghz_m1; do \
+	@for revision in a0 b0 1ghz 1ghz_m1 c0; do \
 		case $$revision in \
 			a0) def=$(FINAL_DEF); sdc=$(FUNC_SDC); views=$(VIEWS);; \
 			b0) def=$(B0_BUILD)/final.def; sdc=$(B0_FUNC_SDC); views=$(B0_VIEWS);; \
 			1ghz) def=$(GRADE_BUILD)/final.def; sdc=$(GRADE_FUNC_SDC); views=$(GRADE_BUILD)/views;; \
 			1ghz_m1) def=$(M1_BUILD)/final.def; sdc=$(GRADE_FUNC_SDC); views=$(M1_VIEWS);; \
+			c0) def=$(C0_BUILD)/final.def; sdc=$(B0_FUNC_SDC); views=$(C0_VIEWS);; \
 		esac; \
 		for corner in ss tt ff; do \
 			case $$corner in ss) libs="$(SLOW_LIBS)";; tt) libs="$(TYPICAL_LIBS)";; ff) libs="$(FAST_LIBS)";; esac; \
@@ -606,7 +676,7 @@ define view_arcs
 		[ $$status -eq 0 ] && grep -q '^PASS: ' $(VIEW_ARCS_DIR)/$(1)_$(6)_view.log
 endef
 
-view-arcs: $(VIEWS)/done $(B0_VIEWS)/done $(GRADE_BUILD)/views/done $(M1_VIEWS)/done scripts/view_arcs.tcl
+view-arcs: $(VIEWS)/done $(B0_VIEWS)/done $(GRADE_BUILD)/views/done $(M1_VIEWS)/done $(C0_VIEWS)/done scripts/view_arcs.tcl
 	@mkdir -p $(VIEW_ARCS_DIR)
 	$(call view_arcs,a0,$(VIEWS),$(VIEWS_WORK),ss,$(SLOW_LIBS),ss)
 	$(call view_arcs,a0,$(VIEWS),$(VIEWS_WORK),tt,$(TYPICAL_LIBS),tt)
@@ -620,6 +690,9 @@ view-arcs: $(VIEWS)/done $(B0_VIEWS)/done $(GRADE_BUILD)/views/done $(M1_VIEWS)/
 	$(call view_arcs,1ghz_m1,$(M1_VIEWS),$(M1_VIEWS_WORK),ss,$(SLOW_LIBS),ss)
 	$(call view_arcs,1ghz_m1,$(M1_VIEWS),$(M1_VIEWS_WORK),tt,$(TYPICAL_LIBS),tt)
 	$(call view_arcs,1ghz_m1,$(M1_VIEWS),$(M1_VIEWS_WORK),ff,$(FAST_LIBS),ff)
+	$(call view_arcs,c0,$(C0_VIEWS),$(C0_VIEWS_WORK),ss,$(SLOW_LIBS),ss)
+	$(call view_arcs,c0,$(C0_VIEWS),$(C0_VIEWS_WORK),tt,$(TYPICAL_LIBS),tt)
+	$(call view_arcs,c0,$(C0_VIEWS),$(C0_VIEWS_WORK),ff,$(FAST_LIBS),ff)
 
 # the fast view read with the fast cells, against the netlist's slacks at the slow corner
 view-arcs-bad: $(VIEWS)/done scripts/view_arcs.tcl

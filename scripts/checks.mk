@@ -11,6 +11,11 @@ MACRO_MODELS := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 # limits
 SLVT_LIMIT_PCT := 35
 HOLD_LIMIT_PCT := 8
+
+# C0 holds its hold buffers to 4% of the cell area, half the specification's cap, as the recovery asked of it
+ifeq ($(GRADE),c0)
+HOLD_LIMIT_PCT := 4
+endif
 PORT_SKEW_PCT := 5
 PORT_SKEW_PS := 30
 
@@ -204,7 +209,7 @@ spare-reach-bad: $(FINAL_DEF)
 
 # The base's reserve for metal-only fixes, read from its last whole sign-off run: hold at the fast corner at least
 # 5 ps over the uncertainty and transition at most 95 ps.
-RESERVE_REPORT := build/signoff-1ghz/report.json
+RESERVE_REPORT := build/signoff-$(REVISION)/report.json
 RESERVE_HOLD_PS := 5
 RESERVE_SLEW_PS := 95
 
