@@ -188,6 +188,7 @@ ifeq ($(GRADE),c0)
 FINAL_HOOKS := flow/c0_final_report.tcl flow/register_file_report.tcl
 CTS_HOOKS += flow/c0_tree_prepare.tcl flow/c0_tree.tcl flow/scan_order.tcl flow/register_file_clocks.tcl \
 	flow/register_file_report.tcl
+GRT_HOOKS := flow/c0_global_route.tcl
 endif
 
 $(STAMPS)/cts: $(RESULTS)/3_place.odb $(CTS_HOOKS) $(FUNC_SDC) $(STAMPS)/layout_tool FORCE
@@ -199,7 +200,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 cts: $(RESULTS)/4_cts.odb
 
 # global route with repair, judged by its congestion report before detailed routing
-$(STAMPS)/grt: $(RESULTS)/4_cts.odb $(LAYOUT_SETTINGS) flow/fastroute.tcl $(STAMPS)/layout_tool FORCE
+$(STAMPS)/grt: $(RESULTS)/4_cts.odb $(LAYOUT_SETTINGS) flow/fastroute.tcl $(GRT_HOOKS) $(STAMPS)/layout_tool FORCE
 	$(stamp)
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt

@@ -35,5 +35,18 @@ export REGISTER_FILE_DRIVER = BUFx16f_ASAP7_75t_L
 export REGISTER_FILE_PINS_PER_DRIVER = 3
 export REGISTER_FILE_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 
+# Repair may use the kit's hold buffers (HB1xp67 to HB4xp67), which A0 barred with every other xp cell. An HB1xp67
+# gives hold repair more delay than a BUFx2 in 0.058 um2 against 0.073 um2, and the other repairs take them where
+# a weak buffer will do. The tree keeps to the BUF cells.
+override export DONT_USE_CELLS = *x1p*_ASAP7* [A-G]*xp*_ASAP7* [I-Z]*xp*_ASAP7* HA*xp*_ASAP7* SDF* ICG* DFFHQx4* \
+	DFFLQ* DHL* DLL*
+export CTS_BUF_LIST = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L \
+	BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+	BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+
+# power recovery before the global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)c0_global_route.tcl
+export RECOVER_DONT_USE_CELLS = *x1p*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+
 # the final report adds the register-file gates
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)c0_final_report.tcl

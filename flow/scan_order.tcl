@@ -21,7 +21,7 @@ proc scan_successors {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
         lappend ::path_buffers $inst
         set output [$inst findITerm Y]
         if {[$output getNet] ne "NULL"} {

@@ -136,7 +136,7 @@ check-cells-bad:
 	@rm -rf $(CELLS_BAD_DIR) && mkdir -p $(CELLS_BAD_DIR)
 	@sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/_ASAP7_75t_L( |$$)/_ASAP7_75t_SL\1/' \
 		$(CHECK_DEF) > $(CELLS_BAD_DIR)/slvt.def
-	@sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/^( *- $(HOLD_PREFIX)[0-9]+ )BUF[^ ]+_ASAP7_75t_(L|SL) /\1BUFx16f_ASAP7_75t_\2 /' \
+	@sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/^( *- $(HOLD_PREFIX)[0-9]+ )(BUF|HB)[^ ]+_ASAP7_75t_(L|SL) /\1BUFx16f_ASAP7_75t_\3 /' \
 		$(CHECK_DEF) > $(CELLS_BAD_DIR)/hold.def
 	@for case in slvt:'SLVT cells exceed' hold:'hold buffers exceed'; do \
 		name=$${case%%:*}; phrase=$${case#*:}; \
