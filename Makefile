@@ -189,6 +189,7 @@ FINAL_HOOKS := flow/c0_final_report.tcl flow/register_file_report.tcl
 CTS_HOOKS += flow/c0_tree_prepare.tcl flow/c0_tree.tcl flow/scan_order.tcl flow/register_file_clocks.tcl \
 	flow/register_file_report.tcl
 GRT_HOOKS := flow/c0_global_route.tcl
+ROUTE_HOOKS := flow/c0_route_repair.tcl
 endif
 
 $(STAMPS)/cts: $(RESULTS)/3_place.odb $(CTS_HOOKS) $(FUNC_SDC) $(STAMPS)/layout_tool FORCE
@@ -213,7 +214,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
 grt: $(RESULTS)/5_1_grt.odb
 
 # detailed route and fill
-$(STAMPS)/route: $(RESULTS)/5_1_grt.odb $(LAYOUT_SETTINGS) $(STAMPS)/layout_tool FORCE
+$(STAMPS)/route: $(RESULTS)/5_1_grt.odb $(LAYOUT_SETTINGS) $(ROUTE_HOOKS) $(STAMPS)/layout_tool FORCE
 	$(stamp)
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route
@@ -561,7 +562,7 @@ signoff:
 	$(MAKE) final views b0 views-b0 views-check-bad || failed="$$failed a0-b0-build"; \
 	$(MAKE) GRADE=1ghz final views views-check-bad || failed="$$failed 1ghz-build"; \
 	$(MAKE) m1 views-m1 || failed="$$failed m1-build"; \
-	$(MAKE) GRADE=c0 final views views-check-bad || failed="$$failed c0-build"; \
+	$(MAKE) GRADE=c0 place final views views-check-bad || failed="$$failed c0-build"; \
 	{ $(call signoff_level,signoff/rpq.toml,rpq,build/signoff-a0); } & \
 	{ $(call signoff_level,signoff/rpq_b0.toml,rpq_b0,build/signoff-b0); } & \
 	{ $(call signoff_level,signoff/rpq_c0.toml,rpq_c0,build/signoff-c0); } & \
