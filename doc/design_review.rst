@@ -6,11 +6,12 @@ through it. Findings DR-1 to DR-10 come from that review. The later changes to t
 same way, giving R2-1 to R2-6. R3-1 was found later by a random seed beyond those of sign-off, and its fix was
 reviewed in the same way, giving R4-1 to R4-5. Each fix is part of *Replay queue plan* and *Replay queue interface*.
 SG-1 to SG-7 come from the review of the 1.0 GHz grade before its layout, and RV-1 and RV-2 from the review of
-release 1.0 (section Review of the 1.0 GHz grade). A check marked planned does not exist yet and covers nothing until
+release 1.0 (section Review of the 1.0 GHz grade). PC-1 to PC-5 come from the review of stepping C0 before its
+layout, and PC-6 from its first routed layout (section Review of stepping C0). A check marked planned does not exist yet and covers nothing until
 it runs, and one marked failing exists but covers nothing until it passes. A model or check marked run not recorded
 exists, but covers nothing until a passing run of it is recorded. The testbench runs are those of *Testbench*,
 section Runs, and the make targets and sign-off checks are those of *Replay queue plan*, section Sign-off, and for
-the grade its section 1.0 GHz grade.
+the grade and C0 their own sections.
 
 .. list-table::
    :header-rows: 1
@@ -350,3 +351,77 @@ release 1.1.
      - minor
      - The buffers were traced to the pins they protect on both layouts of release 1.1 and on the 1.2 base.
      - ``scripts/hold_endpoints.tcl``, run record *Spare cells*, section Hold buffers
+
+Review of stepping C0
+---------------------
+
+The C0 section of *Replay queue plan* was reviewed before any C0 layout by a reviewer who had the requirements,
+the plan with its new section and the built design, and who worked cases through it. No failing case was found in
+the gate enable paths, the clock-gating checks or the register files' setup at SS with the fixes below. PC-6 was
+found later, on the first routed layout of C0, and its fix is part of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PC-1
+     - A read gate enabled by "a bank with any eligible row in the previous cycle" is not a superset of the
+       picker's valid. With one marked row waiting on slot s and nothing else eligible in its bank, the fill is
+       registered in C0, the eligible register loads at the end of C1 and the picker reads in C2, but the gate's
+       term for that edge was 0 in C1. The register file does not read, the read FIFO loads the bank's previous
+       record in C3, and a wrong operation leaves in C5.
+     - serious
+     - The read gate takes one flop per bank, loaded with the OR of the bank's next eligible rows, which equals
+       the OR of the eligible register in the same cycle.
+     - the locked testbench on the patched RTL (sign-off ``bench`` of ``rpq_c0``) and ``make c0-twin-bench``,
+       which fails every run of the testbench on a copy with the previous cycle's term; run record *C0
+       register-file gate duty* names 113 and 109 gate openings of this kind in the workload
+   * - PC-2
+     - A0's clock hooks take every register-file clock pin off the clock and drive each register file from one
+       buffer on a leaf net, with ``rclk`` and ``wclk`` joined. On C0 that would ungate all twelve register files
+       and change the netlist at 24 clock pins. Without the hooks each gate is an ordinary sink, and its pins land
+       about 80 ps after the registers that feed them.
+     - serious
+     - C0 has hooks of its own. Every register-file pin stays behind its bank's gate, with ``rclk`` and ``wclk``
+       on separate nets, and each gate is fed from the tree net, with delay buffers where needed, that lands its
+       pins within A0's 235 to 261 ps at SS. The clock report gives the pins' latency and each gate's enable slack.
+     - ``make GRADE=c0 c0-check-floorplan-routed`` and its twin ``c0-check-gates-bad``; the clock report of the
+       final stage; sign-off ``rtl`` and ``power`` of ``rpq_c0``; run record *C0 layout*
+   * - PC-3
+     - The chains were to be ordered again after the tree, but the grade's post-tree hook makes the spare flops
+       dont_touch first, and the port buffers on ``scan_out`` are dont_touch from the tree's preparation.
+       Reconnecting a spare flop's scan input, or a chain's last flop, is refused and the stage stops.
+     - serious
+     - The order runs in C0's post-tree hook before the spare flops become dont_touch, and keeps each chain's
+       first and last flop.
+     - C0's layout through the clock tree; ``make GRADE=c0 check-scan``, the shift simulation through every
+       chain with the spare flops counted
+   * - PC-4
+     - The plan said that four in five hold buffers protect a scan input. In the grade's base it is 6,650 of
+       9,640, and the others alone take about 2.3% of the cell area, so 4% needs about 70% of the scan-input hold
+       buffers gone. The area bound of 10,650 um² holds up to a hold share of about 5.5%.
+     - minor
+     - The plan states the share, the reduction needed, and that the area bound is separate from the 4% target.
+     - ``make hold-endpoints`` on C0 beside the grade's base; ``make GRADE=c0 check-cells`` (4%); sign-off goal
+       ``cell_area_um2``
+   * - PC-5
+     - The power goal of 64 mW needs each gate open at most about 46% of cycles on average, and the plan gave no
+       activity figure, nor counted the read gate open while a bank's read FIFO is full.
+     - minor
+     - Before layout, each gate's duty over the workload is measured from the workload's activity and the
+       expected power derived from it.
+     - ``make c0-duty`` and its twin ``c0-duty-bad``, run record *C0 register-file gate duty*, beside sign-off's
+       ``power_mw``
+   * - PC-6
+     - One driver for a gate's six register-file pins carries 150 fF of pins and about 15 fF of wire. At SS the
+       strongest buffer of the kit (BUFx24) has a transition of 129 ps at 184 fF in its Liberty table, and BUFx16f
+       161 ps, against the 100 ps limit. The first routed C0 read 156 ps at the pins with one BUFx16f.
+     - serious
+     - Each gate drives its pins through two BUFx16f, one for each three register files, and the gate cell is
+       sized up to ICGx4 in layout, because ICGx1 took about 140 ps to reach the drivers.
+     - sign-off ``electrical`` of ``rpq_c0``; run record *C0 layout*

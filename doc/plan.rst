@@ -832,3 +832,148 @@ equivalence is proved against the patched RTL. Its [frozen] table keeps, against
 base layers (every cell of the base in its place), the clock tree, the ports, the pins and their order and the
 outline, and lists V7, M8, V8 and M9 under layers, because the base-layer comparison sees cells alone and the
 supply grid above M7 must not change either (review finding MO-6). Every target of the grade holds at 1.0 GHz.
+
+C0 stepping
+-----------
+
+C0 (``rpq_c0``) is the next full-layer stepping of the 933 MHz part, laid out afresh to recover the power and area
+that A0 left. It is a drop-in for A0: the same outline, pins and pin order, keep-out, power grid and bump sites, the
+specification's port budgets, A0's clocks, and B0's hold and transition rules from the start. It carries the
+grade's spare-cell grid and its reserve for metal-only fixes. A0, B0, the grade and the revision keep their
+sources and layouts.
+
+==================  =========  =========  =========
+rule                A0         B0         C0
+==================  =========  =========  =========
+``clk``             1.0713 ns  1.0713 ns  1.0713 ns
+``axi_clk``         2.1426 ns  2.1426 ns  2.1426 ns
+shift clocks        10 ns      10 ns      10 ns
+setup uncertainty   32 ps      32 ps      32 ps
+hold uncertainty    5 ps       10 ps      10 ps
+maximum transition  150 ps     100 ps     100 ps
+spare cells         none       none       40 clusters
+==================  =========  =========  =========
+
+C0 uses B0's constraint files (``constraints/rpq_func_b0.sdc`` and ``constraints/rpq_shift_b0.sdc``). Its RTL is
+the released RTL with ``c0/rtl.patch`` applied to a copy (``make c0-src``), and it is synthesized with A0's
+constraints. B0's 100 ps limit added about 1,000 buffers (91 um²) on synthesis's fan-out estimates, where the
+layout's repair meets the limit on real wires.
+
+Gated register-file clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off counts 76.8 mW of B0's 96.5 mW in the twelve register files, because each charges 1.345 pJ on every edge of
+``rclk`` and ``wclk``, and both ran on ``clk`` in every cycle. A row is written only when it leaves the shadow with
+a mark, and read only when it is picked. C0 therefore gates each bank's ``wclk`` and ``rclk`` through a clock gate of
+the existing wrapper (test enable on ``scan_en``, reset opening the gate), four gates in all, and ``rpq_sram`` takes
+the two clocks apart.
+
+=====================  ======================  =======================================================
+gate                   enable                  pins
+=====================  ======================  =======================================================
+``u_even_write_gate``  ``even_write``          ``wclk`` of ``u_sram_even_0`` to ``u_sram_even_5``
+``u_odd_write_gate``   ``odd_write``           ``wclk`` of ``u_sram_odd_0`` to ``u_sram_odd_5``
+``u_even_read_gate``   ``even_read_open``      ``rclk`` of ``u_sram_even_0`` to ``u_sram_even_5``
+``u_odd_read_gate``    ``odd_read_open``       ``rclk`` of ``u_sram_odd_0`` to ``u_sram_odd_5``
+=====================  ======================  =======================================================
+
+The write gates take the register files' own write enable. The picker's valid is one of the block's long paths and
+would have to settle at the gate's clock pin, earlier than the register files' enable check by the gate's insertion,
+so the read gates take a flop of their own instead. ``even_read_open`` is loaded with ``next_eligible_even``, the OR
+of the bank's next eligible rows, which is the value that the eligible register itself takes. In every cycle it
+equals the OR of the bank's eligible rows, and the picker can read only an eligible row, so the gate is open at
+every edge with a read, the first read after a fill included (review finding PC-1). It is also open in cycles in
+which the bank has an eligible row and its read FIFO is full, which costs idle edges and no function. A gated edge
+changes no stored or read value, because a register file with its enable low neither writes nor changes its read
+data. The locked testbench passes on the patched RTL, and fails on a copy whose read gates take the previous
+cycle's eligibility (``make c0-twin-bench``).
+
+Register-file clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A0's tree hooks take the register-file pins off the clock and drive each register file from a buffer on a leaf net,
+with ``rclk`` and ``wclk`` joined, which would ungate C0 (review finding PC-2). C0's hooks keep each pin behind its
+bank's gate. Before the tree, ``flow/c0_tree_prepare.tcl`` takes the four gates off the clock, so that the tree
+builder neither balances them as sinks nor builds trees behind them, and A0's preparation then takes the
+register-file pins off their gated nets. After the tree, ``flow/register_file_clocks.tcl`` places each gate in the
+row beside its bank, at the middle of its pins, and drives the six pins through two BUFx16f, each at the middle of
+three register files. The six pins take 150 fF, on which the kit's strongest buffer, BUFx24, has a transition of
+129 ps at SS in its Liberty table, so one driver cannot keep them within the 100 ps limit (review finding PC-6).
+The gate cell is sized up from the wrapper's ICGx1 to ICGx4, because ICGx1 took about 140 ps to carry the edge to
+the two drivers.
+
+Each gate is then fed from the tree net, with up to six BUFx2 in front of it, that lands its pins nearest the middle
+of A0's register-file range of 235 to 261 ps at SS, so that their 50 ps hold is met as in A0 and not by hold buffers.
+The hook tries every net above the leaves and the six nearest leaf nets on the placement estimate, gives each the
+count of delay buffers that would centre its pins, measures the four best with that count and one more and one fewer,
+and keeps the best. The tree offers nets about 100 ps apart near the root, which the delay buffers bridge. The
+final report gives, for each gate, the latency of its pins, its clock pin's arrival and its enable's setup and hold
+slack, and the floorplan check fails unless every ``rclk`` and ``wclk`` traces to its own bank's gate and the two
+clocks of a register file are on different nets (``make GRADE=c0 c0-check-floorplan-routed``).
+
+Scan order after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the grade's base 6,650 of 9,640 hold buffers protect a scan input (review finding PC-4). The chains are cut by
+location at the first global placement, while the tree's leaves follow the final placement, and a link between two
+leaves with a few picoseconds of skew falls under the 10 ps uncertainty. ``flow/scan_order.tcl`` orders each chain
+again in C0's post-tree hook. A chain keeps its flops, so its clock domain, and its first and last flop, because the
+port buffer on ``scan_out`` may not be touched (review finding PC-3). Between them the flops go leaf net by leaf net,
+the nearest group next, and within a group by nearest neighbour. Gated flops hang on the nets behind their own gates,
+so they form groups of their own. The order runs before the spare flops become dont_touch, and hold is repaired after
+it. The chain count, the domain of each chain and the scan ports are A0's.
+
+Expected power
+~~~~~~~~~~~~~~
+
+A register-file clock pin costs 2 x 1.345 pJ x 933.4 MHz = 2.51 mW when it runs in every cycle, and each register
+file adds the 1.2 mW of the limits. With the gates, a pin costs its gate's duty times that. The workload's duty was
+measured on the patched RTL before layout (run record *C0 register-file gate duty*): 3.3% and 3.4% for the read
+gates and 3.2% for both write gates, so the twelve register files come to about 18.5 mW in place of 76.8 mW. With
+B0's 19.7 mW of logic, clock tree, registers and wires, C0 is expected at about 38 mW, against the goal of at most
+64 mW. The goal holds for a duty of up to 46% on all four gates. The figure is an estimate, because the register-file
+Liberty is typical-only and its clock power is unconditional.
+
+Area budget
+~~~~~~~~~~~
+
+The standard-cell area must not exceed A0's 10,650 µm², although C0 adds B0's hold uncertainty, the reserve for
+metal-only fixes, the spares and the gates. A0 without its hold buffers takes about 9,960 µm², so the bound holds
+up to a hold-buffer share of about 5.5%. C0 aims at 4%, and its additions are small beside that.
+
+========================================  ===========
+addition against A0                       cells (µm²)
+========================================  ===========
+600 spare cells in 40 clusters            70.6
+port buffers put back beside their pins   33
+four ICGx4 and eight BUFx16f              3.8
+two enable flops (SDFHx1)                 0.7
+========================================  ===========
+
+The repair buffers are about a fifth of the cells, and they decide the area. A placement repair of the grade's base
+buffers the nets of wide fan-out for the 100 ps limit, and the setup repair after the tree buffers for timing from
+about -190 ps, so that the routed layouts kept 40 to 50 ps of setup slack at SS where the repairs aimed at 10 ps. C0
+gives that slack back before the global route: every cell on a path with slack is sized down on the placement's
+estimate (``flow/c0_global_route.tcl``), with the kit's xp33 and xp67 sizes allowed to it, which synthesis uses
+throughout and the other repairs leave out. Hold repair may take the kit's hold buffers (HB1xp67 to HB4xp67), which
+give more delay than a BUFx2 for less area, and the clock tree keeps to the BUF cells.
+
+Settings by stage
+~~~~~~~~~~~~~~~~~
+
+==================  ==========================================================================================
+stage               C0 against A0 (``flow/config_c0.mk``)
+==================  ==========================================================================================
+constraints         B0's (``rpq_func_b0.sdc``, ``rpq_shift_b0.sdc``)
+floorplan           A0's die, core and pin placement, given rather than derived
+placement           the grade's: one repair of the finished placement, port buffers put back within 10 µm of
+                    their pins, 40 spare clusters after global placement
+clock tree          register-file gates and pins off the clock before the tree; after it the scan order, the
+                    register-file drivers and feed nets, then hold repair; tree buffers BUFx2 to BUFx24 (LVT)
+repair              hold 11 ps over the 10 ps uncertainty, slew 10% inside the limit; HB1xp67 to HB4xp67
+                    allowed
+global route        power recovery on the placement's estimate before the route
+detailed route      transition repaired on the extracted routed wires, 7% inside the limit, and the changed nets
+                    routed again
+final report        the register-file gates' latency and enable slack
+==================  ==========================================================================================
