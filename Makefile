@@ -509,18 +509,36 @@ check-stage-bad: $(RESULTS)/3_place.odb
 		grep -m1 -E "^FAIL: .*$$phrase" $(LOG_DIR)/check_bad.log | sed "s/^FAIL: /caught as expected: /" || exit 1; \
 	done
 
+# Three lanes run side by side, each in order: the RTL checks of A0 with its mutants; the benches of the patched
+# RTL of C0 and the revision, and the revision's early checks; the layouts through placement, A0 first, since the
+# grade and C0 take A0's netlist and pins. Each lane's log is printed when all have ended.
+CI_LANES := rtl benches layouts
+CI_LOGS := build/ci
+
 ci: versions
-	signoff run signoff/rpq.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
-	$(MAKE) ci-flow
-	$(MAKE) equivalence
-	$(MAKE) early
-	$(MAKE) check-floorplan check-floorplan-bad check-stage-bad
-	$(MAKE) GRADE=1ghz ci-flow early check-floorplan
-	signoff run signoff/rpq_c0.toml --only design,bench --out build/signoff-ci-c0
-	$(MAKE) GRADE=c0 ci-flow early c0-check-floorplan
-	$(MAKE) m1-src m1-synth
-	signoff run signoff/rpq_1ghz_m1.toml --only design,bench --out build/signoff-ci-m1
-	signoff run signoff/rpq_1ghz_m1.toml --early $(M1_SYNTH_NETLIST)
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory c0-src m1-src
+	@{ signoff run signoff/rpq.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci \
+		> $(CI_LOGS)/rtl.log 2>&1; echo $$? > $(CI_LOGS)/rtl.rc; } & \
+	{ { signoff run signoff/rpq_c0.toml --only design,bench -j 2 --out build/signoff-ci-c0 \
+		&& $(MAKE) --no-print-directory m1-synth \
+		&& signoff run signoff/rpq_1ghz_m1.toml --only design,bench -j 2 --out build/signoff-ci-m1 \
+		&& signoff run signoff/rpq_1ghz_m1.toml --early $(M1_SYNTH_NETLIST) -j 2; } \
+		> $(CI_LOGS)/benches.log 2>&1; echo $$? > $(CI_LOGS)/benches.rc; } & \
+	{ { $(MAKE) --no-print-directory ci-flow && $(MAKE) --no-print-directory equivalence \
+		&& $(MAKE) --no-print-directory early \
+		&& $(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-stage-bad \
+		&& $(MAKE) --no-print-directory GRADE=1ghz ci-flow early check-floorplan \
+		&& $(MAKE) --no-print-directory GRADE=c0 ci-flow early c0-check-floorplan; } \
+		> $(CI_LOGS)/layouts.log 2>&1; echo $$? > $(CI_LOGS)/layouts.rc; } & \
+	wait; \
+	failed=""; \
+	for lane in $(CI_LANES); do \
+		echo "== $$lane"; cat $(CI_LOGS)/$$lane.log; \
+		[ "$$(cat $(CI_LOGS)/$$lane.rc 2>/dev/null)" = 0 ] || failed="$$failed $$lane"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make ci failed:$$failed"; exit 1; fi; \
+	echo "make ci passed every lane"
 
 versions:
 	@$(TOOL_VERSIONS)
