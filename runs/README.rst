@@ -306,3 +306,47 @@ functional mode; hold is at the fast corner unless stated.
      - 76,807 (A0), 76,929 (B0), 83,194 (grade and revision)
      - 10,650 (A0), 10,658 (B0), 11,355 (grade and revision)
      - `Release 1.2 <release_1_2.rst>`_
+   * - C0 gate duty over the workload, before layout
+     - da2b624
+     - RTL simulation of the patched RTL
+     - not timed
+     - not timed
+     - not timed
+     - not reached
+     - not reached
+     - not counted
+     - not counted
+     - `C0 register-file gate duty <c0_duty.rst>`_
+   * - C0 first layout, one BUFx16f for each register-file gate
+     - a1ddcef with one driver a gate
+     - sign-off slack and electrical; electrical fails on 28 register-file clock pins at 155.8 ps
+     - +59.97 (sign-off, SS)
+     - 0
+     - +8.49 (sign-off, FF, 10 ps uncertainty)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - not recorded
+     - `C0 layout <c0_layout.rst>`_
+   * - C0, two BUFx16f and an ICGx4 for each gate, scan order after the tree
+     - a1ddcef
+     - GDS
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - 10,862 (cells), 212 over A0's
+     - `C0 layout <c0_layout.rst>`_
+   * - C0, power recovery before the global route, HB cells in repair
+     - 85762c8
+     - sign-off slack, electrical, power; worst transition 99.86 ps, over the 95 ps reserve
+     - +57.0 (sign-off, SS)
+     - 0
+     - +5.30 (sign-off, FF, 10 ps uncertainty)
+     - not recorded
+     - 0 (router)
+     - 73,353 logic cells
+     - 10,405.3 (cells)
+     - `C0 layout <c0_layout.rst>`_

@@ -193,5 +193,12 @@ register-file pins, SS                     244.6-251.8 ps  241.1-254.0 ps
 worst setup slack, flow, SS                not recorded    +41.99 ps
 =========================================  ==============  ==============
 
-The figures come from ``make GRADE=c0 check-cells`` and the flow's final report. The release run rebuilt the layout
-at 8 threads, and the sign-off figures are in run record *Release 1.3*.
+The figures come from ``make GRADE=c0 check-cells`` and the flow's final report. The whole sign-off run on this
+layout, ``signoff run signoff/rpq_c0.toml --record`` (commit 42952cb records its figures), ended::
+
+    figures: ... cell_area_um2=10406 ... power_mw=38.175 period_ns=1.0713 setup_slack_ns=0.057006 hold_slack_ns=0.005302
+    SIGNOFF PASS rpq_c0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its worst transition was 91.94 ps at SS (``load_slew84600/A``), within the reserve's 95 ps, and its hold at FF
+5.30 ps over the 10 ps uncertainty, within the reserve's 5 ps by 0.30 ps. The release run rebuilt the layout at 8
+threads (run record *Release 1.3*).

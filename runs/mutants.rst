@@ -163,3 +163,28 @@ link checks of ``dependent_chains`` catch as well.
 
 The whole A0 and B0 runs of *Release 1.0* (``make signoff`` at commit f6c4787) drew the same mutants and caught 29
 of 30 and 17 of 20 in each, with the same four survivors.
+
+C0's patched RTL
+----------------
+
+C0's whole run with ``--record`` on the layout of commit 4df6daa drew its mutants from the patched copies of
+``rpq_sram`` and ``rpq_queue``, so the draw differs from A0's. With the locked testbench it gave::
+
+    all: 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+    control: 80 % (at least 70), 16 of 20 caught (4 others proved equivalent, 1 set aside)
+
+These survive::
+
+    survivor 17 (all): rpq_queue.sv:246: bit 4 of 'state[row].mask & fill_bits' stuck at 1 in '|(state[row].mask & fill_bits)', in the logic of u_queue.touched
+    survivor 18 (all): rpq_arbiter.sv:256: 'head_ready[0] & share' stuck at 0 in '~head_valid[0] | ~even_older | (head_ready[0] & share)', in the logic of u_arbiter.merge
+    survivor 102 (control): rpq_arbiter.sv:108: 'offset == (ROW_BITS+1)'(distance)' stuck at 0, in the logic of u_arbiter.odd_follows
+    survivor 103 (control): rpq_arbiter.sv:108: 'offset == (ROW_BITS+1)'(distance)' stuck at 0, in the logic of u_arbiter.odd_follows
+    survivor 104 (control): rpq_queue.sv:246: 'load | free | pick_onehot[row]' stuck at 1 in 'touched[row] | (|(state[row].mask & fill_bits))', in the logic of u_queue.touched
+    survivor 108 (control): rpq_capture.sv:188: 'left_valid_q[i] <= '0' inverted, in the logic of u_capture.left_valid_q
+
+18, 102, 103 and 108 are A0's survivors with the reasons above. 17 and 104 are new in this draw, and both hold the
+term ``touched`` of a queue row at one. ``touched`` is the enable of the row's clock gate and drives nothing else,
+and a row clocked without cause loads its own state again, as for the gate mutants above, so either mutant clocks
+the queue rows in more cycles and changes no port. The testbench is locked during C0 and has no check of the gates,
+so no case was added. 109 was set aside by sign-off's rule, as in the revision's run. None of these reasons was
+proved by a tool.
