@@ -8,12 +8,14 @@ straps of its own grid. A keep-out in the north-east corner is left for the core
 Revisions A0 and B0 share the outline, pins, clock tree and grid, and differ in their hold and transition repair.
 The 1.0 GHz grade (``rpq_1ghz``) is a layout of its own for cores at 1.0 GHz, with the same outline, pins, keep-out,
 grid and bump sites, so that either grade fits the same place in the core. Section 1.0 GHz grade gives what differs.
+Stepping C0 (``rpq_c0``) is a new layout of the 933 MHz part with gated register-file clocks, a drop-in for A0 at
+its pins. Section Stepping C0 gives what differs.
 
 The behaviour of the ports is given in *Replay queue interface*, and the construction in *Replay queue plan*. The
-figures below come from the release 1.2 run, one ``make signoff`` in a fresh checkout of commit 6a9284b, unless stated
-otherwise. A0 and B0 are the layouts of release 1.0, and only their views were written again. The grade's figures
-are those of its base with spare cells. Section Sources
-of the figures names the command behind each of them.
+figures below come from the release 1.3 run, one ``make signoff`` in a fresh checkout of commit 42952cb, unless
+stated otherwise. A0 and B0 are the layouts of release 1.0, and only their views were written again. The grade's and
+the revision's layouts are those of release 1.2, and the grade's figures are those of its base with spare cells.
+Section Sources of the figures names the command behind each of them.
 
 Outline and pins
 ----------------
@@ -317,22 +319,24 @@ Power
 -----
 
 Sign-off's power check runs the testbench's workload on the routed netlist at the typical corner, in the functional
-mode with ``clk`` at its constrained period, for 6,857.6 ns in A0 and B0 and 6,403.0 ns in the grade. The register
-files count at 6.4 mW each at 933 MHz and 6.7 mW at 1.0 GHz, their Liberty clock power and the 1.2 mW of the limits,
-so their share and the totals are estimates.
+mode with ``clk`` at its constrained period, for 6,857.6 ns in A0, B0 and C0 and 6,403.0 ns in the grade. The
+register files count at 6.4 mW each at 933 MHz and 6.7 mW at 1.0 GHz, their Liberty clock power and the 1.2 mW of
+the limits, so their share and the totals are estimates. In C0 their clock pins see only the edges that the gates
+pass, about 3.3% of the cycles in this workload.
 
-=================================  ==========  ==========  ==========
-group                              A0          B0          grade
-=================================  ==========  ==========  ==========
-register files, 12 (estimate)      76.25 mW    76.25 mW    80.54 mW
-combinational cells                10.02 mW    10.04 mW    11.24 mW
-sequential cells                   6.82 mW     6.82 mW     7.32 mW
-clock network                      3.42 mW     3.42 mW     3.68 mW
-total (estimate)                   96.52 mW    96.53 mW    102.78 mW
-=================================  ==========  ==========  ==========
+=================================  ==========  ==========  ==========  ==========
+group                              A0          B0          grade       C0
+=================================  ==========  ==========  ==========  ==========
+register files, 12 (estimate)      76.25 mW    76.25 mW    80.54 mW    17.93 mW
+combinational cells                10.02 mW    10.04 mW    11.24 mW    10.21 mW
+sequential cells                   6.82 mW     6.82 mW     7.32 mW     6.94 mW
+clock network                      3.42 mW     3.42 mW     3.68 mW     3.09 mW
+total (estimate)                   96.52 mW    96.53 mW    102.78 mW   38.17 mW
+=================================  ==========  ==========  ==========  ==========
 
-The standard cells draw 20.27 mW in A0, 20.28 mW in B0 and 22.24 mW in the grade, of which 0.12 mW, 0.12 mW and
-0.20 mW is leakage. The workload takes 661.9 nJ in A0, 662.0 nJ in B0 and 658.1 nJ in the grade.
+The standard cells draw 20.27 mW in A0, 20.28 mW in B0, 22.24 mW in the grade and 20.24 mW in C0, of which 0.12 mW,
+0.12 mW, 0.20 mW and 0.21 mW is leakage. The workload takes 661.9 nJ in A0, 662.0 nJ in B0, 658.1 nJ in the grade
+and 261.8 nJ in C0.
 
 A0 and B0
 ---------
@@ -473,16 +477,80 @@ register. The clusters still
 free of any used cell, and the unused cells of the others, remain for the next fix. ``build/rpq_1ghz_m1/eco/spares_used.txt``
 lists each used cell with its place and net.
 
+Stepping C0
+-----------
+
+C0 replaces A0 and B0 in a core that holds the 933 MHz part. Its outline, keep-out, pins and their order, supply
+straps and bump sites are A0's (``make boundary``), and so are its clocks, resets, port budgets and the behaviour of
+every port and register. A parent changes nothing at the pins, and takes C0's own views for timing and power.
+
+===============================  ===================================  ===================================
+item                             B0                                   C0
+===============================  ===================================  ===================================
+``clk``, ``axi_clk``             1.0713 ns, 2.1426 ns                 1.0713 ns, 2.1426 ns
+constraints                      ``rpq_func_b0.sdc``,                 the same files
+                                 ``rpq_shift_b0.sdc``
+hold uncertainty                 10 ps                                10 ps
+maximum transition               100 ps                               100 ps
+register-file clocks             on ``clk`` in every cycle            behind four clock gates, by bank
+                                                                      and by read or write
+setup slack at ss                +69.4 ps                             +57.0 ps
+hold slack at ff                 +6.4 ps                              +5.3 ps
+worst transition at ss           94.9 ps                              91.9 ps
+power at the workload            96.53 mW                             38.17 mW (estimate)
+spare cells                      none                                 600 in 40 clusters, as in the grade
+views                            ``build/rpq_b0/views/rpq_b0_*``      ``build/rpq_c0/views/rpq_c0_*``
+===============================  ===================================  ===================================
+
+The register files draw power on every edge of their clock pins, whether they read or write, so gating their
+clocks takes C0's power at the workload from 96.5 mW to about 38 mW. The figure follows the workload. The read gate
+of a bank is open in every cycle in which the bank has an eligible row, and the write gate in every cycle in which
+a row of the bank is written, so a drain of a full queue or a run of misses opens them more often. With all four
+gates open in every cycle C0 draws about B0's power. The power figures are estimates, since the register files have
+a typical-only Liberty view, and the grid and bumps, sized for B0, serve C0 with room to spare.
+
+A scan test sees the same 16 chains and ports. The chains were stitched on C0's own placement and ordered again
+along its clock tree, each keeping its last flop, so their last flops and polarity differ from A0's, and a test
+program for C0 must be generated from C0's own netlist.
+``make GRADE=c0 check-scan`` traces them and shifts every chain in simulation.
+
+=====  ===========  =====  ==========  ==============================================================
+chain  clock        flops  polarity    last flop
+=====  ===========  =====  ==========  ==============================================================
+0      ``clk``        742  upright     ``u_marker.lane_tag_q[9][2]``
+1      ``clk``        743  inverting   ``u_marker.distance_q[3][5][1]``
+2      ``clk``        745  inverting   ``u_arbiter.g_fifo_bank[1].g_fifo_entry[1].entry_record[27]``
+3      ``clk``        741  inverting   ``u_arbiter.g_fifo_bank[1].g_fifo_entry[1].entry_record[1]``
+4      ``clk``        742  upright     ``u_capture.issue_op[380]``
+5      ``clk``        743  inverting   ``u_capture.issue_op[374]``
+6      ``clk``        742  upright     ``u_capture.issue_op[368]``
+7      ``clk``        739  inverting   ``u_arbiter.exe_op[281]``
+8      ``clk``        744  upright     ``u_arbiter.exe_op[293]``
+9      ``clk``        742  upright     ``u_arbiter.exe_op[330]``
+10     ``clk``        746  upright     ``u_arbiter.g_fifo_bank[1].g_fifo_entry[2].entry_record[324]``
+11     ``clk``        740  upright     ``u_arbiter.stall_count[17]``
+12     ``clk``        742  upright     ``u_arbiter.stall_count[21]``
+13     ``clk``        743  inverting   ``u_arbiter.exe_op[325]``
+14     ``clk``        742  upright     ``u_queue.g_row[52].row_state[6]``
+15     ``axi_clk``     70  upright     ``u_axi.write_data[6]``
+=====  ===========  =====  ==========  ==============================================================
+
+The views are named as A0's with ``c0`` for ``a0`` (``rpq_c0_ss_0p63v_100c.lib``, ``rpq_c0_ss.spef`` and so on) and
+are written and read back by ``make GRADE=c0 views``. The clock gates open on a register-file read or write inside
+the block, so no port of the views changes with them.
+
 Sources of the figures
 ----------------------
 
-The release 1.2 run is one ``make signoff`` in a fresh checkout of commit 6a9284b with an empty build folder. It
+The release 1.3 run is one ``make signoff`` in a fresh checkout of commit 42952cb with an empty build folder. It
 built the A0 database ``build/rpq/final.def`` (``make final``), the B0 database ``build/rpq_b0/final.def`` (``make
-b0``), the grade's ``build/rpq_1ghz/final.def`` (``make GRADE=1ghz final``) and the revision's
-``build/rpq_1ghz_m1/final.def`` (``make m1``), ran ``signoff run --release`` on each and then the project's own
-checks. The A0 and B0 DEFs are those of release 1.0 (commit f6c4787) byte for byte. The rows marked by hand were run
-in release 1.1 on a build whose A0 and B0 DEFs are identical byte for byte to these. ``make view-arcs`` was run
-after the release run on its build, with the views that it wrote.
+b0``), the grade's ``build/rpq_1ghz/final.def`` (``make GRADE=1ghz final``), the revision's
+``build/rpq_1ghz_m1/final.def`` (``make m1``) and C0's ``build/rpq_c0/final.def`` (``make GRADE=c0 final``), ran
+``signoff run --release`` on each and then the project's own checks and reports, ``make view-arcs`` among them. The
+A0 and B0 DEFs are those of release 1.0 (commit f6c4787) byte for byte, and the grade's and the revision's those of
+release 1.2. The rows marked by hand were run in release 1.1 on a build whose A0 and B0 DEFs are identical byte for
+byte to these. C0's power by register group was read once from the activity and power files of its ``--record``
+run, whose DEF is identical to the release run's.
 
 ==================================  ===========================================================================
 figures                             command and database
@@ -516,5 +584,9 @@ ECO cells                           ``make b0-disturbance`` in the release run, 
                                     buffers
 shift-mode reach of the timer       ``scripts/clock_insertion.tcl`` by hand with ``constraints/rpq_shift.sdc`` at
                                     ff on A0, which stops at the registers that no rising edge reaches
-Liberty views against the netlist   ``make view-arcs`` after the release run, on its build
+Liberty views against the netlist   ``make view-arcs`` in the release run
+C0's scan chains, cell shares,      ``make GRADE=c0 check-scan check-cells spare-reach c0-check-floorplan-routed``
+spare reach, register-file clocks   in the release run
+C0's slacks, transition, power      the release run's ``signoff run signoff/rpq_c0.toml --release``, checks
+                                    slack, electrical, ir and power
 ==================================  ===========================================================================

@@ -350,3 +350,14 @@ functional mode; hold is at the fast corner unless stated.
      - 73,353 logic cells
      - 10,405.3 (cells)
      - `C0 layout <c0_layout.rst>`_
+   * - C0, transition repaired on the routed wires, whole run with --record
+     - 4df6daa (recorded in 42952cb)
+     - sign-off, SIGNOFF PASS rpq_c0
+     - +57.0 (sign-off, SS)
+     - 0
+     - +5.30 (sign-off, FF, 10 ps uncertainty)
+     - not recorded
+     - 0 (sign-off)
+     - 52,810 as sign-off counts them
+     - 10,405.5 (cells)
+     - `C0 layout <c0_layout.rst>`_
