@@ -361,3 +361,14 @@ functional mode; hold is at the fast corner unless stated.
      - 52,810 as sign-off counts them
      - 10,405.5 (cells)
      - `C0 layout <c0_layout.rst>`_
+   * - release: make signoff from a clean checkout, all five levels
+     - 42952cb
+     - sign-off --release, SIGNOFF PASS for A0, B0, the grade, the revision and C0; every part of make signoff passed
+     - +69.4 (A0), +69.4 (B0), +53.1 (grade), +53.1 (revision), +57.0 (C0)
+     - 0
+     - +12.1 (A0), +6.4 (B0), +7.50 (grade), +7.42 (revision), +5.30 (C0)
+     - not recorded
+     - 0 (sign-off)
+     - 76,807 (A0), 76,929 (B0), 83,194 (grade and revision), 73,356 (C0)
+     - 10,650 (A0), 10,658 (B0), 11,355 (grade and revision), 10,406 (C0)
+     - `Release 1.3 <release_1_3.rst>`_

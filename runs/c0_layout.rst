@@ -54,7 +54,8 @@ protect::
     scan input (SI)        5247     6650             scan input (SI)         675      874
     all chains                      9440             all chains                      3647
 
-The scan inputs take 87% fewer hold buffers. The data inputs take more than in the grade, whose tree is a different
+The scan inputs take 87% fewer hold buffers. On the final layout, traced in the release run, they take 1,046 of
+3,185 hold buffers, 84% fewer than the grade's base, and the register-file inputs 179 against 995. The data inputs take more than in the grade, whose tree is a different
 one at another period, and they are now the largest class.
 
 Area

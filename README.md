@@ -57,14 +57,16 @@ Liberty view.
 
 ## Status
 
-**Release 1.3: stepping C0, `rpq_c0`.** C0's whole sign-off run with `--record` on the layout of commit 4df6daa
-gave SIGNOFF PASS rpq_c0, and every own check of C0 passed on that layout (run record *C0 layout*). One `make
-signoff` from a clean checkout of commit 42952cb, which builds and signs off all five levels under the release bars,
-is the release run (run record *Release 1.3*); until its verdicts stand here, release 1.3 is not signed off. In that
-run the routed DEFs of A0, B0, the grade and the revision came out identical byte for byte to those built from
-commit 6a9284b (release 1.2) on the same day, and C0's to that of its `--record` run. `make ci` passed in a fresh
-checkout of commit 2576a6a with an empty `HOME` in 21 minutes, beside other runs. The figures of the C0 column come
-from the `--record` run and the working build of the same layout.
+**Release 1.3: stepping C0, `rpq_c0`.** One `make signoff` from a clean checkout of commit 42952cb gave SIGNOFF
+PASS under the release bars for A0, B0, `rpq_1ghz`, `rpq_1ghz_m1` and `rpq_c0`, with nothing pending, every own
+check passed on all five levels, and the target ended with every part passed (run record *Release 1.3*). The routed
+DEFs of A0, B0, the grade and the revision are identical byte for byte to those built from commit 6a9284b (release
+1.2), and their figures equal the recorded ones; C0's DEF and figures equal those of its `--record` run. The run took
+5 hours 12 minutes, with 10.7 GB in its largest process and 46.3 GB of the machine's 47 GB in use at the peak.
+The fresh checkout had no locked copy beside it, so sign-off's lock check read not applicable there; it passed on
+its own for all five configurations in the working checkout, whose signoff/ and tb/ equal commit 42952cb's.
+`make ci` passed in a fresh checkout of commit 2576a6a with an empty `HOME` in 21 minutes, beside other runs.
+Release 1.3 is named by commit 42952cb; the commits after it change only the README, doc/ and runs/.
 
 Release 1.3 adds:
 
@@ -75,7 +77,7 @@ Release 1.3 adds:
   duties of 3.2% to 3.4%, about 38 mW expected, 38.17 mW signed off);
 - C0's layout (`make GRADE=c0`): A0's outline and pins, B0's rules, the grade's spare cells and reserve, its own
   clock hooks that keep every register-file pin behind its bank's gate with two BUFx16f a gate, the scan chains
-  ordered again after the tree (scan-input hold buffers 874 against the grade's 6,650), power recovery before the
+  ordered again after the tree (scan-input hold buffers 1,046 against the grade's 6,650), power recovery before the
   global route and a transition repair on the routed wires (run record *C0 layout*);
 - own checks with failing twins: the register-file clocks traced to their gates on the placed and routed layout,
   the gate duty, and C0's spare reach, reserve, cell shares, scan and clocks; C0 in `make signoff`, `make ci`,
