@@ -174,6 +174,9 @@ ff           122.4 / 129.8 / 140.6 ps              130.1 / 138.9 / 147.0 ps     
 grade, ss    205.8 / 216.3 / 230.0 ps              214.0 / 224.5 / 232.2 ps           221.8 / 222.1 / 222.3 ps
 grade, tt    148.5 / 158.4 / 168.8 ps              159.4 / 166.2 / 170.4 ps           162.4 / 162.8 / 163.3 ps
 grade, ff    115.7 / 126.2 / 135.6 ps              129.0 / 134.1 / 138.3 ps           127.3 / 127.9 / 128.3 ps
+C0, ss       214.3 / 224.7 / 236.2 ps              226.8 / 234.1 / 238.8 ps           220.4 / 221.1 / 222.0 ps
+C0, tt       154.5 / 164.2 / 172.9 ps              163.8 / 168.9 / 173.1 ps           161.9 / 162.6 / 163.4 ps
+C0, ff       119.8 / 130.6 / 138.0 ps              129.1 / 132.8 / 136.3 ps           127.0 / 128.0 / 129.0 ps
 ===========  ====================================  =================================  ==================================
 
 The register-file clock pins take their capacitance from the typical-only Liberty view at all three corners, and
@@ -181,7 +184,10 @@ their figures are therefore estimates. The first three rows are A0's. The
 ``axi_clk`` tree has six ``BUFx4`` delay buffers at its root, which bring its mean within 10 ps of the core tree's.
 The mean of ``axi_clk`` lies 1.9 ps before that of ``clk`` at ss, 1.1 ps before it at tt and 2.6 ps before it at ff
 in A0, and 5.8, 4.4 and 1.7 ps after it in the grade. The grade's ``clk`` rows count 11,136 registers, its 40 spare
-flops included. The worst transition on a clock pin is 68.1 ps at ss in A0 and 63.1 ps in the grade.
+flops included. C0's register-file rows count the pins behind the four gates, and its ``clk`` rows 11,138
+registers, its 40 spare flops and the two gate-enable flops included. At ff C0 allows ``axi_clk`` to lag ``clk`` at
+the ports by 19.9 ps and to lead it by 50.2 ps. The worst transition on a clock pin is 68.1 ps at ss in A0, 63.1 ps in
+the grade and 81.4 ps in C0, at the register-file drivers.
 
 Port budgets
 ------------
