@@ -595,7 +595,7 @@ signoff:
 		check-floorplan-routed spare-reach spare-reach-bad reserve reserve-bad || failed="$$failed 1ghz-checks"; \
 	$(MAKE) m1-checks m1-wires m1-wires-bad m1-paths m1-paths-bad || failed="$$failed m1-checks"; \
 	$(MAKE) GRADE=c0 check-scan check-xprop check-cells check-clocks check-bumps c0-check-floorplan \
-		c0-check-floorplan-routed c0-check-gates-bad spare-reach spare-reach-bad reserve reserve-bad c0-duty c0-duty-bad \
+		c0-check-floorplan-routed c0-check-gates-bad spare-reach spare-reach-bad reserve reserve-bad c0-duty c0-duty-bad c0-gate-proof c0-gate-proof-bad \
 		c0-twin-bench || failed="$$failed c0-checks"; \
 	$(MAKE) cell-breakdown cell-breakdown-bad boundary clock-insertion hold-endpoints view-arcs view-arcs-bad \
 		|| failed="$$failed reports"; \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Duty of the C0 register-file clock gates, from a VCD of the bench's probe."""
+"""Duty of the C0 register-file and marker clock gates, from a VCD of the bench's probe."""
 
 import argparse
 import re
@@ -12,6 +12,14 @@ GATES = [
     ("u_odd_read_gate", "odd_read_enable", "odd_read_clock"),
     ("u_even_write_gate", "even_write_enable", "even_write_clock"),
     ("u_odd_write_gate", "odd_write_enable", "odd_write_clock"),
+    ("u_marker.g_age[1]", "age_1_enable", "age_1_clock"),
+    ("u_marker.g_age[2]", "age_2_enable", "age_2_clock"),
+    ("u_marker.g_age[3]", "age_3_enable", "age_3_clock"),
+    ("u_marker.g_age[4]", "age_4_enable", "age_4_clock"),
+    ("u_marker.g_age[5]", "age_5_enable", "age_5_clock"),
+    ("u_left_gate", "left_enable", "left_clock"),
+    ("u_history_gate", "history_enable", "history_clock"),
+    ("u_ancestor_gate", "ancestor_enable", "ancestor_clock"),
 ]
 
 BANKS = [
