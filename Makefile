@@ -552,7 +552,7 @@ SIGNOFF_FLAGS ?= --release
 
 # $(call signoff_level,CONFIGURATION,NAME,FOLDER): one level's whole run by the rule above, its output in FOLDER.log
 # and a failure noted in SIGNOFF_FAILED, so that levels can run side by side
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 7
 SIGNOFF_FAILED := build/signoff-failed.txt
 define signoff_level
 	if ! grep -q '^$(2):' signoff/pending; then \
@@ -572,22 +572,34 @@ signoff-level:
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff-level failed: $$(cat $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "make signoff-level passed"
 
-# The whole runs go three and two at a time, A0 beside B0 and C0, then the grade beside the revision, each with
-# SIGNOFF_JOBS jobs. The largest process of a whole run took 10.3 GB in release 1.2, so three fit in the 47 GB of
-# the build machine.
+# The whole runs of the five levels, two at a time in this order, each with SIGNOFF_JOBS jobs. Three side by side
+# took 46.3 of the build machine's 47 GB in release 1.3, with 10.7 GB in the largest process.
+SIGNOFF_WHOLE := a0 c0 b0 1ghz 1ghz-m1
+
+signoff-whole-a0:
+	@$(call signoff_level,signoff/rpq.toml,rpq,build/signoff-a0)
+
+signoff-whole-c0:
+	@$(call signoff_level,signoff/rpq_c0.toml,rpq_c0,build/signoff-c0)
+
+signoff-whole-b0:
+	@$(call signoff_level,signoff/rpq_b0.toml,rpq_b0,build/signoff-b0)
+
+signoff-whole-1ghz:
+	@$(call signoff_level,signoff/rpq_1ghz.toml,rpq_1ghz,build/signoff-1ghz)
+
+signoff-whole-1ghz-m1:
+	@$(call signoff_level,signoff/rpq_1ghz_m1.toml,rpq_1ghz_m1,build/signoff-1ghz-m1)
+
+.PHONY: $(addprefix signoff-whole-,$(SIGNOFF_WHOLE))
+
 signoff:
 	@failed=""; rm -f $(SIGNOFF_FAILED); \
 	$(MAKE) final views b0 views-b0 views-check-bad || failed="$$failed a0-b0-build"; \
 	$(MAKE) GRADE=1ghz final views views-check-bad || failed="$$failed 1ghz-build"; \
 	$(MAKE) m1 views-m1 || failed="$$failed m1-build"; \
 	$(MAKE) GRADE=c0 place final views views-check-bad || failed="$$failed c0-build"; \
-	{ $(call signoff_level,signoff/rpq.toml,rpq,build/signoff-a0); } & \
-	{ $(call signoff_level,signoff/rpq_b0.toml,rpq_b0,build/signoff-b0); } & \
-	{ $(call signoff_level,signoff/rpq_c0.toml,rpq_c0,build/signoff-c0); } & \
-	wait; \
-	{ $(call signoff_level,signoff/rpq_1ghz.toml,rpq_1ghz,build/signoff-1ghz); } & \
-	{ $(call signoff_level,signoff/rpq_1ghz_m1.toml,rpq_1ghz_m1,build/signoff-1ghz-m1); } & \
-	wait; \
+	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-whole-,$(SIGNOFF_WHOLE)); \
 	[ -s $(SIGNOFF_FAILED) ] && failed="$$failed $$(cat $(SIGNOFF_FAILED) | tr '\n' ' ')"; \
 	$(MAKE) checks check-bumps check-bumps-bad check-floorplan-routed check-floorplan-routed-bad b0-disturbance \
 		b0-disturbance-bad probe-seeds || failed="$$failed a0-b0-checks"; \

@@ -214,7 +214,7 @@ project's sign-off: only its SIGNOFF PASS signs a revision off.
 | `make m1-wires`, `make m1-paths`, `make m1-checks` | every held net, the supply nets, cells and pins of the revision against the base; the worst paths and slews of its new wires at SS and FF; the grade's own checks on the revision; the first two with failing twins |
 | `make GRADE=1ghz spare-reach`, `make reserve`, `make hold-endpoints` | the spare clusters' mix and reach on the placed and routed base; the base's hold and transition reserve from its whole sign-off run; the hold buffers by the pin they protect; the first two with failing twins; each takes `GRADE=c0` for C0 |
 | `make c0-duty-bad`, `make GRADE=c0 c0-check-gates-bad` | the failing twins of the duty and of the register-file clock check: a dump with an enable renamed, and copies with one `rclk` moved onto its own `wclk`'s net, onto the ungated clock and onto the other bank's gate |
-| `make signoff` | all five levels and their views from the sources, `signoff run --release` on each, three and then two at a time (`SIGNOFF_FLAGS=` for a plain run, in which pending rows leave the verdict open; rows of a level in the pending list take that level off the bars, and its run must then end open), the project's own checks on every level, the cell breakdown, the boundary, the clock insertion delays, the hold-buffer trace and the Liberty views against the netlists; every part runs, and the target fails if any part failed; `make signoff-level LEVEL=...` runs one level's whole sign-off by the same rule |
+| `make signoff` | all five levels and their views from the sources, `signoff run --release` on each, two at a time with seven jobs each, since three side by side came within 1 GB of the build machine's 47 GB in release 1.3 (`SIGNOFF_FLAGS=` for a plain run, in which pending rows leave the verdict open; rows of a level in the pending list take that level off the bars, and its run must then end open), the project's own checks on every level, the cell breakdown, the boundary, the clock insertion delays, the hold-buffer trace and the Liberty views against the netlists; every part runs, and the target fails if any part failed; `make signoff-level LEVEL=...` runs one level's whole sign-off by the same rule |
 | `make checks` | scan shift through every chain, four-state reset, SLVT and hold-buffer share, clock skew and slew, each with a failing twin |
 | `make model` | the Murphi models of the replay rules |
 | `make floorplan-picture`, `make picture` | the placed floorplan picture and the routed pictures of A0, the grade, the revision and C0 in doc/ |
