@@ -888,6 +888,44 @@ changes no stored or read value, because a register file with its enable low nei
 data. The locked testbench passes on the patched RTL, and fails on a copy whose read gates take the previous
 cycle's eligibility (``make c0-twin-bench``).
 
+Gated marker registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+With the register files gated, about 1,700 registers still saw an edge in every cycle while their outputs changed
+in under 2% of the workload's cycles. Most of them are the shadow marker's per-age registers, which hold zeros while
+no missed load has marked an op in the shadow. C0 gates them through eight more gates of the wrapper, each enabled
+by a term that starts at registers of the marker, so that no enable waits on the one-cycle mark chain.
+
+=======================  ==============================================  =================================================
+gate                     registers                                       open while
+=======================  ==============================================  =================================================
+``g_age[1].u_gate``      marks and masks at age 1, the cancel lanes of   any op in the shadow or in the four left rows is
+                         stage 1                                         marked, a miss is registered or in the history,
+                                                                         an op's poison meets an outstanding slot, or an
+                                                                         op is requeued
+``g_age[2..5].u_gate``   marks and masks at ages 2 to 5, the cancel      an op is marked at this age or the one before, or
+                         lanes of stages 2 to 5 and their valid bits     a miss is registered
+``u_left_gate``          marks and masks of the four left rows           an op is marked at age 5 or in a left row
+``u_history_gate``       valid bits, tags and live bits of the miss      a miss is registered or in the history
+                         history
+``u_ancestor_gate``      the ancestor sets                               an entering op reads a producer at ages 1 to 3,
+                                                                         or a set is held
+=======================  ==============================================  =================================================
+
+Each enable holds because of three facts of the marker. A mask holds slots only of a marked op, since every slot
+that enters a mask enters with a mark. A cancel lane holds a tag only in the cycle after its op was marked, and a
+mark moves on to the next age with its op. A history tag is non-zero only for a valid entry. A closed gate therefore
+holds zeros that its registers would load again. The history's slot registers stay on the free clock, so that every
+register holds the value it would hold without the gates. ``make c0-gate-proof`` proves this by k-induction on the
+marker with every gate open (``c0/open_clock_gate.sv``): wherever a gate would be closed, each register behind it
+loads the value it holds. The twin, whose ages 2 to 5 leave the registered miss out of their enables, fails in the
+second cycle after reset (``make c0-gate-proof-bad``).
+
+The queue's eligible and head registers and the arbiter's recent rows and flight registers also change in under 2%
+of cycles (about 0.4 mW in all). Their change is decided by the same cycle's pick or merge, at the ends of the
+block's longest paths, so a gate would need an early superset of its own, as the read gates have. They stay on the
+free clock.
+
 Register-file clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -934,6 +972,12 @@ B0's 19.7 mW of logic, clock tree, registers and wires, C0 is expected at about 
 64 mW. The goal holds for a duty of up to 46% on all four gates. The figure is an estimate, because the register-file
 Liberty is typical-only and its clock power is unconditional.
 
+The marker's gates were measured the same way (run record *C0 register-file gate duty*, section Marker gates): 33%
+at age 1, 10% to 15% at ages 2 to 5, 21% for the left rows and for the history, and 54% for the ancestor sets. A
+register clocked in every cycle with an output that rarely changes cost about 1.2 µW in C0's first layouts (run
+record *C0 layout*, section Power by group), so the 1,125 registers behind these gates save about 1.0 mW, and C0 is
+expected at about 37.2 mW.
+
 Area budget
 ~~~~~~~~~~~
 
@@ -948,6 +992,7 @@ addition against A0                       cells (µm²)
 port buffers put back beside their pins   33
 four ICGx4 and eight BUFx16f              3.8
 two enable flops (SDFHx1)                 0.7
+eight ICGx1 in the marker                 2.1
 ========================================  ===========
 
 The repair buffers are about a fifth of the cells, and they decide the area. A placement repair of the grade's base

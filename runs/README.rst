@@ -372,3 +372,25 @@ functional mode; hold is at the fast corner unless stated.
      - 76,807 (A0), 76,929 (B0), 83,194 (grade and revision), 73,356 (C0)
      - 10,650 (A0), 10,658 (B0), 11,355 (grade and revision), 10,406 (C0)
      - `Release 1.3 <release_1_3.rst>`_
+   * - C0 marker gate duty over the workload, before its layout was read
+     - 8ed8fcd
+     - RTL simulation of the patched RTL
+     - not timed
+     - not timed
+     - not timed
+     - not reached
+     - not reached
+     - not counted
+     - not counted
+     - `C0 register-file gate duty <c0_duty.rst>`_
+   * - C0 with the marker's eight gates, whole run with --record
+     - 8ed8fcd
+     - sign-off, SIGNOFF FAIL rpq_c0 on mutants control alone (13 of 20, at least 14), pending as a fault of the command
+     - +50.0 (sign-off, SS)
+     - 0
+     - +8.66 (sign-off, FF, 10 ps uncertainty)
+     - not recorded
+     - 0 (sign-off)
+     - 52,601 as sign-off counts them
+     - 10,603.6 (cells)
+     - `C0 layout <c0_layout.rst>`_

@@ -95,6 +95,33 @@ unconditional: each edge that reaches ``rclk`` or ``wclk`` costs 1.345 pJ whethe
 writes, so the estimate stands or falls with the edges that the gates pass. The 19.7 mW is B0's layout, and C0 is a
 new layout with its own clock tree.
 
+Marker gates
+------------
+
+The eight gates of the shadow marker (*Replay queue plan*, section Gated marker registers) were added to the probe
+and to ``scripts/gate_duty.py``, and ``make GRADE=c0 c0-duty`` was run on the patched RTL of commit 8ed8fcd while
+that commit's first layout ran, before its power was read. The register-file gates kept the duties above.
+
+=====================  ===============  =========  ================  ======
+gate                   registers        count      edges passed      duty
+=====================  ===============  =========  ================  ======
+``g_age[1].u_gate``    age 1            108        2,117 of 6,403    33.06%
+``g_age[2].u_gate``    age 2            114        631 of 6,403      9.85%
+``g_age[3].u_gate``    age 3            114        679 of 6,403      10.60%
+``g_age[4].u_gate``    age 4            114        815 of 6,403      12.73%
+``g_age[5].u_gate``    age 5            114        937 of 6,403      14.63%
+``u_left_gate``        left rows        216        1,376 of 6,403    21.49%
+``u_history_gate``     miss history     129        1,370 of 6,403    21.40%
+``u_ancestor_gate``    ancestor sets    216        3,426 of 6,403    53.51%
+=====================  ===============  =========  ================  ======
+
+In C0's layout of commit 85762c8 a register of these groups cost about 1.2 µW (0.519 mW for the 432 mask
+registers, 0.325 mW for the 270 cancel-lane tags, 0.264 mW for the 216 ancestor registers, 0.133 mW for the 108
+history tags; run record *C0 layout*, section Power by group), nearly all of it at the clock pin, since the outputs
+change in under 2% of cycles. Scaling that with each gate's duty, the 1,125 registers save about 1.01 mW, and the
+eight ICGx1 cost about 0.03 mW at the Liberty's internal energy. The leaf buffers behind the gates also switch less
+often, which is not credited. C0 was therefore expected at 38.17 - 1.01 + 0.03 = 37.2 mW.
+
 Opening on a fill
 -----------------
 

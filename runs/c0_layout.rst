@@ -85,7 +85,7 @@ power recovery before the global route, on the           10,670         5,790 ce
 placement estimate                                                      on the estimate
 the flow's power recovery after the route's repair       10,858         4 um² gained, slack 50 to 35 ps
 global placement keeps its buffers (A0's placement)      10,918 (GRT)   as many buffers, placed earlier
-placement repair at A0's 150 ps, 100 ps from the tree on 10,900 (GRT)   4,925 slew buffers, then more for timing
+placement repair at A0's 150 ps, 100 ps after the tree   10,900 (GRT)   4,925 slew buffers, then more for timing
 setup margin 0 ps, no recovery                           10,924 (GRT)   no fewer buffers
 recovery and setup margin -10 ps                         10,804         fewer rebuffers, more sizing
 recovery and skew bounded to 10 ps in the tree           10,738         hold buffers unchanged, tree 32 ps later
@@ -94,7 +94,7 @@ recovery and planned buffering of the placement          10,743         as many 
 recovery and scan flops sized by repair                  10,673         hold buffers up to 4,335
 recovery, scan flops sized and hold margin 10 ps         10,649         within the bound by 0.9 um²
 recovery, hold margin 10 ps                              10,753
-recovery with the hold buffers (HB*xp67) in every repair 10,442         hold buffers 188 um², but HB cells also
+recovery with the hold buffers (HB*xp67) in all repairs  10,442         hold buffers 188 um², but HB cells also
                                                                         in the axi_clk tree and port buffers
 =======================================================  =============  ==========================================
 
@@ -177,10 +177,10 @@ this layout and not kept as a make target. The largest groups are the shadow mar
 cycle and hold zeros while no missed load is in it, so a gate would open on a term that the marker computes in the
 same cycle, an OR over the previous stage's masks and the new misses, and sit on its one-cycle mark chain. That is
 a change of the marker, outside the patch of ``rpq_sram`` and ``rpq_queue``, for at most 2 mW where the goal is met
-by 26 mW, and it was not made in C0. It stands as an open item.
+by 26 mW, and it was first left out. It was made after release 1.3's run (section Marker gates).
 
-Final layout
-------------
+Layout of release 1.3's run
+---------------------------
 
 The layout of commit 85762c8, built with ``make GRADE=c0 THREADS=4 final`` in the working build folder:
 
@@ -203,3 +203,67 @@ layout, ``signoff run signoff/rpq_c0.toml --record`` (commit 42952cb records its
 Its worst transition was 91.94 ps at SS (``load_slew84600/A``), within the reserve's 95 ps, and its hold at FF
 5.30 ps over the 10 ps uncertainty, within the reserve's 5 ps by 0.30 ps. The release run rebuilt the layout at 8
 threads (run record *Release 1.3*).
+
+Marker gates
+------------
+
+The enables of the marker's eight gates start at the marker's own registers (*Replay queue plan*, section Gated
+marker registers), and their duty was measured before the layout (run record *C0 register-file gate duty*, section
+Marker gates), from which C0 was expected at about 37.2 mW. The layout of commit 8ed8fcd was built with ``make
+GRADE=c0 THREADS=8 final`` (about 10 minutes from synthesis) and run through sign-off's ``slack``, ``electrical``,
+``power`` and ``goals`` checks, and then through a whole ``signoff run signoff/rpq_c0.toml --record``, whose
+figures are in ``runs/signoff.csv``. No setting changed.
+
+==================================  ==================  ==================
+figure                              commit 85762c8      commit 8ed8fcd
+==================================  ==================  ==================
+power at the workload (estimate)    38.17 mW            36.81 mW
+register files                      17.93 mW            17.93 mW
+combinational cells                 10.21 mW            10.28 mW
+sequential cells                    6.94 mW             5.86 mW
+clock network                       3.09 mW             2.74 mW
+setup slack, func, SS               +57.0 ps            +50.0 ps
+hold slack, func, FF                +5.30 ps            +8.66 ps
+worst transition, SS                91.9 ps             88.8 ps
+cell area                           10,405.5 um²        10,603.6 um²
+repair buffers (area)               13,743 (1,337 um²)  16,747 (1,528 um²)
+hold buffers (share of cell area)   3,185 (1.95%)       3,083 (1.83%)
+SLVT cells                          13.86%              10.94%
+static drop, VDD and VSS            0.52%, 0.56%        0.48%, 0.52%
+synthesized cells                   53,407              53,096
+==================================  ==================  ==================
+
+The registers and the clock network draw 1.43 mW less, against 1.01 mW expected from the duty. The leaf buffers
+behind the gates switch with their gates, which the estimate did not credit. The cell area rose by 198 um² and ends
+46 um² under A0's 10,650 um². By ``scripts/repair_sources.tcl`` the setup repair after the tree inserted 10,690
+buffers against 7,043 on commit 85762c8 (9,533 rebuffers left at the tree against 6,426), while the placement's
+repair and the hold repair were about as before::
+
+    stage 3_4_place_resized: hold 0    port 1273 slew 8953 capacitance 498 rebuffer 32
+    stage 4_1_cts:           hold 1474 port 1651 slew 7078 capacitance 177 rebuffer 9533
+    stage 5_1_grt:           hold 3083 port 1642 slew 7100 capacitance 177 rebuffer 9467
+
+The setup repair's worst endpoint moved from the marker's masks to ``u_arbiter.flight_requeue``, and its final slack
+from +53.9 to +35.7 ps on the placement's estimate. The gates add about 2 um² of their own. The paths that took the
+extra buffers were not traced, and the area was not recovered further, since it meets the bound. The hold at FF now
+keeps 3.66 ps over the reserve's 5 ps, where the earlier layout kept 0.30 ps.
+
+The whole run ended::
+
+    FAIL  mutants      1 of 2 items passed, 2358 s
+            fail control: 65 % (at least 70), 13 of 20 caught (4 others proved equivalent)
+    figures: ... cell_area_um2=10604 ... power_mw=36.811 period_ns=1.0713 setup_slack_ns=0.05002 hold_slack_ns=0.008662
+    SIGNOFF FAIL rpq_c0 (not signed off): 27 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed. Two of the new survivors hold the marker's left-row gate open, which changes no register,
+and sign-off's proof of them stops undecided (run record *Mutants*, section C0's patched RTL). The item stands in
+``signoff/pending`` as a fault of the command, and C0 is not signed off while it stands.
+
+Own checks on this layout: scan shift through 16 chains of 11,206 scan flops, the four-state reset simulation, the
+SLVT and hold-buffer shares (10.94% and 1.83%), the clock check (port registers within 8.0 ps of the mean, clock-pin
+transition 81.5 ps at ``even_read_clock_driver_0/Y``), the bump sites, the floorplan check on the placed and routed
+layout with its failing twins, spare reach (24.95 um placed, 24.92 um routed) and its twin, the locked testbench's
+failure on the read-gate twin, the gate duty and the marker gates' proof with their twins, and the reserve from
+the whole run (hold 8.66 ps at FF, worst transition 88.8 ps at SS). The register-file pins land at 249.0 to 256.2 ps
+at SS in the flow's final report. All passed.
+

@@ -167,24 +167,45 @@ of 30 and 17 of 20 in each, with the same four survivors.
 C0's patched RTL
 ----------------
 
-C0's whole run with ``--record`` on the layout of commit 4df6daa drew its mutants from the patched copies of
-``rpq_sram`` and ``rpq_queue``, so the draw differs from A0's. With the locked testbench it gave::
+C0's mutants are drawn from the patched copies of ``rpq_sram``, ``rpq_queue``, ``rpq_marker`` and ``rpq``, so the
+draw differs from A0's. C0's whole run with ``--record`` on the layout of commit 4df6daa, before the marker's gates,
+caught 28 of 30 and 16 of 20 and passed both bars. Its survivors were 17 and 104 (a queue row's clock-gate enable
+held at one), A0's 18, 102, 103 and 108, and it set 109 aside.
 
-    all: 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
-    control: 80 % (at least 70), 16 of 20 caught (4 others proved equivalent, 1 set aside)
+With the marker's gates (commit 8ed8fcd) the whole run with ``--record`` on that commit's layout gave, with the
+locked testbench::
 
-These survive::
+    all: 96.667 % (at least 85), 29 of 30 caught (1 set aside)
+    control: 65 % (at least 70), 13 of 20 caught (4 others proved equivalent)
 
-    survivor 17 (all): rpq_queue.sv:246: bit 4 of 'state[row].mask & fill_bits' stuck at 1 in '|(state[row].mask & fill_bits)', in the logic of u_queue.touched
+A run of ``--only coverage,mutants`` on the same sources before it gave the same draw and verdicts. These survive::
+
     survivor 18 (all): rpq_arbiter.sv:256: 'head_ready[0] & share' stuck at 0 in '~head_valid[0] | ~even_older | (head_ready[0] & share)', in the logic of u_arbiter.merge
-    survivor 102 (control): rpq_arbiter.sv:108: 'offset == (ROW_BITS+1)'(distance)' stuck at 0, in the logic of u_arbiter.odd_follows
-    survivor 103 (control): rpq_arbiter.sv:108: 'offset == (ROW_BITS+1)'(distance)' stuck at 0, in the logic of u_arbiter.odd_follows
-    survivor 104 (control): rpq_queue.sv:246: 'load | free | pick_onehot[row]' stuck at 1 in 'touched[row] | (|(state[row].mask & fill_bits))', in the logic of u_queue.touched
-    survivor 108 (control): rpq_capture.sv:188: 'left_valid_q[i] <= '0' inverted, in the logic of u_capture.left_valid_q
+    survivor 104 (control): rpq_arbiter.sv:108: 'offset == (ROW_BITS+1)'(distance)' stuck at 0, in the logic of u_arbiter.odd_follows
+    survivor 105 (control): rpq_marker.sv:513: '|mark_q[a]' stuck at 1, in the logic of u_marker.left_open
+    survivor 106 (control): rpq_arbiter.sv:108: 'offset == (ROW_BITS+1)'(distance)' stuck at 0, in the logic of u_arbiter.odd_follows
+    survivor 107 (control): rpq_queue.sv:246: 'load | free | pick_onehot[row]' stuck at 1 in 'touched[row] | (|(state[row].mask & fill_bits))', in the logic of u_queue.touched
+    survivor 108 (control): rpq_clock_gate.sv:12: 'enable | reset' stuck at 1, in the logic of u_marker.u_left_gate.gated_clk
+    survivor 112 (control): rpq_capture.sv:188: 'left_valid_q[i] <= '0' inverted, in the logic of u_capture.left_valid_q
+    survivor 113 (control): rpq_arbiter.sv:365: 'fifo_wait[bank][entry] <= '0' stuck at 0, in the logic of u_arbiter.fifo_wait
 
-18, 102, 103 and 108 are A0's survivors with the reasons above. 17 and 104 are new in this draw, and both hold the
-term ``touched`` of a queue row at one. ``touched`` is the enable of the row's clock gate and drives nothing else,
-and a row clocked without cause loads its own state again, as for the gate mutants above, so either mutant clocks
-the queue rows in more cycles and changes no port. The testbench is locked during C0 and has no check of the gates,
-so no case was added. 109 was set aside by sign-off's rule, as in the revision's run. None of these reasons was
-proved by a tool.
+- 18, 104, 106 and 112 are A0's 18, 102, 103 and 108, with the reasons above.
+- 107 is the earlier draw's 104, which holds a queue row's clock-gate enable at one. ``touched`` is the enable of the
+  row's clock gate and drives nothing else, and a row clocked without cause loads its own state again, so the
+  mutant clocks the queue rows in more cycles and changes no port. Its companion 17 of the all draw is now set aside
+  by sign-off's rule, without proof.
+- 105 and 108 hold the marker's left-row gate open in every cycle, 105 through one term of ``left_open`` and 108
+  through the gate wrapper's enable. ``make c0-gate-proof`` proves by k-induction that, wherever ``left_open`` is
+  low outside reset, every register behind the gate loads the value it already holds, so the edges that either
+  mutant adds change no register and no output. Sign-off's own proof of each stops undecided at its limit of 20 s of
+  CPU, since the marker's registers match only under the invariant that a mask is held only beside a mark, and they
+  count as survivors. No testbench can catch them, because they change no port in any cycle.
+- 113 changes the reset of a read FIFO entry's wait bits. The earlier draw set it aside by sign-off's rule as 109,
+  and the revision's run, on the grade's patched RTL, left it a survivor. An entry's wait bits are written when a
+  row arrives in it and are read only while the entry holds a row, which it can hold only after such a write since
+  reset, so their reset value is never read. This reason was not proved by a tool.
+
+Control falls one short of the bar. Counted as proved equivalent, 105 and 108 would leave 13 of 18 (72%). The
+testbench is locked, the draw and the design stay as they are, and sign-off's proof time is not a setting of the
+configuration (``patience`` leaves it at 20 s), so the item stands in ``signoff/pending`` with a reason that begins
+with ``tool:``, and ``make c0-gate-proof`` stands in for it. C0 is not signed off while that row stands.

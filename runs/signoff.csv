@@ -86,16 +86,16 @@ rpq_c0,bench_capture_ops_per_cycle,6
 rpq_c0,bench_cycles,6403
 rpq_c0,bench_fill_to_replay_cycles,5
 rpq_c0,bench_replay_ops_per_cycle,6
-rpq_c0,cell_area_um2,10405.5
+rpq_c0,cell_area_um2,10603.6
 rpq_c0,core_area_um2,24894.1
 rpq_c0,die_area_um2,25594.7
 rpq_c0,excepted_endpoints,16
 rpq_c0,exceptions,9
-rpq_c0,hold_slack_ns,0.005302
+rpq_c0,hold_slack_ns,0.008662
 rpq_c0,max_delays_ns,3.2139
 rpq_c0,period_ns,1.0713
-rpq_c0,power_mw,38.1746
-rpq_c0,setup_slack_ns,0.057006
-rpq_c0,synth_cells,53407
-rpq_c0,timed_endpoints,59762
-rpq_c0,wire_length_um,708747
+rpq_c0,power_mw,36.8113
+rpq_c0,setup_slack_ns,0.05002
+rpq_c0,synth_cells,53096
+rpq_c0,timed_endpoints,59786
+rpq_c0,wire_length_um,705402

@@ -10,8 +10,10 @@ a hold and transition ECO on the routed A0 database. A speed grade for cores at 
 of the same RTL on A0's outline and pins, with B0's hold and transition rules from the start. Its base carries 600
 spare cells, and its first metal-only revision, `rpq_1ghz_m1`, reports the outstanding miss slots in STATUS bits
 23:16, built from those cells on M1 to M7 alone. Stepping C0, `rpq_c0`, is a new layout of the 933 MHz part on A0's
-outline and pins that gates the register files' clocks by bank, which takes the power at the workload from 96.5 mW
-to about 38 mW (an estimate), within A0's cell area and with the grade's spare cells.
+outline and pins that gates the register files' clocks by bank and the shadow marker's idle registers by age, which
+takes the power at the workload from 96.5 mW to about 37 mW (an estimate), within A0's cell area and with the
+grade's spare cells. C0 is not signed off: one item of sign-off's mutant check stands open as a fault of the command
+(see Status).
 
 ![Placed A0 floorplan, units coloured as in the legend: register files in the even row along the north edge and the odd row along the south edge, keep-out in the north-east corner, pins on all four edges](doc/floorplan.png)
 
@@ -26,29 +28,30 @@ integrator's manual is [doc/integration.rst](doc/integration.rst). The grade's r
 
 ## Targets
 
-Every figure below comes from one `make signoff` in a fresh checkout of commit 42952cb with an empty build folder
-(run record *Release 1.3*), which rebuilt all five levels and ran `signoff run --release` on each, unless a cell
-names another command. A0 and B0 repeat the figures of release 1.0, and the grade and the revision those of release
-1.2. Sign-off's figures are from its whole runs, the shares of cells, the reach and the disturbance from the
-project's own checks in the same run. Power figures are estimates, since the register files have a typical-only
-Liberty view.
+The figures of A0, B0, the grade and the revision come from one `make signoff` in a fresh checkout of commit 42952cb
+with an empty build folder (run record *Release 1.3*), which rebuilt all five levels and ran `signoff run --release`
+on each, unless a cell names another command. A0 and B0 repeat the figures of release 1.0, and the grade and the
+revision those of release 1.2. C0's figures come from its layout of commit 8ed8fcd, with the marker's gates: sign-off's
+from its whole `signoff run signoff/rpq_c0.toml --record`, the shares of cells, the reach and the clocks from the
+project's own checks on that layout (run record *C0 layout*, section Marker gates). Power figures are estimates,
+since the register files have a typical-only Liberty view.
 
 | target | specification | A0 measured | B0 measured | 1.0 GHz grade measured | revision `rpq_1ghz_m1` measured | stepping C0 measured |
 |---|---|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0713 ns (A0, B0, C0), 1.000 ns (grade, revision), setup slack >= 0 | +69.4 ps | +69.4 ps | +53.1 ps | +53.1 ps; through the new wires +170.2 ps (`make m1-paths`) | +57.0 ps |
-| hold at SS and FF | >= 0 with 5 ps (A0), 10 ps (B0, grade, revision, C0) uncertainty | +12.1 ps (FF) | +6.4 ps (FF) | +7.5 ps (FF), 5 ps kept for metal fixes | +7.4 ps (FF); through the new wires +38.7 ps (FF) | +5.3 ps (FF), 5 ps kept for metal fixes |
-| maximum transition | 150 ps (A0), 100 ps (B0, grade, revision, C0); the grade's base and C0 keep 95 ps | 144.7 ps | 94.9 ps | 91.6 ps | 91.6 ps; 79.8 ps on the new and tapped nets | 91.9 ps |
-| hold-buffer area | under 8% of cell area | 6.44% (`make checks`) | 6.44%, one hold buffer added (ECO report) | 6.94% | the grade's, no cell added | 1.95%, against C0's own target of 4% (`make GRADE=c0 check-cells`) |
-| SLVT cells | at most 35% | 2.08% (`make checks`) | 2.1% (ECO report) | 13.14% | the grade's | 13.86% |
+| core clock at SS, 0.63 V, 100 C | 1.0713 ns (A0, B0, C0), 1.000 ns (grade, revision), setup slack >= 0 | +69.4 ps | +69.4 ps | +53.1 ps | +53.1 ps; through the new wires +170.2 ps (`make m1-paths`) | +50.0 ps |
+| hold at SS and FF | >= 0 with 5 ps (A0), 10 ps (B0, grade, revision, C0) uncertainty | +12.1 ps (FF) | +6.4 ps (FF) | +7.5 ps (FF), 5 ps kept for metal fixes | +7.4 ps (FF); through the new wires +38.7 ps (FF) | +8.7 ps (FF), 5 ps kept for metal fixes |
+| maximum transition | 150 ps (A0), 100 ps (B0, grade, revision, C0); the grade's base and C0 keep 95 ps | 144.7 ps | 94.9 ps | 91.6 ps | 91.6 ps; 79.8 ps on the new and tapped nets | 88.8 ps |
+| hold-buffer area | under 8% of cell area | 6.44% (`make checks`) | 6.44%, one hold buffer added (ECO report) | 6.94% | the grade's, no cell added | 1.83%, against C0's own target of 4% (`make GRADE=c0 check-cells`) |
+| SLVT cells | at most 35% | 2.08% (`make checks`) | 2.1% (ECO report) | 13.14% | the grade's | 10.94% |
 | outline (die area) | at most 25,850 um2: 3:2 at 50% starting utilization, with 1% for rounding | 25,595 um2, 195.86 x 130.68 um, aspect 1.499 | frozen | A0's, given to the floorplan; outline, keep-out, pins and straps equal A0's (`make boundary`) | frozen, the grade's | A0's, given to the floorplan; outline, keep-out, pins and straps equal A0's (`make boundary`) |
 | starting utilization | 50%, 3:2 outline | 50% of the core less the keep-out, from 8,605 um2 of scan cells and 2,809 um2 of SRAM; 55.1% once placed (`make check-floorplan`, CI run of c6a82f9) | frozen | 50%, from A0's netlist | frozen | A0's outline; 54.9% once placed (`make GRADE=c0 c0-check-floorplan`) |
 | keep-out | about 8% of the outline, placement and M1-M4 | 8.03%, open on M1-M4 in the abstract | frozen | 8.03%, A0's | frozen | 8.03%, A0's |
 | signal layers | M1-M7, supply M8/M9 | routed M2-M7 | rerouted M2-M7 | routed M2-M7 | changed nets on M2-M7; V7, M8, V8 and M9 unchanged (sign-off's frozen check) | routed M2-M7 |
-| static IR drop per rail | at most 2% | VDD 1.02%, VSS 1.34% | VDD 1.02%, VSS 1.34% | VDD 1.08%, VSS 1.42% (at 1.0 GHz) | VDD 1.08%, VSS 1.42% | VDD 0.52%, VSS 0.56% |
-| power at the workload (estimate) | C0: at most 64 mW, a third below B0 | 96.52 mW | 96.53 mW | 103.62 mW (at 1.0 GHz) | 103.63 mW | 38.17 mW |
-| standard-cell area | C0: at most A0's 10,650 um2 | 10,650 um2 | 10,658 um2 | 11,355 um2 | 11,355 um2 | 10,405.5 um2 |
-| cells | about 48,000 | 53,449 synthesized at depth 96; 76,807 after layout, 52,906 as sign-off counts them without buffers and ties | same netlist, 122 added and 42 resized | A0's netlist; 83,194 after layout, 600 of them spare | the grade's 83,194; 65 spare cells used | 53,407 synthesized from the patched RTL; 73,356 after layout, 600 of them spare; 52,810 as sign-off counts them |
-| spare cells | none asked for A0 and B0 | - | - | 40 clusters of 15 on an 8 x 5 grid, 0.72% of the cells, reach 24.92 um (`make GRADE=1ghz spare-reach`) | 65 used in 24 of the 40 clusters, 535 left | 40 clusters of 15, as in the grade, reach 24.95 um placed and 24.89 um routed (`make GRADE=c0 spare-reach`) |
+| static IR drop per rail | at most 2% | VDD 1.02%, VSS 1.34% | VDD 1.02%, VSS 1.34% | VDD 1.08%, VSS 1.42% (at 1.0 GHz) | VDD 1.08%, VSS 1.42% | VDD 0.48%, VSS 0.52% |
+| power at the workload (estimate) | C0: at most 64 mW, a third below B0 | 96.52 mW | 96.53 mW | 103.62 mW (at 1.0 GHz) | 103.63 mW | 36.81 mW |
+| standard-cell area | C0: at most A0's 10,650 um2 | 10,650 um2 | 10,658 um2 | 11,355 um2 | 11,355 um2 | 10,603.6 um2 |
+| cells | about 48,000 | 53,449 synthesized at depth 96; 76,807 after layout, 52,906 as sign-off counts them without buffers and ties | same netlist, 122 added and 42 resized | A0's netlist; 83,194 after layout, 600 of them spare | the grade's 83,194; 65 spare cells used | 53,096 synthesized from the patched RTL; 75,696 after layout, 600 of them spare; 52,601 as sign-off counts them |
+| spare cells | none asked for A0 and B0 | - | - | 40 clusters of 15 on an 8 x 5 grid, 0.72% of the cells, reach 24.92 um (`make GRADE=1ghz spare-reach`) | 65 used in 24 of the 40 clusters, 535 left | 40 clusters of 15, as in the grade, reach 24.95 um placed and 24.92 um routed (`make GRADE=c0 spare-reach`) |
 | ECO disturbance | B0: at most 4% of instances, no cell moved over 2 um; revision: metal only | - | 0.21% (122 added, 42 resized), worst move 1.62 um; sign-off's frozen check passes | - | 0 cells added, removed, resized or moved, 107 nets rerouted; base layers, clock tree, ports, pins, pin order, outline, V7, M8, V8 and M9 unchanged (sign-off's frozen check) | - |
 | capture rate | 6 operations per cycle | 6 | same RTL | same RTL, 6 in its own run | 6 (patched testbench) | 6 (locked testbench on the patched RTL) |
 | replay rate during a drain | 6 operations per cycle | 6 | same RTL | 6 | 6 | 6 |
@@ -56,6 +59,19 @@ Liberty view.
 | fill to first replay | at most 6 cycles | 5 | same RTL | 5 | 5 | 5 |
 
 ## Status
+
+**After release 1.3: the shadow marker's gates in C0, which is not signed off.** Commit 8ed8fcd adds eight clock
+gates to C0's patch of the marker, each at the cause of its registers' idle edges (*Replay queue plan*, section Gated
+marker registers), proved by k-induction against the marker with every gate open (`make c0-gate-proof`, with its
+failing twin). C0's new layout takes 36.81 mW at the workload against 38.17 mW, with setup +50.0 ps, hold +8.66 ps at
+FF and 10,603.6 um2 of cells (run record *C0 layout*, section Marker gates). Its whole run with `--record` passed
+every check but one: the control mutants reached 13 of 20 against 14, because two mutants that hold the marker's
+left-row gate open change no register, which the proof shows, while sign-off's own proof of each stops undecided at
+its limit of 20 s of CPU and counts them as survivors. The testbench is locked, so the item stands in
+[signoff/pending](signoff/pending) with a reason that begins with `tool:`, `make c0-gate-proof` stands in for it,
+and C0 is not signed off while it stands (run record *Mutants*, section C0's patched RTL). Every own check of C0
+passed on that layout. `make signoff` now runs two whole sign-off runs at a time, and no whole `make signoff` has
+run since release 1.3; the inputs of A0, B0, the grade and the revision are those of commit 42952cb.
 
 **Release 1.3: stepping C0, `rpq_c0`.** One `make signoff` from a clean checkout of commit 42952cb gave SIGNOFF
 PASS under the release bars for A0, B0, `rpq_1ghz`, `rpq_1ghz_m1` and `rpq_c0`, with nothing pending, every own
@@ -163,15 +179,17 @@ Release 1.0 contains:
   locked limits, which the revision includes, carry the same size limit and register-file power; neither fails, so
   neither can stand as a pending row.
 - The bump sites sit on a 21.6 um checkerboard; the package must confirm that pitch.
-- C0 gates only the register-file clocks. 1,700 registers elsewhere, most of them the shadow marker's per-stage
-  registers, see a clock edge in every cycle while their outputs change in fewer than 2% of the workload's cycles,
-  and draw 2.04 mW of C0's 38.17 mW. Gating them is a change of the marker and was not made in C0 (run record *C0
-  layout*, section Power by group).
-- C0 keeps its reserve for metal-only fixes with little to spare in hold: 5.30 ps at FF over the 10 ps uncertainty,
-  against 5 ps. A metal fix near the worst hold endpoint must be timed before it is taped out.
-- C0's mutant draw, from its patched RTL, leaves survivors 17 and 104 (both a queue row's clock-gate enable held at
-  one) beside A0's 18, 102, 103 and 108, and sets 109 aside; the reasons are in runs/mutants.rst, none proved by a
-  tool. The testbench is locked, so no case was added.
+- C0 is not signed off. Sign-off's mutant check of its patched RTL catches 13 of 20 control mutants against 14
+  (`rpq_c0:mutants:control` in signoff/pending, a fault of the command). Survivors 105 and 108 hold the marker's
+  left-row gate open and change no register, which `make c0-gate-proof` proves and sign-off's own proof does not
+  decide within its 20 s. The other survivors are 107 (a queue row's gate enable held at one), A0's 18, 102, 103 and
+  108, numbered 18, 104, 106 and 112 in this draw, and 113, the reset of `fifo_wait`, which the earlier draw set
+  aside; their reasons in runs/mutants.rst were not proved by a tool. The testbench is locked, so no case was added.
+- C0 leaves about 0.4 mW of idle clocking ungated: the queue's eligible and head registers and the arbiter's recent
+  rows and flight registers change in under 2% of cycles, but their change is decided by the same cycle's pick or
+  merge, at the ends of the block's longest paths (*Replay queue plan*, section Gated marker registers).
+- C0's cell area rose by 198 um2 with the marker's gates, to 46 um2 under A0's 10,650 um2, because the setup repair
+  after the tree inserted about 3,600 more buffers; the paths that took them were not traced.
 - Mutant survivors 18 (all) and 102, 103 and 108 (control) have reasons in runs/mutants.rst, none proved by a tool.
   The revision's run, whose patched sources shift the draw, also leaves survivor 109 (control), the reset of
   `fifo_wait` in the arbiter stuck at 0, which RTL outside the change holds and no test yet reaches; its bars pass.
@@ -196,8 +214,9 @@ or a failing test.
 ## Building
 
 Required tools: the four design tools listed in [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts with the
-ASAP7 platform, OpenROAD, KLayout, Verilator, rumur (for `make model`) and the `signoff` command, which is the
-project's sign-off: only its SIGNOFF PASS signs a revision off.
+ASAP7 platform, OpenROAD, KLayout, Verilator, rumur (for `make model`), SymbiYosys with Yosys's slang frontend and
+Yices (for `make c0-gate-proof`) and the `signoff` command, which is the project's sign-off: only its SIGNOFF PASS
+signs a revision off.
 
 | command | what it does |
 |---|---|
@@ -209,7 +228,8 @@ project's sign-off: only its SIGNOFF PASS signs a revision off.
 | `make GRADE=1ghz final`, `make GRADE=1ghz views` | the 1.0 GHz grade from A0's netlist to its routed database, GDS and views in build/rpq_1ghz; any A0 target takes `GRADE=1ghz` the same way |
 | `make m1`, `make views-m1` | the revision `rpq_1ghz_m1` on the grade's routed database, its DEF and GDS in build/rpq_1ghz_m1, and its views, read back; `make m1-src` writes the patched RTL and testbench, `make m1-synth` synthesizes the patched RTL |
 | `make GRADE=c0 final`, `make GRADE=c0 views` | stepping C0 from its patched RTL (`make c0-src`) through synthesis, scan, floorplan, grid, placement, clock tree, routing and GDS in build/rpq_c0, and its views, read back and compared port by port with the netlist |
-| `make c0-duty`, `make c0-twin-bench` | each register-file gate's duty over the workload, from the simulator's activity with a probe beside the locked testbench; the locked testbench on a copy whose read gates take the previous cycle's eligibility, which must fail |
+| `make c0-duty`, `make c0-twin-bench` | each register-file and marker gate's duty over the workload, from the simulator's activity with a probe beside the locked testbench; the locked testbench on a copy whose read gates take the previous cycle's eligibility, which must fail |
+| `make c0-gate-proof`, `make c0-gate-proof-bad` | the proof by k-induction that each of the marker's eight gates is closed only where the registers behind it would load the value they hold; its twin, whose ages 2 to 5 leave the registered miss out of their enables, must fail |
 | `make GRADE=c0 c0-check-floorplan`, `c0-check-floorplan-routed` | the floorplan check with every `rclk` and `wclk` traced to its own bank's gate and the two clocks of each register file on different nets, on the placed and the routed layout |
 | `make m1-wires`, `make m1-paths`, `make m1-checks` | every held net, the supply nets, cells and pins of the revision against the base; the worst paths and slews of its new wires at SS and FF; the grade's own checks on the revision; the first two with failing twins |
 | `make GRADE=1ghz spare-reach`, `make reserve`, `make hold-endpoints` | the spare clusters' mix and reach on the placed and routed base; the base's hold and transition reserve from its whole sign-off run; the hold buffers by the pin they protect; the first two with failing twins; each takes `GRADE=c0` for C0 |
