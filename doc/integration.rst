@@ -174,9 +174,9 @@ ff           122.4 / 129.8 / 140.6 ps              130.1 / 138.9 / 147.0 ps     
 grade, ss    205.8 / 216.3 / 230.0 ps              214.0 / 224.5 / 232.2 ps           221.8 / 222.1 / 222.3 ps
 grade, tt    148.5 / 158.4 / 168.8 ps              159.4 / 166.2 / 170.4 ps           162.4 / 162.8 / 163.3 ps
 grade, ff    115.7 / 126.2 / 135.6 ps              129.0 / 134.1 / 138.3 ps           127.3 / 127.9 / 128.3 ps
-C0, ss       214.3 / 224.7 / 236.2 ps              226.8 / 234.1 / 238.8 ps           220.4 / 221.1 / 222.0 ps
-C0, tt       154.5 / 164.2 / 172.9 ps              163.8 / 168.9 / 173.1 ps           161.9 / 162.6 / 163.4 ps
-C0, ff       119.8 / 130.6 / 138.0 ps              129.1 / 132.8 / 136.3 ps           127.0 / 128.0 / 129.0 ps
+C0, ss       220.5 / 233.5 / 245.7 ps              234.7 / 238.0 / 241.7 ps           241.1 / 248.9 / 255.0 ps
+C0, tt       158.9 / 169.6 / 181.1 ps              169.6 / 172.8 / 175.5 ps           177.1 / 182.7 / 187.0 ps
+C0, ff       123.6 / 133.7 / 145.1 ps              132.1 / 136.7 / 140.8 ps           138.9 / 143.4 / 146.9 ps
 ===========  ====================================  =================================  ==================================
 
 The register-file clock pins take their capacitance from the typical-only Liberty view at all three corners, and
@@ -184,10 +184,13 @@ their figures are therefore estimates. The first three rows are A0's. The
 ``axi_clk`` tree has six ``BUFx4`` delay buffers at its root, which bring its mean within 10 ps of the core tree's.
 The mean of ``axi_clk`` lies 1.9 ps before that of ``clk`` at ss, 1.1 ps before it at tt and 2.6 ps before it at ff
 in A0, and 5.8, 4.4 and 1.7 ps after it in the grade. The grade's ``clk`` rows count 11,136 registers, its 40 spare
-flops included. C0's register-file rows count the pins behind the four gates, and its ``clk`` rows 11,138
-registers, its 40 spare flops and the two gate-enable flops included. At ff C0 allows ``axi_clk`` to lag ``clk`` at
-the ports by 19.9 ps and to lead it by 50.2 ps. The worst transition on a clock pin is 68.1 ps at ss in A0, 63.1 ps in
-the grade and 81.4 ps in C0, at the register-file drivers.
+flops included. C0's register-file rows count the pins behind the four gates, its ``clk`` rows 11,137 registers
+and its ``axi_clk`` rows 73, its 40 spare flops and the two gate-enable flops included. One spare cluster of C0's
+placement lies in the AXI region, so its flop is on ``axi_clk``. C0's ``axi_clk`` mean lies 15.3 ps after that of
+``clk`` at ss, 13.1 ps at tt and 9.7 ps at ff, and at ff C0 allows ``axi_clk`` to lag ``clk`` at the ports by
+22.6 ps and to lead it by 88.9 ps. The worst transition on a clock pin is 68.1 ps at ss in A0, 63.1 ps in the grade
+and 81.5 ps in C0, at the register-file drivers. C0's rows come from its layout of commit 8ed8fcd, with the
+marker's gates, and the others from the release 1.3 run.
 
 Port budgets
 ------------
@@ -334,15 +337,15 @@ pass, about 3.3% of the cycles in this workload.
 group                              A0          B0          grade       C0
 =================================  ==========  ==========  ==========  ==========
 register files, 12 (estimate)      76.25 mW    76.25 mW    80.54 mW    17.93 mW
-combinational cells                10.02 mW    10.04 mW    11.24 mW    10.21 mW
-sequential cells                   6.82 mW     6.82 mW     7.32 mW     6.94 mW
-clock network                      3.42 mW     3.42 mW     3.68 mW     3.09 mW
-total (estimate)                   96.52 mW    96.53 mW    102.78 mW   38.17 mW
+combinational cells                10.02 mW    10.04 mW    11.24 mW    10.28 mW
+sequential cells                   6.82 mW     6.82 mW     7.32 mW     5.86 mW
+clock network                      3.42 mW     3.42 mW     3.68 mW     2.74 mW
+total (estimate)                   96.52 mW    96.53 mW    102.78 mW   36.81 mW
 =================================  ==========  ==========  ==========  ==========
 
-The standard cells draw 20.27 mW in A0, 20.28 mW in B0, 22.24 mW in the grade and 20.24 mW in C0, of which 0.12 mW,
-0.12 mW, 0.20 mW and 0.21 mW is leakage. The workload takes 661.9 nJ in A0, 662.0 nJ in B0, 658.1 nJ in the grade
-and 261.8 nJ in C0.
+The standard cells draw 20.27 mW in A0, 20.28 mW in B0, 22.24 mW in the grade and 18.88 mW in C0, of which 0.12 mW,
+0.12 mW, 0.20 mW and 0.19 mW is leakage. The workload takes 661.9 nJ in A0, 662.0 nJ in B0, 658.1 nJ in the grade
+and 252.4 nJ in C0. C0's column comes from its layout of commit 8ed8fcd, with the marker's gates.
 
 A0 and B0
 ---------
@@ -500,16 +503,20 @@ hold uncertainty                 10 ps                                10 ps
 maximum transition               100 ps                               100 ps
 register-file clocks             on ``clk`` in every cycle            behind four clock gates, by bank
                                                                       and by read or write
-setup slack at ss                +69.4 ps                             +57.0 ps
-hold slack at ff                 +6.4 ps                              +5.3 ps
-worst transition at ss           94.9 ps                              91.9 ps
-power at the workload            96.53 mW                             38.17 mW (estimate)
+shadow marker's registers        on ``clk`` in every cycle            behind eight clock gates, by age
+setup slack at ss                +69.4 ps                             +50.0 ps
+hold slack at ff                 +6.4 ps                              +8.7 ps
+worst transition at ss           94.9 ps                              88.8 ps
+power at the workload            96.53 mW                             36.81 mW (estimate)
+sign-off                         SIGNOFF PASS                         open on one mutant item, a fault of
+                                                                      the command
 spare cells                      none                                 600 in 40 clusters, as in the grade
 views                            ``build/rpq_b0/views/rpq_b0_*``      ``build/rpq_c0/views/rpq_c0_*``
 ===============================  ===================================  ===================================
 
 The register files draw power on every edge of their clock pins, whether they read or write, so gating their
-clocks takes C0's power at the workload from 96.5 mW to about 38 mW. The figure follows the workload. The read gate
+clocks takes C0's power at the workload from 96.5 mW to about 38 mW, and gating the shadow marker's idle registers
+to about 37 mW. The figure follows the workload. The read gate
 of a bank is open in every cycle in which the bank has an eligible row, and the write gate in every cycle in which
 a row of the bank is written, so a drain of a full queue or a run of misses opens them more often. With all four
 gates open in every cycle C0 draws about B0's power. The power figures are estimates, since the register files have
@@ -523,22 +530,22 @@ program for C0 must be generated from C0's own netlist.
 =====  ===========  =====  ==========  ==============================================================
 chain  clock        flops  polarity    last flop
 =====  ===========  =====  ==========  ==============================================================
-0      ``clk``        742  upright     ``u_marker.lane_tag_q[9][2]``
-1      ``clk``        743  inverting   ``u_marker.distance_q[3][5][1]``
-2      ``clk``        745  inverting   ``u_arbiter.g_fifo_bank[1].g_fifo_entry[1].entry_record[27]``
-3      ``clk``        741  inverting   ``u_arbiter.g_fifo_bank[1].g_fifo_entry[1].entry_record[1]``
-4      ``clk``        742  upright     ``u_capture.issue_op[380]``
-5      ``clk``        743  inverting   ``u_capture.issue_op[374]``
-6      ``clk``        742  upright     ``u_capture.issue_op[368]``
+0      ``clk``        742  upright     ``u_marker.ancestor_q[132]``
+1      ``clk``        743  inverting   ``u_capture.issue_op[327]``
+2      ``clk``        745  inverting   ``u_capture.g_stage[2].op_q[2]``
+3      ``clk``        741  inverting   ``u_arbiter.exe_op[29]``
+4      ``clk``        742  upright     ``u_capture.issue_op[371]``
+5      ``clk``        742  upright     ``u_capture.issue_op[334]``
+6      ``clk``        743  inverting   ``u_capture.issue_op[380]``
 7      ``clk``        739  inverting   ``u_arbiter.exe_op[281]``
-8      ``clk``        744  upright     ``u_arbiter.exe_op[293]``
-9      ``clk``        742  upright     ``u_arbiter.exe_op[330]``
-10     ``clk``        746  upright     ``u_arbiter.g_fifo_bank[1].g_fifo_entry[2].entry_record[324]``
-11     ``clk``        740  upright     ``u_arbiter.stall_count[17]``
-12     ``clk``        742  upright     ``u_arbiter.stall_count[21]``
-13     ``clk``        743  inverting   ``u_arbiter.exe_op[325]``
-14     ``clk``        742  upright     ``u_queue.g_row[52].row_state[6]``
-15     ``axi_clk``     70  upright     ``u_axi.write_data[6]``
+8      ``clk``        745  inverting   ``u_arbiter.g_fifo_bank[1].g_fifo_entry[1].entry_record[318]``
+9      ``clk``        743  inverting   ``u_arbiter.g_fifo_bank[1].g_fifo_entry[0].entry_record[370]``
+10     ``clk``        742  upright     ``u_arbiter.g_fifo_bank[1].g_fifo_entry[0].entry_record[324]``
+11     ``clk``        742  upright     ``u_arbiter.stall_count[29]``
+12     ``clk``        741  inverting   ``u_arbiter.stall_count[18]``
+13     ``clk``        743  inverting   ``u_arbiter.exe_op[347]``
+14     ``clk``        742  upright     ``u_queue.g_row[57].row_state[11]``
+15     ``axi_clk``     71  inverting   ``u_axi.s_axi_rdata[30]``
 =====  ===========  =====  ==========  ==============================================================
 
 The views are named as A0's with ``c0`` for ``a0`` (``rpq_c0_ss_0p63v_100c.lib``, ``rpq_c0_ss.spef`` and so on) and
@@ -591,8 +598,12 @@ ECO cells                           ``make b0-disturbance`` in the release run, 
 shift-mode reach of the timer       ``scripts/clock_insertion.tcl`` by hand with ``constraints/rpq_shift.sdc`` at
                                     ff on A0, which stops at the registers that no rising edge reaches
 Liberty views against the netlist   ``make view-arcs`` in the release run
-C0's scan chains, cell shares,      ``make GRADE=c0 check-scan check-cells spare-reach c0-check-floorplan-routed``
-spare reach, register-file clocks   in the release run
-C0's slacks, transition, power      the release run's ``signoff run signoff/rpq_c0.toml --release``, checks
-                                    slack, electrical, ir and power
+C0's scan chains, cell shares,      ``make GRADE=c0`` with ``check-scan``, ``check-cells``, ``check-clocks``,
+spare reach, register-file clocks   ``spare-reach`` and ``c0-check-floorplan-routed`` on C0's layout of commit
+                                    8ed8fcd, after the release run
+C0's slacks, transition, power      the whole ``signoff run signoff/rpq_c0.toml --record`` on the layout of
+                                    commit 8ed8fcd, checks slack, electrical, ir and power
+C0's insertion delay and offsets    ``scripts/clock_insertion.tcl`` as ``make clock-insertion`` runs it, for C0
+                                    alone, on the layout of commit 8ed8fcd, with the SPEF that
+                                    ``make GRADE=c0 views`` writes
 ==================================  ===========================================================================
