@@ -244,9 +244,11 @@ repair and the hold repair were about as before::
     stage 5_1_grt:           hold 3083 port 1642 slew 7100 capacitance 177 rebuffer 9467
 
 The setup repair's worst endpoint moved from the marker's masks to ``u_arbiter.flight_requeue``, and its final slack
-from +53.9 to +35.7 ps on the placement's estimate. The gates add about 2 um² of their own. The paths that took the
-extra buffers were not traced, and the area was not recovered further, since it meets the bound. The hold at FF now
-keeps 3.66 ps over the reserve's 5 ps, where the earlier layout kept 0.30 ps.
+from +53.9 to +35.7 ps on the placement's estimate. The gates add about 2 um² of their own. Counted by place on the
+routed DEFs, in bins of 40 x 44 um, the rebuffers rose by 12% to 207% in 14 of the 15 bins, not in the marker's west
+quarter alone, so the gates do not crowd one region. The paths that took the extra buffers were not traced, and the
+area was not recovered further, since it meets the bound. The hold at FF now keeps 3.66 ps over the reserve's 5 ps,
+where the earlier layout kept 0.30 ps.
 
 The whole run ended::
 
@@ -264,6 +266,12 @@ SLVT and hold-buffer shares (10.94% and 1.83%), the clock check (port registers 
 transition 81.5 ps at ``even_read_clock_driver_0/Y``), the bump sites, the floorplan check on the placed and routed
 layout with its failing twins, spare reach (24.95 um placed, 24.92 um routed) and its twin, the locked testbench's
 failure on the read-gate twin, the gate duty and the marker gates' proof with their twins, and the reserve from
-the whole run (hold 8.66 ps at FF, worst transition 88.8 ps at SS). The register-file pins land at 249.0 to 256.2 ps
-at SS in the flow's final report. All passed.
+the whole run's report by ``scripts/reserve.py`` (hold 8.66 ps at FF, worst transition 88.8 ps at SS). The
+register-file pins land at 249.0 to 256.2 ps at SS in the flow's final report. All passed. The hold buffers by the
+pin they protect (``scripts/hold_endpoints.tcl`` on this layout alone) are 446 on logic inputs, 1,421 on register
+data inputs, 82 on register-file inputs, 1 on a scan enable and 1,091 on scan inputs, 3,083 in all, against 1,046
+scan-input buffers of 3,185 before. The views were written and read back (``make GRADE=c0 views``, setup at SS
++50.02 ps through the SS SPEF, 0.00 ps from sign-off's), and their failing twin failed; each Liberty view against
+the netlist, port by port, came within -4.43 ps at ss, -2.90 ps at tt and -2.14 ps at ff, the view the more
+pessimistic (``make view-arcs``'s rule for C0 alone).
 

@@ -71,7 +71,8 @@ its limit of 20 s of CPU and counts them as survivors. The testbench is locked, 
 [signoff/pending](signoff/pending) with a reason that begins with `tool:`, `make c0-gate-proof` stands in for it,
 and C0 is not signed off while it stands (run record *Mutants*, section C0's patched RTL). Every own check of C0
 passed on that layout. `make signoff` now runs two whole sign-off runs at a time, and no whole `make signoff` has
-run since release 1.3; the inputs of A0, B0, the grade and the revision are those of commit 42952cb.
+run since release 1.3; the inputs of A0, B0, the grade and the revision are those of commit 42952cb. `make ci`
+passed in a fresh checkout of commit 0f91d9d with an empty `HOME` in 1,052 s at 8 threads.
 
 **Release 1.3: stepping C0, `rpq_c0`.** One `make signoff` from a clean checkout of commit 42952cb gave SIGNOFF
 PASS under the release bars for A0, B0, `rpq_1ghz`, `rpq_1ghz_m1` and `rpq_c0`, with nothing pending, every own
