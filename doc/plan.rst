@@ -894,7 +894,7 @@ Gated marker registers
 With the register files gated, about 1,700 registers still saw an edge in every cycle while their outputs changed
 in under 2% of the workload's cycles. Most of them are the shadow marker's per-age registers, which hold zeros while
 no missed load has marked an op in the shadow. C0 gates them through eight more gates of the wrapper, each enabled
-by a term that starts at registers of the marker, so that no enable waits on the one-cycle mark chain.
+by a term computed from registers outside the one-cycle mark chain, so that no enable waits on it.
 
 =======================  ==============================================  =================================================
 gate                     registers                                       open while

@@ -83,7 +83,8 @@ DEFs of A0, B0, the grade and the revision are identical byte for byte to those 
 The fresh checkout had no locked copy beside it, so sign-off's lock check read not applicable there; it passed on
 its own for all five configurations in the working checkout, whose signoff/ and tb/ equal commit 42952cb's.
 `make ci` passed in a fresh checkout of commit 2576a6a with an empty `HOME` in 21 minutes, beside other runs.
-Release 1.3 is named by commit 42952cb; the commits after it change only the README, doc/ and runs/.
+Release 1.3 is named by commit 42952cb; the commits after it up to 001d8dc change only the README, doc/ and runs/,
+and the later ones are described above.
 
 Release 1.3 adds:
 
