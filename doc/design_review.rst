@@ -425,3 +425,45 @@ found later, on the first routed layout of C0, and its fix is part of the plan.
      - Each gate drives its pins through two BUFx16f, one for each three register files, and the gate cell is
        sized up to ICGx4 in layout, because ICGx1 took about 140 ps to reach the drivers.
      - sign-off ``electrical`` of ``rpq_c0``; run record *C0 layout*
+
+Review of the marker's gates in C0
+----------------------------------
+
+Section Gated marker registers of *Replay queue plan* was added after release 1.3 and reviewed once the
+gates' layout and proof stood, by a reviewer who had the requirements, the plan, the patched RTL, the proof and the
+run records, and who worked cases through them. The reviewer removed each enable term in turn from a copy of the
+marker and ran the proof's assertions as a bounded check (depth 6 or 8), and every such copy failed. No cycle was
+found in which a closed gate drops an update, and the duty, power and cell-area figures recomputed as recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - MG-1
+     - The plan's table said that the age 1 gate opens while "any op in the shadow or in the four left rows is
+       marked", and put "the four left rows" behind the left gate, which leaves age 5 (left row 1) out. A marker
+       built to those words, without age 5 in the age 1 gate's enable, fails the proof's assertions in step 7: an
+       op marked at stage 1 by its requeue bit reaches age 5 with no other mark, history, poison or requeue held,
+       the gate is closed, and an op entering with that op as its producer at distance 5 loses its mark, its mask
+       and its stage 1 cancel lane. The RTL holds age 5 in the enable.
+     - minor
+     - The plan names the ages as the marker counts them (age 0 is stage 1, ages 1 to 4 are stages 2 to 5, ages 5
+       to 9 are left rows 1 to 5) and gives each gate's registers and enable by age.
+     - ``make c0-gate-proof`` on the RTL, and the reviewer's bounded run of the copy described
+   * - MG-2
+     - The area budget rested on about 9,960 um² of cells outside the hold buffers. The layout with the marker's
+       gates holds 10,603.6 um² with 1.83% of hold buffers, so about 10,410 um² outside them, and the bound of
+       10,650 um² then holds only up to a hold share of about 2.3%. At the plan's aim of 4% it would be 193 um²
+       over. The 198 um² that this layout gained over the previous one, nearly all setup-repair buffers, was not
+       traced, and its 46 um² of margin is smaller than the spread between the runs of run record *C0 layout*.
+     - minor
+     - The plan restates the budget from the measured layout and carries the 198 um² as the measured cost of the
+       layout with the marker's gates, with the hold share to stay under about 2.3%. The extra buffers remain
+       untraced, as the run record says.
+     - ``make GRADE=c0 check-cells`` and sign-off goal ``cell_area_um2`` of ``rpq_c0``; run record *C0 layout*,
+       section Marker gates

@@ -896,21 +896,24 @@ in under 2% of the workload's cycles. Most of them are the shadow marker's per-a
 no missed load has marked an op in the shadow. C0 gates them through eight more gates of the wrapper, each enabled
 by a term computed from registers outside the one-cycle mark chain, so that no enable waits on it.
 
-=======================  ==============================================  =================================================
-gate                     registers                                       open while
-=======================  ==============================================  =================================================
-``g_age[1].u_gate``      marks and masks at age 1, the cancel lanes of   any op in the shadow or in the four left rows is
-                         stage 1                                         marked, a miss is registered or in the history,
-                                                                         an op's poison meets an outstanding slot, or an
-                                                                         op is requeued
-``g_age[2..5].u_gate``   marks and masks at ages 2 to 5, the cancel      an op is marked at this age or the one before, or
-                         lanes of stages 2 to 5 and their valid bits     a miss is registered
-``u_left_gate``          marks and masks of the four left rows           an op is marked at age 5 or in a left row
-``u_history_gate``       valid bits, tags and live bits of the miss      a miss is registered or in the history
-                         history
-``u_ancestor_gate``      the ancestor sets                               an entering op reads a producer at ages 1 to 3,
-                                                                         or a set is held
-=======================  ==============================================  =================================================
+The marker counts ages from stage 1: age 0 is stage 1, ages 1 to 4 are stages 2 to 5, and ages 5 to 9 are left
+rows 1 to 5. The register of age a holds the mark or mask of the op at that age, and the cancel lane of age a is
+loaded in the cycle that the op at age a is newly marked.
+
+========================  ==========================================  ================================================
+gate                      registers                                   open while
+========================  ==========================================  ================================================
+``g_age[1].u_gate``       marks and masks of age 1, cancel lanes of   an op at any age from 1 to 9 is marked, a miss
+                          age 0                                       is registered or in the history, an op's poison
+                                                                      meets an outstanding slot, or an op is requeued
+``g_age[a].u_gate``,      marks and masks of age a, cancel lanes of   an op at age a - 1 or a is marked, or a miss is
+a = 2 to 5                age a - 1 and their valid bits              registered
+``u_left_gate``           marks and masks of ages 6 to 9              an op at any age from 5 to 9 is marked
+``u_history_gate``        valid bits, tags and live bits of the miss  a miss is registered or in the history
+                          history
+``u_ancestor_gate``       the ancestor sets                           an entering op reads a producer at ages 1 to 3,
+                                                                      or a set is held
+========================  ==========================================  ================================================
 
 Each enable holds because of three facts of the marker. A mask holds slots only of a marked op, since every slot
 that enters a mask enters with a mark. A cancel lane holds a tag only in the cycle after its op was marked, and a
@@ -994,6 +997,11 @@ four ICGx4 and eight BUFx16f              3.8
 two enable flops (SDFHx1)                 0.7
 eight ICGx1 in the marker                 2.1
 ========================================  ===========
+
+The layout with the marker's gates measured 198 µm² more than the layout before them, nearly all of it buffers of
+the setup repair after the tree, spread over the die (run record *C0 layout*, section Marker gates). Its cells
+outside the hold buffers take about 10,410 µm², so the bound now holds up to a hold-buffer share of about 2.3%,
+against the 1.83% measured, and 46 µm² remain (review finding MG-2).
 
 The repair buffers are about a fifth of the cells, and they decide the area. A placement repair of the grade's base
 buffers the nets of wide fan-out for the 100 ps limit, and the setup repair after the tree buffers for timing from

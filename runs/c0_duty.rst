@@ -110,7 +110,7 @@ gate                   registers        count      edges passed      duty
 ``g_age[3].u_gate``    age 3            114        679 of 6,403      10.60%
 ``g_age[4].u_gate``    age 4            114        815 of 6,403      12.73%
 ``g_age[5].u_gate``    age 5            114        937 of 6,403      14.63%
-``u_left_gate``        left rows        216        1,376 of 6,403    21.49%
+``u_left_gate``        ages 6 to 9      216        1,376 of 6,403    21.49%
 ``u_history_gate``     miss history     129        1,370 of 6,403    21.40%
 ``u_ancestor_gate``    ancestor sets    216        3,426 of 6,403    53.51%
 =====================  ===============  =========  ================  ======
