@@ -394,3 +394,14 @@ functional mode; hold is at the fast corner unless stated.
      - 52,601 as sign-off counts them
      - 10,603.6 (cells)
      - `C0 layout <c0_layout.rst>`_
+   * - C0 alone from a fresh checkout: layout, views, whole sign-off by make signoff's rule, own checks
+     - 8c39911
+     - sign-off, SIGNOFF OPEN rpq_c0 (mutants control pending); DEF identical to the working build's
+     - +50.0 (sign-off, SS)
+     - 0
+     - +8.66 (sign-off, FF, 10 ps uncertainty)
+     - not recorded
+     - 0 (sign-off)
+     - 52,601 as sign-off counts them
+     - 10,603.6 (cells)
+     - `C0 layout <c0_layout.rst>`_

@@ -275,3 +275,22 @@ scan-input buffers of 3,185 before. The views were written and read back (``make
 the netlist, port by port, came within -4.43 ps at ss, -2.90 ps at tt and -2.14 ps at ff, the view the more
 pessimistic (``make view-arcs``'s rule for C0 alone).
 
+
+Rebuild from a fresh checkout
+-----------------------------
+
+C0 alone was then rebuilt in a fresh checkout of commit 8c39911, outside the project's folder, with an empty build
+folder: ``make GRADE=c0 THREADS=8 place final views views-check-bad`` (22 minutes), ``make signoff-whole-c0
+SIGNOFF_JOBS=8`` (37 minutes), which runs C0's whole sign-off by the rule of ``make signoff``, and C0's own checks
+as ``make signoff`` lists them (3 minutes). The routed DEF is identical byte for byte to that of the working build
+above. The GDS differs in its header's date. The run ended::
+
+    OPEN  mutants      1 of 2 items passed, 1994 s
+            fail control: 65 % (at least 70), 13 of 20 caught (4 others proved equivalent); ... [open: tool: ...]
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF OPEN rpq_c0 (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+With the pending row, the run went without the release bars and ended open, as the rule of ``make signoff`` asks of
+a level with pending rows, and the record check held every figure of the ``--record`` run. The same survivors were
+drawn. Every own check passed, and every failing twin failed, the reserve's among them on the run's own report.
+The lock check read not applicable, since no locked copy stands beside that checkout.

@@ -70,7 +70,9 @@ left-row gate open change no register, which the proof shows, while sign-off's o
 its limit of 20 s of CPU and counts them as survivors. The testbench is locked, so the item stands in
 [signoff/pending](signoff/pending) with a reason that begins with `tool:`, `make c0-gate-proof` stands in for it,
 and C0 is not signed off while it stands (run record *Mutants*, section C0's patched RTL). Every own check of C0
-passed on that layout. `make signoff` now runs two whole sign-off runs at a time, and no whole `make signoff` has
+passed on that layout. C0 alone, rebuilt from a fresh checkout of commit 8c39911 and signed off by the rule of `make
+signoff`, repeated the DEF byte for byte and the recorded figures, ended SIGNOFF OPEN on that row alone, and passed
+its own checks (run record *C0 layout*, section Rebuild from a fresh checkout). `make signoff` now runs two whole sign-off runs at a time, and no whole `make signoff` has
 run since release 1.3; the inputs of A0, B0, the grade and the revision are those of commit 42952cb. `make ci`
 passed in a fresh checkout of commit 0f91d9d with an empty `HOME` in 1,052 s at 8 threads.
 
