@@ -258,7 +258,7 @@ The whole run ended::
     SIGNOFF FAIL rpq_c0 (not signed off): 27 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Every other check passed. Two of the new survivors hold the marker's left-row gate open, which changes no register,
-and sign-off's proof of them stops undecided (run record *Mutants*, section C0's patched RTL). The item stands in
+and sign-off's proof does not replace them (run record *Mutants*, section C0's patched RTL). The item stands in
 ``signoff/pending`` as a fault of the command, and C0 is not signed off while it stands.
 
 Own checks on this layout: scan shift through 16 chains of 11,206 scan flops, the four-state reset simulation, the

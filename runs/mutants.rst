@@ -197,9 +197,10 @@ A run of ``--only coverage,mutants`` on the same sources before it gave the same
 - 105 and 108 hold the marker's left-row gate open in every cycle, 105 through one term of ``left_open`` and 108
   through the gate wrapper's enable. ``make c0-gate-proof`` proves by k-induction that, wherever ``left_open`` is
   low outside reset, every register behind the gate loads the value it already holds, so the edges that either
-  mutant adds change no register and no output. Sign-off's own proof of each stops undecided at its limit of 20 s of
-  CPU, since the marker's registers match only under the invariant that a mask is held only beside a mark, and they
-  count as survivors. No testbench can catch them, because they change no port in any cycle.
+  mutant adds change no register and no output. Sign-off's own proof, which runs each mutant under a limit of 20 s
+  of CPU (its command line), does not replace them, and its log gives no verdict. The marker's registers match only
+  under the invariant that a mask is held only beside a mark, which a search for equal registers does not find, so
+  they count as survivors. No testbench can catch them, because they change no port in any cycle.
 - 113 changes the reset of a read FIFO entry's wait bits. The earlier draw set it aside by sign-off's rule as 109,
   and the revision's run, on the grade's patched RTL, left it a survivor. An entry's wait bits are written when a
   row arrives in it and are read only while the entry holds a row, which it can hold only after such a write since

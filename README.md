@@ -66,8 +66,8 @@ marker registers), proved by k-induction against the marker with every gate open
 failing twin). C0's new layout takes 36.81 mW at the workload against 38.17 mW, with setup +50.0 ps, hold +8.66 ps at
 FF and 10,603.6 um2 of cells (run record *C0 layout*, section Marker gates). Its whole run with `--record` passed
 every check but one: the control mutants reached 13 of 20 against 14, because two mutants that hold the marker's
-left-row gate open change no register, which the proof shows, while sign-off's own proof of each stops undecided at
-its limit of 20 s of CPU and counts them as survivors. The testbench is locked, so the item stands in
+left-row gate open change no register, which the proof shows, while sign-off's own proof, which runs each mutant
+under a limit of 20 s of CPU, does not replace them, so they count as survivors. The testbench is locked, so the item stands in
 [signoff/pending](signoff/pending) with a reason that begins with `tool:`, `make c0-gate-proof` stands in for it,
 and C0 is not signed off while it stands (run record *Mutants*, section C0's patched RTL). Every own check of C0
 passed on that layout. C0 alone, rebuilt from a fresh checkout of commit 8c39911 and signed off by the rule of `make
@@ -185,8 +185,8 @@ Release 1.0 contains:
 - The bump sites sit on a 21.6 um checkerboard; the package must confirm that pitch.
 - C0 is not signed off. Sign-off's mutant check of its patched RTL catches 13 of 20 control mutants against 14
   (`rpq_c0:mutants:control` in signoff/pending, a fault of the command). Survivors 105 and 108 hold the marker's
-  left-row gate open and change no register, which `make c0-gate-proof` proves and sign-off's own proof does not
-  decide within its 20 s. The other survivors are 107 (a queue row's gate enable held at one), A0's 18, 102, 103 and
+  left-row gate open and change no register, which `make c0-gate-proof` proves and sign-off's own proof, at 20 s of
+  CPU a mutant, does not show. The other survivors are 107 (a queue row's gate enable held at one), A0's 18, 102, 103 and
   108, numbered 18, 104, 106 and 112 in this draw, and 113, the reset of `fifo_wait`, which the earlier draw set
   aside; their reasons in runs/mutants.rst were not proved by a tool. The testbench is locked, so no case was added.
 - C0 leaves about 0.4 mW of idle clocking ungated: the queue's eligible and head registers and the arbiter's recent
