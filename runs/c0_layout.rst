@@ -243,12 +243,18 @@ repair and the hold repair were about as before::
     stage 4_1_cts:           hold 1474 port 1651 slew 7078 capacitance 177 rebuffer 9533
     stage 5_1_grt:           hold 3083 port 1642 slew 7100 capacitance 177 rebuffer 9467
 
-The setup repair's worst endpoint moved from the marker's masks to ``u_arbiter.flight_requeue``, and its final slack
-from +53.9 to +35.7 ps on the placement's estimate. The gates add about 2 um² of their own. Counted by place on the
-routed DEFs, in bins of 40 x 44 um, the rebuffers rose by 12% to 207% in 14 of the 15 bins, not in the marker's west
-quarter alone, so the gates do not crowd one region. The paths that took the extra buffers were not traced, and the
-area was not recovered further, since it meets the bound. The hold at FF now keeps 3.66 ps over the reserve's 5 ps,
-where the earlier layout kept 0.30 ps.
+The setup repair after the tree started from a worst slack of -296.6 ps and a total of -106.7 ns on 2,521 endpoints,
+against -201.3 ps and -60.5 ns on 1,030 before, both worst at the enable of a queue row group's clock gate
+(``u_queue.g_bank[0].g_group[3].u_gate.u_icg`` and ``g_group[0]``). After its sizing pass it stood at -81.5 ps,
+where the earlier layout was already at +36.2 ps, and the buffering passes then took the extra buffers. The tree
+landed the ``clk`` registers at 252.0 ps on average against 243.2 ps, and ``axi_clk``'s 73 at 266.9 ps against 239.5
+ps for 72, one spare flop in the AXI region of this placement included. The repair's worst endpoint at the end moved
+from the marker's masks to ``u_arbiter.flight_requeue``, and its final slack from +53.9 to +35.7 ps on the
+placement's estimate. The gates add about 2 um² of their own. Counted by place on the routed DEFs, in bins of 40 x
+44 um, the rebuffers rose by 12% to 207% in 14 of the 15 bins, not in the marker's west quarter alone, so the gates
+do not crowd one region. Which of those paths took the extra buffers was not traced further, and the area was not
+recovered, since it meets the bound. The hold at FF now keeps 3.66 ps over the reserve's 5 ps, where the earlier
+layout kept 0.30 ps.
 
 The whole run ended::
 

@@ -193,7 +193,11 @@ Release 1.0 contains:
   rows and flight registers change in under 2% of cycles, but their change is decided by the same cycle's pick or
   merge, at the ends of the block's longest paths (*Replay queue plan*, section Gated marker registers).
 - C0's cell area rose by 198 um2 with the marker's gates, to 46 um2 under A0's 10,650 um2, because the setup repair
-  after the tree inserted about 3,600 more buffers; the paths that took them were not traced.
+  after the tree started from -296.6 ps on 2,521 endpoints (-201.3 ps on 1,030 before), worst at a queue row group's
+  clock-gate enable, and inserted about 3,600 more buffers; which paths took them was not traced further.
+- In C0's layout with the marker's gates the `axi_clk` registers are clocked 15.3 ps after the `clk` registers on
+  average at SS (3.6 ps before them in release 1.3's layout), with one spare flop in the AXI region. Sign-off's
+  timing and crossing checks pass, and doc/integration.rst gives the offsets that the parent may allow.
 - Mutant survivors 18 (all) and 102, 103 and 108 (control) have reasons in runs/mutants.rst, none proved by a tool.
   The revision's run, whose patched sources shift the draw, also leaves survivor 109 (control), the reset of
   `fifo_wait` in the arbiter stuck at 0, which RTL outside the change holds and no test yet reaches; its bars pass.
