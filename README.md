@@ -188,7 +188,7 @@ Release 1.0 contains:
   left-row gate open and change no register, which `make c0-gate-proof` proves and sign-off's own proof, at 20 s of
   CPU a mutant, does not show. The other survivors are 107 (a queue row's gate enable held at one), A0's 18, 102, 103 and
   108, numbered 18, 104, 106 and 112 in this draw, and 113, the reset of `fifo_wait`, which the earlier draw set
-  aside; their reasons in runs/mutants.rst were not proved by a tool. The testbench is locked, so no case was added.
+  aside; their reasons in run record *Mutants* were not proved by a tool. The testbench is locked, so no case was added.
 - C0 leaves about 0.4 mW of idle clocking ungated: the queue's eligible and head registers and the arbiter's recent
   rows and flight registers change in under 2% of cycles, but their change is decided by the same cycle's pick or
   merge, at the ends of the block's longest paths (*Replay queue plan*, section Gated marker registers).
@@ -197,7 +197,8 @@ Release 1.0 contains:
   clock-gate enable, and inserted about 3,600 more buffers; which paths took them was not traced further.
 - In C0's layout with the marker's gates the `axi_clk` registers are clocked 15.3 ps after the `clk` registers on
   average at SS (3.6 ps before them in release 1.3's layout), with one spare flop in the AXI region. Sign-off's
-  timing and crossing checks pass, and doc/integration.rst gives the offsets that the parent may allow.
+  timing and crossing checks pass, and *Replay queue integration*, section Clocks, gives the offsets that the
+  parent may allow.
 - Mutant survivors 18 (all) and 102, 103 and 108 (control) have reasons in runs/mutants.rst, none proved by a tool.
   The revision's run, whose patched sources shift the draw, also leaves survivor 109 (control), the reset of
   `fifo_wait` in the arbiter stuck at 0, which RTL outside the change holds and no test yet reaches; its bars pass.
