@@ -186,9 +186,10 @@ Release 1.0 contains:
 - C0 is not signed off. Sign-off's mutant check of its patched RTL catches 13 of 20 control mutants against 14
   (`rpq_c0:mutants:control` in signoff/pending, a fault of the command). Survivors 105 and 108 hold the marker's
   left-row gate open and change no register, which `make c0-gate-proof` proves and sign-off's own proof, at 20 s of
-  CPU a mutant, does not show. The other survivors are 107 (a queue row's gate enable held at one), A0's 18, 102, 103 and
-  108, numbered 18, 104, 106 and 112 in this draw, and 113, the reset of `fifo_wait`, which the earlier draw set
-  aside; their reasons in run record *Mutants* were not proved by a tool. The testbench is locked, so no case was added.
+  CPU a mutant, does not show. The other survivors are 107 (a queue row's gate enable held at one), A0's 18, 102,
+  103 and 108, numbered 18, 104, 106 and 112 in this draw, and 113, the reset of `fifo_wait`, which the earlier draw
+  set aside; their reasons in run record *Mutants* were not proved by a tool. The testbench is locked, so no case
+  was added.
 - C0 leaves about 0.4 mW of idle clocking ungated: the queue's eligible and head registers and the arbiter's recent
   rows and flight registers change in under 2% of cycles, but their change is decided by the same cycle's pick or
   merge, at the ends of the block's longest paths (*Replay queue plan*, section Gated marker registers).
