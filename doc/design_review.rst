@@ -239,10 +239,10 @@ and are kept in the same table.
      - The size limit of 96,000 cells sets a bar of 144,000 synthesized cells, so a grade netlist grown by
        synthesis would pass unnoticed.
      - minor
-     - The limit is not changed, so that both grades are judged alike. The grade's netlist is held to A0's cell
-       area (SG-2), which is the tighter bound.
-     - the grade's cell breakdown beside A0's (``make cell-breakdown``), run record *1.0 GHz grade*, section Own
-       checks
+     - Every level's limits now plan the specification's 48,000 cells, a bar of 72,000. The grade's netlist is
+       also held to A0's cell area (SG-2).
+     - sign-off's size check of every level, run record *Size limit at 48,000 cells*; the grade's cell
+       breakdown beside A0's (``make cell-breakdown``)
    * - SG-7
      - The grade's requirements keep A0 and B0 exactly as released, yet ask for their SPEF views to be written
        again (RV-2).

@@ -405,3 +405,14 @@ functional mode; hold is at the fast corner unless stated.
      - 52,601 as sign-off counts them
      - 10,603.6 (cells)
      - `C0 layout <c0_layout.rst>`_
+   * - sign-off's size check of all five levels against the 48,000-cell limits
+     - a388d22
+     - synthesis, size check passed at every level (bar 72,000)
+     - not timed
+     - not timed
+     - not timed
+     - not reached
+     - not reached
+     - 52,906 (A0, B0, grade), 52,768 (revision), 52,601 (C0) as sign-off counts them
+     - not counted
+     - `Size limit at 48,000 cells <size_limit.rst>`_

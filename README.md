@@ -178,10 +178,6 @@ Release 1.0 contains:
   power plus the 1.2 mW of the limits (`power.macro_mw`), where the specification counts 1.2 mW. Power and drop are
   therefore judged higher than specified, and are estimates, since the register files have a typical-only Liberty
   view.
-- The size limit in the locked limits plans 96,000 cells (bar 144,000), twice the specification's 48,000. The
-  design's 52,906 cells (sign-off's count, buffers and ties aside) are checked against it as locked. The grade's
-  locked limits, which the revision includes, carry the same size limit and register-file power; neither fails, so
-  neither can stand as a pending row.
 - The bump sites sit on a 21.6 um checkerboard; the package must confirm that pitch.
 - C0 is not signed off. Sign-off's mutant check of its patched RTL catches 13 of 20 control mutants against 14
   (`rpq_c0:mutants:control` in signoff/pending, a fault of the command). Survivors 105 and 108 hold the marker's
