@@ -1,6 +1,6 @@
 --- a/rtl/rpq.sv
 +++ b/rtl/rpq.sv
-@@ -127,6 +127,7 @@
+@@ -130,6 +130,7 @@
    logic                                    fill_valid_q;
    logic [MISS_SLOT_BITS-1:0]               fill_slot_q;
    logic [MISS_SLOTS-1:0]                   outstanding;
@@ -8,7 +8,7 @@
    logic                                    replayed_miss_valid;
    logic [MISS_SLOTS-1:0]                   replayed_miss_slots;
  
-@@ -240,6 +241,7 @@
+@@ -249,6 +250,7 @@
      .fill_valid_q        (fill_valid_q),
      .fill_slot_q         (fill_slot_q),
      .outstanding         (outstanding),
@@ -16,7 +16,7 @@
      .replayed_miss_valid (replayed_miss_valid),
      .replayed_miss_slots (replayed_miss_slots)
    );
-@@ -406,6 +408,7 @@
+@@ -417,6 +419,7 @@
      .replay_count  (replay_count),
      .stall_count   (stall_count),
      .free_rows     (free_rows),
@@ -34,7 +34,7 @@
    output logic [LIMIT_BITS-1:0]      limit
  );
  
-@@ -177,6 +178,9 @@
+@@ -178,6 +179,9 @@
        STATUS_WORD: begin
          read_data[0] = core_reset;
          read_data[8 +: FREE_BITS] = free_rows;
@@ -46,7 +46,7 @@
          read_response = DECERR;
 --- a/rtl/rpq_marker.sv
 +++ b/rtl/rpq_marker.sv
-@@ -44,6 +44,7 @@
+@@ -47,6 +47,7 @@
    output logic                                    fill_valid_q,
    output logic [MISS_SLOT_BITS-1:0]               fill_slot_q,
    output logic [MISS_SLOTS-1:0]                   outstanding,
@@ -54,7 +54,7 @@
    output logic                                    replayed_miss_valid,
    output logic [MISS_SLOTS-1:0]                   replayed_miss_slots
  );
-@@ -123,6 +124,8 @@
+@@ -126,6 +127,8 @@
      end
    end
  

@@ -104,9 +104,11 @@ module rpq
   logic [SHADOW_OPS*TAG_BITS-1:0]          stage_source_a;
   logic [SHADOW_OPS*TAG_BITS-1:0]          stage_source_b;
   logic [SHADOW_OPS*TAG_BITS-1:0]          stage_destination;
+  logic [SHADOW_OPS-1:0]                   stage_odd;
   logic [LEFT_TAG_ROWS*SLOTS-1:0]          left_valid;
   logic [LEFT_ROWS-1:0]                    left_replay;
   logic [LEFT_TAG_ROWS*SLOTS*TAG_BITS-1:0] left_destination;
+  logic [LEFT_TAG_ROWS*SLOTS-1:0]          left_odd;
 
   // shadow exit
   logic                                    exit_valid;
@@ -121,7 +123,8 @@ module rpq
   logic [MISS_SLOTS-1:0]                   exit_mask;
   logic [MISS_SLOTS-1:0]                   exit_even_mask;
   logic [MISS_SLOTS-1:0]                   exit_odd_mask;
-  logic [LINK_DISTANCE-1:0]                exit_links;
+  logic [LINK_DISTANCE-1:0]                exit_even_links;
+  logic [LINK_DISTANCE-1:0]                exit_odd_links;
 
   // marker events
   logic                                    fill_valid_q;
@@ -173,6 +176,7 @@ module rpq
   logic [COUNTER_BITS-1:0]                 replay_count;
   logic [COUNTER_BITS-1:0]                 stall_count;
   logic [LIMIT_BITS-1:0]                   limit;
+  logic                                    reset_held;
 
   rpq_capture #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
@@ -197,9 +201,11 @@ module rpq
     .stage_source_a    (stage_source_a),
     .stage_source_b    (stage_source_b),
     .stage_destination (stage_destination),
+    .stage_odd         (stage_odd),
     .left_valid        (left_valid),
     .left_replay       (left_replay),
     .left_destination  (left_destination),
+    .left_odd          (left_odd),
     .exit_valid        (exit_valid),
     .exit_replay       (exit_replay),
     .exit_even_valid   (exit_even_valid),
@@ -226,9 +232,11 @@ module rpq
     .stage_source_a      (stage_source_a),
     .stage_source_b      (stage_source_b),
     .stage_destination   (stage_destination),
+    .stage_odd           (stage_odd),
     .left_valid          (left_valid),
     .left_replay         (left_replay),
     .left_destination    (left_destination),
+    .left_odd            (left_odd),
     .exit_source         (exit_source),
     .sched_cancel_valid  (sched_cancel_valid),
     .sched_cancel_tag    (sched_cancel_tag),
@@ -236,7 +244,8 @@ module rpq
     .exit_mask           (exit_mask),
     .exit_even_mask      (exit_even_mask),
     .exit_odd_mask       (exit_odd_mask),
-    .exit_links          (exit_links),
+    .exit_even_links     (exit_even_links),
+    .exit_odd_links      (exit_odd_links),
     .fill_valid_q        (fill_valid_q),
     .fill_slot_q         (fill_slot_q),
     .outstanding         (outstanding),
@@ -262,7 +271,8 @@ module rpq
     .exit_mask           (exit_mask),
     .exit_even_mask      (exit_even_mask),
     .exit_odd_mask       (exit_odd_mask),
-    .exit_links          (exit_links),
+    .exit_even_links     (exit_even_links),
+    .exit_odd_links      (exit_odd_links),
     .fill_valid          (fill_valid_q),
     .fill_slot           (fill_slot_q),
     .replayed_miss_valid (replayed_miss_valid),
@@ -376,7 +386,8 @@ module rpq
     .enter_poison        (enter_poison),
     .enter_requeue       (enter_requeue),
     .replay_count        (replay_count),
-    .stall_count         (stall_count)
+    .stall_count         (stall_count),
+    .reset_held          (reset_held)
   );
 
   rpq_axi #(
@@ -402,7 +413,7 @@ module rpq
     .s_axi_rready  (s_axi_rready),
     .s_axi_rdata   (s_axi_rdata),
     .s_axi_rresp   (s_axi_rresp),
-    .core_reset    (reset),
+    .core_reset    (reset_held),
     .replay_count  (replay_count),
     .stall_count   (stall_count),
     .free_rows     (free_rows),

@@ -70,7 +70,8 @@ module rpq_arbiter
 
   // counters
   output logic [COUNTER_BITS-1:0]       replay_count,
-  output logic [COUNTER_BITS-1:0]       stall_count
+  output logic [COUNTER_BITS-1:0]       stall_count,
+  output logic                          reset_held
 );
 
   // holds are thermometer codes, so that the largest of several is their or
@@ -532,6 +533,13 @@ module rpq_arbiter
       replay_count <= replay_count + COUNTER_BITS'(replayed_ops);
       stall_count <= stall_count + COUNTER_BITS'(sched_stall);
     end
+  end
+
+  // The axi read path takes the core reset from this flop, never from the synchronizer,
+  // whose output rises asynchronously. It is high in the cycles in which the registers
+  // hold their reset values.
+  always_ff @(posedge clk) begin
+    reset_held <= reset;
   end
 
   // a replay cycle finds the input register empty

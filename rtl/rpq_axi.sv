@@ -27,7 +27,7 @@ module rpq_axi
   output logic [AXI_DATA_BITS-1:0]   s_axi_rdata,
   output logic [1:0]                 s_axi_rresp,
 
-  // core domain, read on the aligned edges of axi_clk
+  // core domain, read on the aligned edges of axi_clk, all from flops
   input  logic                       core_reset,
   input  logic [COUNTER_BITS-1:0]    replay_count,
   input  logic [COUNTER_BITS-1:0]    stall_count,
@@ -140,8 +140,9 @@ module rpq_axi
     end
   end
 
-  // the core sees the reset value from the first cycle of an axi reset
-  assign limit = axi_reset ? LIMIT_RESET : limit_register;
+  // The core reads the register alone, so an axi reset reaches it only through these
+  // flops, which take 0xFF at the first axi_clk edge of the reset.
+  assign limit = limit_register;
 
   // read channel
   logic                     read_accept;

@@ -31,9 +31,11 @@ module rpq_capture
   output logic [SHADOW_OPS*TAG_BITS-1:0]          stage_source_a,
   output logic [SHADOW_OPS*TAG_BITS-1:0]          stage_source_b,
   output logic [SHADOW_OPS*TAG_BITS-1:0]          stage_destination,
+  output logic [SHADOW_OPS-1:0]                   stage_odd,
   output logic [LEFT_TAG_ROWS*SLOTS-1:0]          left_valid,
   output logic [LEFT_ROWS-1:0]                    left_replay,
   output logic [LEFT_TAG_ROWS*SLOTS*TAG_BITS-1:0] left_destination,
+  output logic [LEFT_TAG_ROWS*SLOTS-1:0]          left_odd,
 
   // row leaving the shadow
   output logic                                    exit_valid,
@@ -58,6 +60,14 @@ module rpq_capture
     logic [ROW_BITS-1:0] odd_row;
     logic [SLOTS*2-1:0]  source;
   } origin_t;
+
+  function automatic logic [SLOTS-1:0] odd_slots(logic [SLOTS*2-1:0] source);
+    logic [SLOTS-1:0] odd;
+    for (int s = 0; s < SLOTS; s++) begin
+      odd[s] = source[s*2 +: 2] == 2'd2;
+    end
+    return odd;
+  endfunction
 
   function automatic logic [TAG_ROW_WIDTH-1:0] tag_field(logic [ROW_WIDTH-1:0] row, int lsb);
     logic [TAG_ROW_WIDTH-1:0] tags;
@@ -156,6 +166,7 @@ module rpq_capture
     assign stage_source_a[k*TAG_ROW_WIDTH +: TAG_ROW_WIDTH] = tag_field(shadow_op[k], SRC_A_LSB);
     assign stage_source_b[k*TAG_ROW_WIDTH +: TAG_ROW_WIDTH] = tag_field(shadow_op[k], SRC_B_LSB);
     assign stage_destination[k*TAG_ROW_WIDTH +: TAG_ROW_WIDTH] = tag_field(shadow_op[k], DST_LSB);
+    assign stage_odd[k*SLOTS +: SLOTS] = odd_slots(shadow_origin[k].source);
   end
 
   // left rows
@@ -163,6 +174,7 @@ module rpq_capture
   logic [ROW_WIDTH-1:0]     left_op_q;
   origin_t                  left_origin_q;
   logic [TAG_ROW_WIDTH-1:0] left_destination_q [1:LEFT_TAG_ROWS-1];
+  logic [SLOTS-1:0]         left_odd_q [1:LEFT_TAG_ROWS-1];
   logic [LEFT_ROWS-1:1]     left_replay_q;
   logic                     left_busy;
   logic                     left_clk;
@@ -191,6 +203,7 @@ module rpq_capture
       left_origin_q <= '0;
       for (int i = 1; i < LEFT_TAG_ROWS; i++) begin
         left_destination_q[i] <= '0;
+        left_odd_q[i] <= '0;
       end
       left_replay_q <= '0;
     end else begin
@@ -201,8 +214,10 @@ module rpq_capture
       left_op_q <= shadow_op[STAGES-1];
       left_origin_q <= shadow_origin[STAGES-1];
       left_destination_q[1] <= tag_field(left_op_q, DST_LSB);
+      left_odd_q[1] <= odd_slots(left_origin_q.source);
       for (int i = 2; i < LEFT_TAG_ROWS; i++) begin
         left_destination_q[i] <= left_destination_q[i-1];
+        left_odd_q[i] <= left_odd_q[i-1];
       end
       left_replay_q[1] <= left_origin_q.replay;
       for (int i = 2; i < LEFT_ROWS; i++) begin
@@ -213,8 +228,10 @@ module rpq_capture
 
   always_comb begin
     left_destination[0 +: TAG_ROW_WIDTH] = tag_field(left_op_q, DST_LSB);
+    left_odd[0 +: SLOTS] = odd_slots(left_origin_q.source);
     for (int i = 1; i < LEFT_TAG_ROWS; i++) begin
       left_destination[i*TAG_ROW_WIDTH +: TAG_ROW_WIDTH] = left_destination_q[i];
+      left_odd[i*SLOTS +: SLOTS] = left_odd_q[i];
     end
     for (int i = 0; i < LEFT_TAG_ROWS; i++) begin
       left_valid[i*SLOTS +: SLOTS] = left_valid_q[i];

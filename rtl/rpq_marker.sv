@@ -24,9 +24,11 @@ module rpq_marker
   input  logic [SHADOW_OPS*TAG_BITS-1:0]          stage_source_a,
   input  logic [SHADOW_OPS*TAG_BITS-1:0]          stage_source_b,
   input  logic [SHADOW_OPS*TAG_BITS-1:0]          stage_destination,
+  input  logic [SHADOW_OPS-1:0]                   stage_odd,
   input  logic [LEFT_TAG_ROWS*SLOTS-1:0]          left_valid,
   input  logic [LEFT_ROWS-1:0]                    left_replay,
   input  logic [LEFT_TAG_ROWS*SLOTS*TAG_BITS-1:0] left_destination,
+  input  logic [LEFT_TAG_ROWS*SLOTS-1:0]          left_odd,
   input  logic [SLOTS*2-1:0]                      exit_source,
 
   // scheduler
@@ -38,7 +40,8 @@ module rpq_marker
   output logic [MISS_SLOTS-1:0]                   exit_mask,
   output logic [MISS_SLOTS-1:0]                   exit_even_mask,
   output logic [MISS_SLOTS-1:0]                   exit_odd_mask,
-  output logic [LINK_DISTANCE-1:0]                exit_links,
+  output logic [LINK_DISTANCE-1:0]                exit_even_links,
+  output logic [LINK_DISTANCE-1:0]                exit_odd_links,
 
   // events
   output logic                                    fill_valid_q,
@@ -170,6 +173,7 @@ module rpq_marker
 
   // tags by age
   logic [SLOTS-1:0]         valid [AGES];
+  logic [SLOTS-1:0]         odd [AGES];
   logic [TAG_BITS-1:0]      destination [AGES][SLOTS];
   logic [TAG_BITS-1:0]      source_a [STAGES][SLOTS];
   logic [TAG_BITS-1:0]      source_b [STAGES][SLOTS];
@@ -178,6 +182,7 @@ module rpq_marker
   always_comb begin
     for (int a = 0; a < STAGES; a++) begin
       valid[a] = stage_valid[a*SLOTS +: SLOTS];
+      odd[a] = stage_odd[a*SLOTS +: SLOTS];
       for (int t = 0; t < SLOTS; t++) begin
         destination[a][t] = stage_destination[(a*SLOTS+t)*TAG_BITS +: TAG_BITS];
         source_a[a][t] = stage_source_a[(a*SLOTS+t)*TAG_BITS +: TAG_BITS];
@@ -186,6 +191,7 @@ module rpq_marker
     end
     for (int i = 0; i < LEFT_TAG_ROWS; i++) begin
       valid[STAGES+i] = left_valid[i*SLOTS +: SLOTS];
+      odd[STAGES+i] = left_odd[i*SLOTS +: SLOTS];
       for (int t = 0; t < SLOTS; t++) begin
         destination[STAGES+i][t] = left_destination[(i*SLOTS+t)*TAG_BITS +: TAG_BITS];
       end
@@ -193,14 +199,17 @@ module rpq_marker
     replay_row = {left_replay, stage_replay};
   end
 
-  // marks, masks and producer distances held per age
+  // marks, masks and producer distances held per age, the distances split by the bank row of
+  // the producer, where new issue counts with the even bank
   logic [SLOTS-1:0]          mark_q [1:LINK_DISTANCE];
   logic [MISS_SLOTS-1:0]     mask_q [1:LINK_DISTANCE][SLOTS];
-  logic [LINK_DISTANCE-1:0]  distance_q [1:STAGES-1][SLOTS];
+  logic [LINK_DISTANCE-1:0]  even_distance_q [1:STAGES-1][SLOTS];
+  logic [LINK_DISTANCE-1:0]  odd_distance_q [1:STAGES-1][SLOTS];
   logic [ANCESTOR_FLOPS-1:0] ancestor_q;
   logic [MISS_SLOTS-1:0]     poison_q [SLOTS];
   logic [SLOTS-1:0]          requeue_q;
-  logic [LINK_DISTANCE-1:0]  links_q;
+  logic [LINK_DISTANCE-1:0]  even_links_q;
+  logic [LINK_DISTANCE-1:0]  odd_links_q;
 
   // The entry rules are applied while the op sits in stage 1, a cycle after the merge,
   // so that no compare waits on the merge output. Ages 1 to 9 then hold the rows the op
@@ -227,7 +236,8 @@ module rpq_marker
 
   // ancestor sets by distance, bit t of [age][slot][distance] is producer slot t
   logic [SLOTS-1:0]         ancestor [STAGES][SLOTS][1:STAGES-1];
-  logic [LINK_DISTANCE-1:0] fresh_distance [SLOTS];
+  logic [LINK_DISTANCE-1:0] fresh_even_distance [SLOTS];
+  logic [LINK_DISTANCE-1:0] fresh_odd_distance [SLOTS];
 
   always_comb begin
     for (int a = 1; a < STAGES; a++) begin
@@ -254,7 +264,8 @@ module rpq_marker
         end
       end
       for (int d = 1; d <= LINK_DISTANCE; d++) begin
-        fresh_distance[s][d-1] = |reads[s][d];
+        fresh_even_distance[s][d-1] = |(reads[s][d] & ~odd[d]);
+        fresh_odd_distance[s][d-1] = |(reads[s][d] & odd[d]);
       end
     end
   end
@@ -354,14 +365,17 @@ module rpq_marker
     end
   end
 
-  // links of the marked ops as the row leaves stage 5
-  logic [LINK_DISTANCE-1:0] links_next;
+  // links of the marked ops as the row leaves stage 5, by the bank row of the op read
+  logic [LINK_DISTANCE-1:0] even_links_next;
+  logic [LINK_DISTANCE-1:0] odd_links_next;
 
   always_comb begin
-    links_next = '0;
+    even_links_next = '0;
+    odd_links_next = '0;
     for (int t = 0; t < SLOTS; t++) begin
       if (mark_next[STAGES-1][t]) begin
-        links_next = links_next | distance_q[STAGES-1][t];
+        even_links_next = even_links_next | even_distance_q[STAGES-1][t];
+        odd_links_next = odd_links_next | odd_distance_q[STAGES-1][t];
       end
     end
   end
@@ -376,7 +390,8 @@ module rpq_marker
       end
       for (int a = 1; a < STAGES; a++) begin
         for (int t = 0; t < SLOTS; t++) begin
-          distance_q[a][t] <= '0;
+          even_distance_q[a][t] <= '0;
+          odd_distance_q[a][t] <= '0;
         end
       end
       ancestor_q <= '0;
@@ -384,7 +399,8 @@ module rpq_marker
         poison_q[s] <= '0;
       end
       requeue_q <= '0;
-      links_q <= '0;
+      even_links_q <= '0;
+      odd_links_q <= '0;
     end else begin
       for (int a = 1; a <= LINK_DISTANCE; a++) begin
         mark_q[a] <= mark_next[a-1];
@@ -393,9 +409,11 @@ module rpq_marker
         end
       end
       for (int t = 0; t < SLOTS; t++) begin
-        distance_q[1][t] <= fresh_distance[t];
+        even_distance_q[1][t] <= fresh_even_distance[t];
+        odd_distance_q[1][t] <= fresh_odd_distance[t];
         for (int a = 2; a < STAGES; a++) begin
-          distance_q[a][t] <= distance_q[a-1][t];
+          even_distance_q[a][t] <= even_distance_q[a-1][t];
+          odd_distance_q[a][t] <= odd_distance_q[a-1][t];
         end
       end
       for (int a = 1; a < STAGES - 1; a++) begin
@@ -409,7 +427,8 @@ module rpq_marker
         poison_q[s] <= enter_poison[s*MISS_SLOTS +: MISS_SLOTS];
       end
       requeue_q <= enter_requeue;
-      links_q <= links_next;
+      even_links_q <= even_links_next;
+      odd_links_q <= odd_links_next;
     end
   end
 
@@ -499,6 +518,7 @@ module rpq_marker
   end
 
   assign exit_marks = mark_q[STAGES];
-  assign exit_links = links_q;
+  assign exit_even_links = even_links_q;
+  assign exit_odd_links = odd_links_q;
 
 endmodule

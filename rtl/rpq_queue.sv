@@ -25,7 +25,8 @@ module rpq_queue
   input  logic [MISS_SLOTS-1:0]          exit_mask,
   input  logic [MISS_SLOTS-1:0]          exit_even_mask,
   input  logic [MISS_SLOTS-1:0]          exit_odd_mask,
-  input  logic [LINK_DISTANCE-1:0]       exit_links,
+  input  logic [LINK_DISTANCE-1:0]       exit_even_links,
+  input  logic [LINK_DISTANCE-1:0]       exit_odd_links,
 
   // registered fill and misses of replayed loads
   input  logic                           fill_valid,
@@ -123,7 +124,9 @@ module rpq_queue
 
   logic [DISTANCE_BITS-1:0]    cycle;
   logic [LINK_DISTANCE-1:0]    new_history;
-  logic [LINK_DISTANCE-1:0]    rewrite_history;
+  logic [LINK_DISTANCE-1:0]    even_rewrite_history;
+  logic [LINK_DISTANCE-1:0]    odd_rewrite_history;
+  logic [LINK_DISTANCE-1:0]    exit_links;
 
   logic                        new_row;
   logic [LINK_DISTANCE-1:0]    new_links;
@@ -184,6 +187,10 @@ module rpq_queue
     end
   end
 
+  // a link is far only where the group of its own bank row was rewritten, not the other
+  // group that shared the replay cycle
+  assign exit_links = exit_even_links | exit_odd_links;
+
   always_comb begin
     new_links = '0;
     new_far = 1'b0;
@@ -193,7 +200,10 @@ module rpq_queue
           new_links[offset-1] = 1'b1;
         end
       end
-      if (exit_links[distance] && rewrite_history[distance]) begin
+      if (exit_even_links[distance] && even_rewrite_history[distance]) begin
+        new_far = 1'b1;
+      end
+      if (exit_odd_links[distance] && odd_rewrite_history[distance]) begin
         new_far = 1'b1;
       end
     end
@@ -342,7 +352,8 @@ module rpq_queue
       tail <= '0;
       cycle <= '0;
       new_history <= '0;
-      rewrite_history <= '0;
+      even_rewrite_history <= '0;
+      odd_rewrite_history <= '0;
       for (int distance = 0; distance < LINK_DISTANCE; distance++) begin
         link_offset[distance] <= '0;
       end
@@ -353,7 +364,8 @@ module rpq_queue
       tail <= tail_next;
       cycle <= cycle + 1'b1;
       new_history <= {new_history[LINK_DISTANCE-2:0], new_row};
-      rewrite_history <= {rewrite_history[LINK_DISTANCE-2:0], even_keep | odd_keep};
+      even_rewrite_history <= {even_rewrite_history[LINK_DISTANCE-2:0], even_keep};
+      odd_rewrite_history <= {odd_rewrite_history[LINK_DISTANCE-2:0], odd_keep};
       for (int distance = 0; distance < LINK_DISTANCE; distance++) begin
         link_offset[distance] <= link_offset_next[distance];
       end
