@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -22,7 +22,11 @@
+@@ -22,7 +22,10 @@
  A replay is judged against the cancels, fills and replays seen before it. The model counts the queue rows in use
  as *Replay queue interface*, section Queue space, defines them, from the oldest row held to the newest, and so
  knows the free rows of every cycle. ``QUEUE_DEPTH`` is taken from ``STATUS``, which every run reads after the
@@ -8,13 +8,12 @@
 +reset. The model also follows the miss slots that ``STATUS`` reports as outstanding in ``rpq_1ghz_m1``, as
 +*Replay queue interface*, section Registers, defines them. A miss or a fill at the ports shows from the
 +second cycle after it, a fill and a new miss on one slot in one cycle leave the slot outstanding, and a core
-+reset ends every slot. Bit 0 of ``STATUS`` is expected at 1 from the cycle in which ``rst_n`` falls to the
-+cycle after the one in which it rises, and bits 23:16 at 0 in those cycles.
++reset ends every slot. Bits 23:16 of ``STATUS`` are expected at 0 in the cycles in which bit 0 reads 1.
  
  Rows are taken in a ring, so the number of rows taken since the reset, modulo ``QUEUE_DEPTH``, gives a ring row
  for each new row. Two directed cases walk over every ring row, which covers every queue row whichever row the
-@@ -106,6 +110,8 @@
-                     for longer than ``LIMIT`` while the queue has room
+@@ -134,6 +137,8 @@
+                     A+2 or after A+3
  slot reuse          a fill and a new miss on one slot in one cycle release the wrong consumers
  stray fill          a fill of a slot that is not outstanding releases a replay or raises ``sched_stall``
 +outstanding slots   ``STATUS`` bits 23:16 differ from the slots that the model holds outstanding in the cycle
@@ -22,7 +21,7 @@
  core reset          outputs are not at their reset values from the first edge of a core reset, ``sched_stall``
                      does not fall at the edge that leaves it, or no slot can be presented in the cycle after
  axi reset           AXI ready or valid outputs are high during an AXI reset, or the first access after it is
-@@ -186,15 +192,21 @@
+@@ -218,7 +223,10 @@
                               cancel; a row rewritten in place after a replayed load's second miss, with the
                               fill of that miss a cycle before, in or after the cycle of the rewrite; a fill
                               and a new miss on one slot in one cycle, and a fill of a slot that is not
@@ -34,45 +33,47 @@
  ``+test=resets``             a core reset in mid-traffic with every register accessed during it, new           DR-8
                               issue and a counter read in the first cycle after it; an AXI reset during a
                               drain with a write in progress, and a read in the first cycle after it; a core
--                             reset with rows in the read buffers, and a full drain after it
-+                             reset with rows in the read buffers, and a full drain after it; ``STATUS``
-+                             with three slots outstanding before a core reset, at its first edge, during
-+                             it, and at the edge that leaves it or in the first cycle after it
+@@ -226,12 +234,16 @@
+                              resets with replays counted and a row held before each, where each counter and
+                              ``STATUS`` is read at the first ``axi_clk`` edge of the reset, on its first or
+                              second ``clk`` edge, and at the edge that leaves it or the ``axi_clk`` edge
+-                             after that
++                             after that; ``STATUS`` with three slots outstanding before a core reset, at
++                             its first edge, during it, and at the edge that leaves it or in the first
++                             cycle after it
  ``+test=axi``                reset values, ``LIMIT`` byte lanes and ignored bits, read-only and unmapped        .
                               addresses, address and data in either order, slow response takers, a read
                               and a write of ``LIMIT`` in one cycle, and drains with ``LIMIT`` at 1, 0, 3
--                             and 255 while new issue waits
-+                             and 255 while new issue waits; two slots outstanding into an AXI reset, one of
-+                             them filled and another missed during it, and ``STATUS`` read first after it
+                              and 255 while new issue waits; an AXI reset just after an ``axi_clk`` edge in
+-                             a drain with ``LIMIT`` at 1, once in each phase of its alternation
++                             a drain with ``LIMIT`` at 1, once in each phase of its alternation; two slots
++                             outstanding into an AXI reset, one of them filled and another missed during
++                             it, and ``STATUS`` read first after it
  ``+test=random +seed=1``     3,000 cycles of random traffic with shared and reused slots, fills from one      all
                               cycle after their miss, replayed loads that miss again, loads without a
                               destination and changes of ``LIMIT``
 --- a/tb/rpq_ref_model.sv
 +++ b/tb/rpq_ref_model.sv
-@@ -117,6 +117,12 @@
-   int free_cycle[RING];
-   int free_hist[RING];
+@@ -122,6 +122,10 @@
+   int reset_first = NONE;
+   int reset_last = NONE;
  
-+  // miss slots by the cycle of the inputs that set them, and the cycles of the last core reset in STATUS
++  // miss slots by the cycle of the inputs that set them
 +  int slots_cycle[RING];
 +  logic [7:0] slots_hist[RING];
-+  int reset_first = NONE;
-+  int reset_last = NONE;
 +
    // results
    int trace_op = 0;
    int trace_tag = 0;
-@@ -147,6 +153,9 @@
-     marks_poisoned = 0;
-     marks_requeued = 0;
-     escapes_checked = 0;
-+    for (int i = 0; i < RING; i++) begin
+@@ -158,6 +162,7 @@
+     far_by_group = 0;
+     for (int i = 0; i < RING; i++) begin
+       free_cycle[i] = NONE;
 +      slots_cycle[i] = NONE;
-+    end
+     end
      reset();
    endfunction
- 
-@@ -325,6 +334,7 @@
+@@ -337,6 +342,7 @@
          end
        end
      end
@@ -80,8 +81,8 @@
  
      check_space_stall(n, stall);
      check_exe(n, exe_valid, exe_replay, exe_op);
-@@ -333,6 +343,44 @@
-     rows(n);
+@@ -359,6 +365,30 @@
+     return cycle >= 0 && hist_cycle[cycle % RING] == cycle ? hist_stall[cycle % RING] : 1'bx;
    endfunction
  
 +  function void record_slots(int n);
@@ -96,24 +97,10 @@
 +    record_slots(n);
 +  endfunction
 +
-+  // STATUS bit 0 follows rst_n down at once and up two edges late, through the synchronizer
-+  function void reset_fell(int cycle);
-+    reset_first = cycle;
-+    reset_last = NONE;
-+  endfunction
-+
-+  function void reset_rose(int cycle);
-+    reset_last = cycle + 1;
-+  endfunction
-+
-+  function bit status_in_reset(int cycle);
-+    return reset_first != NONE && cycle >= reset_first && (reset_last == NONE || cycle <= reset_last);
-+  endfunction
-+
 +  // outstanding slots as STATUS bits 23:16 give them in a cycle, from the inputs two cycles before
 +  function int slots_in(int cycle);
 +    int c = cycle - 2;
-+    if (status_in_reset(cycle)) begin
++    if (core_in_reset(cycle)) begin
 +      return 0;
 +    end
 +    if (c < 0 || slots_cycle[c % RING] != c) begin
@@ -122,28 +109,12 @@
 +    return int'(slots_hist[c % RING]);
 +  endfunction
 +
-   // free rows in a cycle, as the unit counts them and STATUS reports them
-   function int free_in(int cycle);
-     int c = cycle - 1;
+   // rst_n moves between edges, so the cycle in which it falls ends at the first edge of the reset, and the one in
+   // which it rises is followed by two more cycles in reset
+   function void reset_fell(int cycle);
 --- a/tb/rpq_tb.sv
 +++ b/tb/rpq_tb.sv
-@@ -137,6 +137,15 @@
-     axi_edges <= axi_edges + 1;
-   end
- 
-+  // the bench moves rst_n only between edges, so clk_edges names the cycle
-+  always @(negedge rst_n) begin
-+    model.reset_fell(clk_edges);
-+  end
-+
-+  always @(posedge rst_n) begin
-+    model.reset_rose(clk_edges);
-+  end
-+
-   // random numbers of our own, so that every simulator draws the same sequence
-   int unsigned rng = 32'h2545_f491;
- 
-@@ -286,6 +295,11 @@
+@@ -296,6 +296,11 @@
    int first_issue_after_reset = NONE;
    int queue_depth = NONE;
    bit status_polling = 0;
@@ -155,7 +126,7 @@
    int first_replay_after = NONE;
    int first_replay_cycle = NONE;
    int replay_log_cycle[$];
-@@ -822,6 +836,7 @@
+@@ -836,6 +841,7 @@
        reset_scheduler();
        core_was_reset = 1;
      end
@@ -163,7 +134,7 @@
      iss_valid = garbage_in_reset ? noise[5:0] : '0;
      iss_op = garbage_in_reset ? records : '0;
      ld_valid = garbage_in_reset ? noise[8:6] : '0;
-@@ -1301,17 +1316,32 @@
+@@ -1315,15 +1321,16 @@
    endtask
  
    // free rows in STATUS, read with the queue empty the first time, give QUEUE_DEPTH, and later reads the count of
@@ -174,7 +145,7 @@
      logic [1:0] response;
      int free;
      int expected;
-+    int cycle;
+     int cycle;
 +    int slots;
      axi_read(12'h00c, 0, data, response);
 -    if (response !== OKAY || data[0] !== in_reset || data[7:1] !== '0 || data[31:16] !== '0) begin
@@ -182,11 +153,10 @@
        fail("axi read", $sformatf("%s: STATUS %h with %b, bit 0 should be %0d", what, data, response, in_reset));
        return;
      end
-+    cycle = axi_last_ar_clk - 1;
-+    if (model.status_in_reset(cycle) != in_reset) begin
-+      fail("case reached", $sformatf("%s: STATUS read for cycle %0d, which is %s a core reset", what, cycle,
-+                                     in_reset ? "outside" : "in"));
-+    end
+@@ -1332,6 +1339,14 @@
+       fail("case reached", $sformatf("%s: STATUS read for cycle %0d, which is %s a core reset", what, cycle,
+                                      in_reset ? "outside" : "in"));
+     end
 +    slots = model.slots_in(cycle);
 +    if (slots == NONE) begin
 +      fail("outstanding slots", $sformatf("%s: no slots recorded for cycle %0d", what, cycle));
@@ -198,7 +168,7 @@
      free = int'(data[15:8]);
      if (queue_depth == NONE) begin
        if (free < 96 || free > 128 || model.span != 0) begin
-@@ -1329,6 +1359,49 @@
+@@ -1349,6 +1364,32 @@
      end
    endtask
  
@@ -207,8 +177,8 @@
 +    int earlier = model.slots_in(cycle - 1);
 +    int slots = model.slots_in(cycle);
 +    int later = model.slots_in(cycle + 1);
-+    if (earlier == NONE || slots == NONE || later == NONE || model.status_in_reset(cycle - 1) ||
-+        model.status_in_reset(cycle + 1)) begin
++    if (earlier == NONE || slots == NONE || later == NONE || model.core_in_reset(cycle - 1) ||
++        model.core_in_reset(cycle + 1)) begin
 +      return;
 +    end
 +    if ((later & ~slots) != 0) begin
@@ -228,27 +198,10 @@
 +    end
 +  endfunction
 +
-+  // the first clk edge from the given one that is also a rising edge of axi_clk, the only edges that accept a read
-+  function automatic int axi_edge(int earliest);
-+    int rising = axi_clk === 1'b1 ? clk_edges : clk_edges + 1;
-+    return earliest + (earliest - rising) % 2;
-+  endfunction
-+
-+  // a read is accepted three clk edges after the step that starts it, when axi_clk is low after that step
-+  task automatic status_at(int accept, bit in_reset, string what);
-+    while (clk_edges < accept - 3) begin
-+      next_step();
-+    end
-+    expect_status(in_reset, what);
-+    if (axi_last_ar_clk != accept) begin
-+      fail("case reached", $sformatf("%s: read accepted at edge %0d, not %0d", what, axi_last_ar_clk, accept));
-+    end
-+  endtask
-+
-   // the core takes a written LIMIT within two clk edges, so a lower one is judged only after that
-   function automatic void limit_set(int value);
-     if (value < limit_value) begin
-@@ -2877,6 +2950,81 @@
+   // the first clk edge from the given one that is also a rising edge of axi_clk, the only edges that accept a read
+   function automatic int axi_edge(int earliest);
+     int rising = axi_clk === 1'b1 ? clk_edges : clk_edges + 1;
+@@ -3104,6 +3145,81 @@
        fill_now(6);
        drain(100);
      end
@@ -330,13 +283,13 @@
    endtask
  
    // each domain reset alone in mid-traffic, and an access in the first cycle after each
-@@ -2981,6 +3129,44 @@
+@@ -3279,6 +3395,44 @@
+       endcase
+       drain(100);
      end
-     drain(200);
-     check_counters("after a core reset in a drain");
 +
-+    // STATUS with slots 2, 5 and 6 outstanding, at the first edge of a core reset, during it, and at the edge that
-+    // leaves it (hold 10) or in the first cycle after it (hold 11)
++    // STATUS with slots 2, 5 and 6 outstanding, at the first edge of a core reset, which still shows them, during
++    // the reset, and at the edge that leaves it (hold 10) or in the first cycle after it (hold 11)
 +    for (int hold = 10; hold <= 11; hold++) begin
 +      int first;
 +      int accept;
@@ -360,24 +313,24 @@
 +          garbage_in_reset = 0;
 +        end
 +        begin
-+          status_at(first, 1, "STATUS at the first edge of a core reset");
++          status_at(first, 0, "STATUS at the first edge of a core reset");
 +          expect_status(1, "STATUS in core reset");
 +        end
 +      join
-+      if (model.slots_in(first - 2) != 8'b0110_0100) begin
-+        fail("case reached", $sformatf("slots %b outstanding as the core reset began", 8'(model.slots_in(first - 2))));
++      if (model.slots_in(first - 1) != 8'b0110_0100) begin
++        fail("case reached", $sformatf("slots %b outstanding as the core reset began", 8'(model.slots_in(first - 1))));
 +      end
 +      accept = hold == 10 ? reset_leave : reset_leave + 1;
-+      status_at(accept, 0, hold == 10 ? "STATUS at the edge that leaves a core reset" :
-+                                        "STATUS in the first cycle after a core reset");
++      status_at(accept, hold == 10, hold == 10 ? "STATUS at the edge that leaves a core reset" :
++                                                 "STATUS in the first cycle after a core reset");
 +      drain(100);
 +    end
    endtask
  
    // registers, responses, channel order and the starvation limit
-@@ -3071,6 +3257,44 @@
-       drain(200);
-       check_counters($sformatf("after a drain with LIMIT %0d", value));
+@@ -3420,6 +3574,44 @@
+         fail("case reached", "the AXI reset met the alternation of LIMIT 1 in one phase only");
+       end
      end
 +
 +    // slots 1 and 4 outstanding into an AXI reset, slot 4 filled and slot 6 missed during it, STATUS first after it
