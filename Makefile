@@ -527,7 +527,7 @@ ci: versions
 		> $(CI_LOGS)/benches.log 2>&1; echo $$? > $(CI_LOGS)/benches.rc; } & \
 	{ { $(MAKE) --no-print-directory ci-flow && $(MAKE) --no-print-directory equivalence \
 		&& $(MAKE) --no-print-directory early \
-		&& $(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-stage-bad \
+		&& $(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-stage-bad check-resets check-resets-bad \
 		&& $(MAKE) --no-print-directory GRADE=1ghz ci-flow early check-floorplan \
 		&& $(MAKE) --no-print-directory GRADE=c0 ci-flow early c0-check-floorplan; } \
 		> $(CI_LOGS)/layouts.log 2>&1; echo $$? > $(CI_LOGS)/layouts.rc; } & \
@@ -606,7 +606,7 @@ signoff:
 	$(MAKE) GRADE=1ghz check-scan check-xprop check-cells check-clocks check-bumps check-floorplan \
 		check-floorplan-routed spare-reach spare-reach-bad reserve reserve-bad || failed="$$failed 1ghz-checks"; \
 	$(MAKE) m1-checks m1-wires m1-wires-bad m1-paths m1-paths-bad || failed="$$failed m1-checks"; \
-	$(MAKE) GRADE=c0 check-scan check-xprop check-cells check-clocks check-bumps c0-check-floorplan \
+	$(MAKE) GRADE=c0 check-scan check-xprop check-cells check-clocks check-resets check-bumps c0-check-floorplan \
 		c0-check-floorplan-routed c0-check-gates-bad spare-reach spare-reach-bad reserve reserve-bad c0-duty c0-duty-bad c0-gate-proof c0-gate-proof-bad \
 		c0-twin-bench || failed="$$failed c0-checks"; \
 	$(MAKE) cell-breakdown cell-breakdown-bad boundary clock-insertion hold-endpoints view-arcs view-arcs-bad \

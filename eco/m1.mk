@@ -130,10 +130,11 @@ views-m1: $(M1_VIEWS)/done $(M1_VIEWS_WORK)/checked
 
 .PHONY: views-m1
 
-# the own checks of the grade, on the revision's layout and its patched RTL
+# the own checks of the grade, on the revision's layout, its patched RTL and its netlist
 m1-checks: $(M1_BUILD)/final.def $(M1_SRC)/patched
 	@$(MAKE) --no-print-directory GRADE=1ghz CHECK_DEF=$(M1_BUILD)/final.def CLOCK_SPEF=$(M1_RESULTS)/6_final.spef \
-		CHECKS_DIR=$(M1_BUILD)/checks RTL_FILES="$(M1_RTL_FILES)" check-scan check-xprop check-cells check-clocks
+		CHECKS_DIR=$(M1_BUILD)/checks RTL_FILES="$(M1_RTL_FILES)" RESET_NETLIST=$(M1_SYNTH_NETLIST) \
+		check-scan check-xprop check-cells check-clocks check-resets
 	python3 scripts/bumps.py $(M1_BUILD)/final.def signoff/rpq_common.toml --check
 	DEF=$(M1_BUILD)/final.def LEFS="$(LEFS)" $(ROUTER) scripts/check_floorplan.tcl
 

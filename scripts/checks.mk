@@ -25,10 +25,11 @@ CLOCK_SLEW_PS := 90
 # resets reach only their synchronizers, and the scan ports are timed in shift mode
 SKIP_PORTS := rst_n axi_rst_n scan_*
 
-.PHONY: checks check-scan check-xprop check-cells check-clocks check-scan-bad check-xprop-bad check-cells-bad \
-	check-clocks-bad
+.PHONY: checks check-scan check-xprop check-cells check-clocks check-resets check-scan-bad check-xprop-bad \
+	check-cells-bad check-clocks-bad check-resets-bad
 
-checks: check-scan check-xprop check-cells check-clocks check-scan-bad check-xprop-bad check-cells-bad check-clocks-bad
+checks: check-scan check-xprop check-cells check-clocks check-resets check-scan-bad check-xprop-bad check-cells-bad \
+	check-clocks-bad check-resets-bad
 
 # run-time copies of the kit's cell models, which exist for RVT only
 MODELS_DIR = $(CHECKS_DIR)/models
@@ -171,6 +172,36 @@ check-clocks-bad:
 	@if $(call check_clocks,$(CLOCKS_BAD_DIR)/skewed.def,$(CLOCKS_BAD_DIR)/clocks.log); then \
 		echo "FAIL: check_clocks.tcl passed the skewed copy"; exit 1; fi
 	@grep -m1 -E '^FAIL: .*port register' $(CLOCKS_BAD_DIR)/clocks.log | sed 's/^FAIL: /caught as expected: /'
+
+# Each reset reaches the other clock only through flops of its own clock. The level's synthesized netlist is read as
+# it stands and is not a prerequisite, so that the check never starts a synthesis. The grade's netlist is A0's.
+RESET_DOMAINS := rst_n:clk axi_rst_n:axi_clk
+RESET_NETLIST ?= $(SYNTH_NETLIST)
+RESETS_DIR = $(CHECKS_DIR)/resets
+RESETS_BAD_DIR = $(CHECKS_DIR)/resets_bad
+
+# $(call check_resets,NETLIST,LOG)
+check_resets = python3 scripts/reset_domains.py $(1) $(addprefix --reset ,$(RESET_DOMAINS)) --liberty $(SLOW_LIBS) \
+	> $(2) 2>&1
+
+check-resets:
+	@rm -rf $(RESETS_DIR) && mkdir -p $(RESETS_DIR)
+	@test -f $(RESET_NETLIST) || { echo "FAIL: no $(RESET_NETLIST) to check"; exit 1; }
+	@$(call check_resets,$(RESET_NETLIST),$(RESETS_DIR)/resets.log) || { cat $(RESETS_DIR)/resets.log; exit 1; }
+	@cat $(RESETS_DIR)/resets.log
+
+# a copy in which a buffer takes the core's synchronized reset to an axi_clk flop and the AXI one to a clk flop
+check-resets-bad:
+	@rm -rf $(RESETS_BAD_DIR) && mkdir -p $(RESETS_BAD_DIR)
+	@test -f $(RESET_NETLIST) || { echo "FAIL: no $(RESET_NETLIST) to check"; exit 1; }
+	@python3 tests/cases/cross_reset.py $(RESET_NETLIST) $(RESETS_BAD_DIR)/crossed.v
+	@if $(call check_resets,$(RESETS_BAD_DIR)/crossed.v,$(RESETS_BAD_DIR)/resets.log); then \
+		echo "FAIL: reset_domains.py passed resets wired to the other clock's flops"; exit 1; fi
+	@for phrase in 'rst_n reaches pin D of axi_clk flop u_axi.s_axi_bvalid' \
+		'axi_rst_n reaches pin D of clk flop u_arbiter.replay_count[0]'; do \
+		grep -m1 -F "FAIL: $$phrase" $(RESETS_BAD_DIR)/resets.log | sed 's/^FAIL: /caught as expected: /' \
+			|| { echo "FAIL: reset_domains.py did not list \"$$phrase\""; exit 1; }; \
+	done
 
 # random seeds beyond the sign-off runs; seed 100 failed on the rtl before the requeue bit (review finding R3-1)
 PROBE_SEEDS := 3 10 26 100

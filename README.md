@@ -242,6 +242,8 @@ signs a revision off.
 | `make c0-duty-bad`, `make GRADE=c0 c0-check-gates-bad` | the failing twins of the duty and of the register-file clock check: a dump with an enable renamed, and copies with one `rclk` moved onto its own `wclk`'s net, onto the ungated clock and onto the other bank's gate |
 | `make signoff` | all five levels and their views from the sources, `signoff run --release` on each, two at a time with seven jobs each, since three side by side came within 1 GB of the build machine's 47 GB in release 1.3 (`SIGNOFF_FLAGS=` for a plain run, in which pending rows leave the verdict open; rows of a level in the pending list take that level off the bars, and its run must then end open), the project's own checks on every level, the cell breakdown, the boundary, the clock insertion delays, the hold-buffer trace and the Liberty views against the netlists; every part runs, and the target fails if any part failed; `make signoff-level LEVEL=...` runs one level's whole sign-off by the same rule |
 | `make checks` | scan shift through every chain, four-state reset, SLVT and hold-buffer share, clock skew and slew, each with a failing twin |
+| `make check-resets` | each reset port traced through the level's synthesized netlist, through logic and the asynchronous pins of flops, to the inputs of registers, clock gates and register files; it fails where `rst_n` reaches one clocked by `axi_clk`, or `axi_rst_n` one clocked by `clk`, without first passing a flop of its own clock. It reads A0's netlist, which the grade shares, C0's with `GRADE=c0` and the revision's in `make m1-checks`, and writes resets/resets.log in the level's checks folder |
+| `make check-resets-bad` | the same check on a copy of the netlist in which a buffer takes the core's synchronized reset to an `axi_clk` flop and the AXI one to a `clk` flop, which must fail |
 | `make model` | the Murphi models of the replay rules |
 | `make floorplan-picture`, `make picture` | the placed floorplan picture and the routed pictures of A0, the grade, the revision and C0 in doc/ |
 | `make cell-breakdown` | the cells of the five routed layouts by class, spare cells as a class of their own, with a failing twin (`cell-breakdown-bad`) |
