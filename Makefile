@@ -183,13 +183,14 @@ place: $(PLACED_DEF)
 CTS_HOOKS := $(LAYOUT_SETTINGS) flow/rc.tcl flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_report.tcl
 ifeq ($(GRADE),1ghz)
 CTS_HOOKS += flow/spares_tree.tcl
+ROUTE_HOOKS := flow/route_repair.tcl
 endif
 ifeq ($(GRADE),c0)
 FINAL_HOOKS := flow/c0_final_report.tcl flow/register_file_report.tcl
 CTS_HOOKS += flow/c0_tree_prepare.tcl flow/c0_tree.tcl flow/scan_order.tcl flow/register_file_clocks.tcl \
 	flow/register_file_report.tcl
 GRT_HOOKS := flow/c0_global_route.tcl
-ROUTE_HOOKS := flow/c0_route_repair.tcl
+ROUTE_HOOKS := flow/route_repair.tcl
 endif
 
 $(STAMPS)/cts: $(RESULTS)/3_place.odb $(CTS_HOOKS) $(FUNC_SDC) $(STAMPS)/layout_tool FORCE

@@ -20,10 +20,17 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 
 # floorplan
 export START_UTILIZATION = 0.50
-export OUTLINE_ASPECT = 1.5
 export KEEPOUT_SHARE = 0.08
 export SRAM_CHANNEL_UM = 6
+
+# The outline that outline.tcl sized from the scan netlist at RTL freeze, 3:2 at 50% starting utilization, given
+# since then so that the block keeps its place in the core; outline.tcl now reports its starting utilization. The
+# repair of the replay links and the reset crossings added 211 um2 of scan cells, which would otherwise have grown
+# it past the specification's outline area.
+export DIE_AREA = 0 0 195.858 130.68
+export CORE_AREA = 1.08 1.08 194.778 129.6
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)outline.tcl
+
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl
 export MACRO_PLACE_HALO = 2 2

@@ -24,6 +24,10 @@ export SLEW_MARGIN = 10
 # meets the same limits with about 10,600; setup repair after the tree then buffers for timing.
 export GPL_KEEP_OVERFLOW = 0
 
+# transition repaired on the extracted routed wires, 7% inside the limit, within the reserve's 95 ps
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)route_repair.tcl
+export ROUTE_SLEW_MARGIN = 7
+
 # port buffers more than 10 um from their pins are put back beside them before repair
 export PRE_RESIZE_TCL = $(FLOW_DIR)port_buffers.tcl
 export PORT_BUFFER_REACH_UM = 10

@@ -49,7 +49,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)c0_global_route.tcl
 export RECOVER_DONT_USE_CELLS = *x1p*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
 # transition repaired on the extracted routed wires, 7% inside the limit, within the reserve's 95 ps
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)c0_route_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)route_repair.tcl
 export ROUTE_SLEW_MARGIN = 7
 
 # the final report adds the register-file gates

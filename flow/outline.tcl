@@ -19,8 +19,18 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# outline W = aspect * H; (W - 2m)(H - 2m) - share * W * H = (cells + macros) / utilization
+# A given outline is kept, and only its starting utilization is reported.
 set margin 1.08
+if {[info exists ::env(DIE_AREA)]} {
+  lassign $::env(DIE_AREA) - - die_width die_height
+  lassign $::env(CORE_AREA) core_x1 core_y1 core_x2 core_y2
+  set free [expr {($core_x2 - $core_x1) * ($core_y2 - $core_y1) - $::env(KEEPOUT_SHARE) * $die_width * $die_height}]
+  puts [format "outline %.2f x %.2f um given, starting utilization %.1f%% from %.1f um2 of scan cells and %.1f um2 of macros" \
+    $die_width $die_height [expr {100 * ($cell_area + $macro_area) / $free}] $cell_area $macro_area]
+  return
+}
+
+# outline W = aspect * H; (W - 2m)(H - 2m) - share * W * H = (cells + macros) / utilization
 set aspect $::env(OUTLINE_ASPECT)
 set share $::env(KEEPOUT_SHARE)
 set free [expr {($cell_area + $macro_area) / $::env(START_UTILIZATION)}]

@@ -1,5 +1,6 @@
 # The repairs before the route judge transition on the global route's estimate, which read up to 11% below the
-# extraction of the routed wires on long nets, so two nets of the first routed C0 ended between 95 and 100 ps at SS.
+# extraction of the routed wires on long nets, so two nets of the first routed C0 ended between 95 and 100 ps at SS,
+# and one of the grade's after the repair of the replay links at 104.7 ps.
 # The reserve for metal-only fixes allows 95 ps. The routed wires are therefore extracted here, the transitions
 # repaired against them, and only the nets whose pins changed are routed again.
 set block [ord::get_db_block]
