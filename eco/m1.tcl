@@ -1,6 +1,3 @@
-# rpq_1ghz_m1: STATUS bits 23:16 from the marker's outstanding-slot register, built from spare cells on the grade's
-# routed database. Writes the patched DEF, with the wires of every net whose pins change taken off, and the list of
-# those nets for the routing session.
 foreach name {BASE_ODB LIBS SDC SETRC_TCL RCX_RULES CORE_RESET_SLEW_PS OUT_DEF CHANGED_NETS REPORT REPEATER_SPACING_UM REPEATER_COST_UM INVERTER_SPACING_UM GATE_REACH_UM} {
   if {![info exists ::env($name)]} {
     puts "ERROR: $name is not set"
@@ -41,11 +38,14 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-# spare clusters: their cells by kind, their centres, and what is still free
+# spare clusters: their cells by kind, their centres, and what is still free; registers by their RTL name
 set clusters [dict create]
+set registers [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> cluster kind]} {
     dict set clusters $cluster cells $kind $inst
+  } elseif {[regexp {^(.*)\$_\w+_$} [$inst getName] -> name] && [[$inst getMaster] isSequential]} {
+    dict set registers [string map {\\ {}} $name] $inst
   }
 }
 dict for {cluster entry} $clusters {
@@ -135,76 +135,27 @@ proc take {cluster kind inputs output {inst ""}} {
   return $out
 }
 
+proc register {name} {
+  if {![dict exists $::registers $name]} {
+    error "register $name is missing"
+  }
+  dict get $::registers $name
+}
+
 # the registers around the change
 set slots {}
 set rdata {}
 for {set slot 0} {$slot < 8} {incr slot} {
-  lappend slots [$block findInst "u_marker.outstanding_q\[$slot\]\$_SDFF_PP0_"]
-  lappend rdata [$block findInst "u_axi.s_axi_rdata\[[expr {16 + $slot}]\]\$_SDFF_PP0_"]
-}
-foreach inst [concat $slots $rdata] {
-  if {$inst eq "NULL"} {
-    error "a register of the change is missing"
-  }
+  lappend slots [register "u_marker.outstanding_q\[$slot\]"]
+  lappend rdata [register "u_axi.s_axi_rdata\[[expr {16 + $slot}]\]"]
 }
 set xs [lmap inst $rdata {lindex [centre $inst] 0}]
 set ys [lmap inst $rdata {lindex [centre $inst] 1}]
 set read_point [list [expr {[tcl::mathop::+ {*}$xs] / 8}] [expr {[tcl::mathop::+ {*}$ys] / 8}]]
 
-# The read term is the synthesized STATUS select outside an AXI reset, active low (the net that gates the free-row
-# bits), and the core reset. The core reset is tapped on the net of its buffer tree, of either polarity, nearest to
-# the read data register among those whose slew leaves room for one more branch (at most CORE_RESET_SLEW_PS with
-# the router's extraction of the routed wires), and brought to the enable through repeaters like a slot. On the base
-# of commit 3c74933 the nearest such net lies about 100 um away.
-set status_select_n [$block findNet _014268_]
-if {$status_select_n eq "NULL" || ![string match OR2* [[[[driver_of $status_select_n] getInst] getMaster] getName]]} {
-  error "the STATUS select net _014268_ is not driven by an OR2"
-}
-read_sdc $::env(SDC)
-source $::env(SETRC_TCL)
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-
-proc net_slew {net} {
-  set slews [lmap pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
-    get_property $pin slew_max
-  }]
-  tcl::mathfunc::max {*}$slews
-}
-
-set queue [list [list [[[$block findInst "u_core_reset.stages\[1\]\$_DFF_PN0_"] findITerm QN] getNet] 0]]
-set core_reset ""
-set best 1e30
-while {[llength $queue] > 0} {
-  set queue [lassign $queue entry]
-  lassign $entry net inverted
-  set room [expr {[net_slew $net] <= $::env(CORE_RESET_SLEW_PS)}]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {$room && [distance [centre $inst] $read_point] < $best} {
-      set best [distance [centre $inst] $read_point]
-      set core_reset $net
-      set core_reset_inverted $inverted
-      set core_reset_point [centre $inst]
-    }
-    set master [[$inst getMaster] getName]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} $master]} {
-      lappend queue [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]]
-    }
-  }
-}
-if {$core_reset eq ""} {
-  error "no net of the core reset's tree has room for a branch"
-}
-puts $report [format "core reset taken from %s%s, %.1f ps, %s um from the read data register" [$core_reset getName] \
-  [expr {$core_reset_inverted ? " (inverted)" : ""}] [net_slew $core_reset] [um $best]]
-
 # The three clusters nearest the read data register take the gates, three slots in each of the first two and two in
-# the third. The nearest makes the status read enable from the select and the core reset, and its complement, and
-# drives both to the three through its two buffers, so that the select's and the core reset's own nets gain one
-# short branch each. A cluster farther than GATE_REACH_UM from the register drives each new data pin through one of
-# its buffers.
+# the third. A cluster farther than GATE_REACH_UM from the register drives each new data pin through one of its
+# buffers.
 set plan {ao21 xor2 nand2 ao21 xor2 nand2 ao21 xor2}
 set cluster_of_slot {0 0 0 1 1 1 2 2}
 set reach [expr {$::env(GATE_REACH_UM) * $dbu}]
@@ -216,9 +167,162 @@ foreach entry [lrange $by_distance 0 2] {
   dict set gate_clusters [lindex $entry 0] [dict size $gate_clusters]
 }
 set first [lindex [dict keys $gate_clusters] 0]
-set local_enable [take $first nor2 [list A $status_select_n B [odb::dbNet_create $block m1_core_reset]] \
-  m1_status_read_local]
-set local_enable_n [take $first inv [list A $local_enable] m1_status_read_n_local]
+set first_centre [dict get $clusters $first centre]
+
+proc nearest_pin {net point} {
+  tcl::mathfunc::min {*}[lmap iterm [$net getITerms] {distance [centre [$iterm getInst]] $point}]
+}
+
+# a net followed back through buffers and inverters, and whether it was inverted on the way
+proc source_of {net} {
+  set inverted 0
+  while {[set driver [driver_of $net]] ne ""} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} break
+    set inverted [expr {$inverted ^ [string match INV* $master]}]
+    set net [[$inst findITerm A] getNet]
+  }
+  list $net $inverted
+}
+
+# read data bits whose D a net reaches through at most four levels of logic
+proc read_bits {net} {
+  set bits {}
+  set seen [dict create]
+  set nets [list $net]
+  for {set level 0} {$level < 4} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        if {![[$inst getMaster] isSequential]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        } elseif {[[$iterm getMTerm] getName] eq "D"
+                  && [regexp {^u_axi\.s_axi_rdata\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> bit]} {
+          lappend bits $bit
+        }
+      }
+    }
+    set nets $next
+  }
+  lsort -integer -unique $bits
+}
+
+# The STATUS select is the synthesized decode of a STATUS read outside an AXI reset, the net that gates the free-row
+# bits. It is the net among the inputs of bit 8's gate that a two-input gate drives from the AXI reset and the address
+# decode, and that reaches no read data bit outside 15:8. Its polarity follows from that gate.
+set axi_reset [[[register "u_axi_reset.stages\[1\]"] findITerm QN] getNet]
+lassign [source_of [[[register "u_axi.s_axi_rdata\[8\]"] findITerm D] getNet]] free_row_data
+set select ""
+foreach input [[[driver_of $free_row_data] getInst] getITerms] {
+  if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+  set candidate [lindex [source_of [$input getNet]] 0]
+  set driver [driver_of $candidate]
+  if {$driver eq "" || ($select ne "" && [$candidate getName] eq [$select getName])} continue
+  set gate [[[$driver getInst] getMaster] getName]
+  if {![regexp {^N?(AND|OR)2x} $gate]} continue
+  set reset_input ""
+  foreach pin {A B} {
+    lassign [source_of [[[$driver getInst] findITerm $pin] getNet]] source inverted
+    if {[$source getName] eq [$axi_reset getName]} {
+      set reset_input $inverted
+    }
+  }
+  set bits [read_bits $candidate]
+  if {$reset_input eq "" || [llength $bits] < 2 || [lindex $bits 0] < 8 || [lindex $bits end] > 15} continue
+  if {$reset_input != [regexp {^N?AND} $gate]} {
+    error "the STATUS select [$candidate getName] does not hold off in an AXI reset"
+  }
+  if {$select ne ""} {
+    error "two nets qualify as the STATUS select: [$select getName] and [$candidate getName]"
+  }
+  set select $candidate
+  set select_gate $gate
+  set select_bits $bits
+}
+if {$select eq ""} {
+  error "no STATUS select among the inputs of the free-row bits' gate"
+}
+set select_active_low [regexp {^(OR|NAND)} $select_gate]
+puts $report [format "STATUS select taken from %s (%s, active %s), gating read data bits %s, %s um from spare cluster %s" \
+  [$select getName] $select_gate [expr {$select_active_low ? "low" : "high"}] [join $select_bits ,] \
+  [um [nearest_pin $select $first_centre]] $first]
+
+read_sdc $::env(SDC)
+source $::env(SETRC_TCL)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# The timer takes the extracted wires only from a SPEF, so the extraction is written and read back before any slew is
+# read.
+set spef [file join [file dirname $::env(OUT_DEF)] base.spef]
+write_spef $spef
+read_spef $spef
+
+proc net_slew {net} {
+  set slews [lmap pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    get_property $pin slew_max
+  }]
+  tcl::mathfunc::max {*}$slews
+}
+
+# The enable masks the slots with u_arbiter.reset_held, the core reset that the AXI read path sees. It is taken on
+# the flop's own net, or where that net's slew leaves no room for one more branch (at most CORE_RESET_SLEW_PS with
+# the router's extraction of the routed wires) on the nearest net of its buffer tree that has room, in the polarity
+# that the enable's gate wants.
+set held [register u_arbiter.reset_held]
+lassign [source_of [[$held findITerm D] getNet]] source held_inverted
+if {[$source getName] ne [[[[register "u_core_reset.stages\[1\]"] findITerm QN] getNet] getName]} {
+  error "u_arbiter.reset_held does not load the core reset"
+}
+set wanted_inverted [expr {!$select_active_low}]
+set level [list [list [[$held findITerm QN] getNet] [expr {!$held_inverted}]]]
+set core_reset ""
+while {$core_reset eq "" && [llength $level] > 0} {
+  set best 1e30
+  set next {}
+  foreach entry $level {
+    lassign $entry net inverted
+    set branch [nearest_pin $net $first_centre]
+    if {$inverted == $wanted_inverted && $branch < $best && [net_slew $net] <= $::env(CORE_RESET_SLEW_PS)} {
+      set best $branch
+      set core_reset $net
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} $master]} {
+        lappend next [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]]
+      }
+    }
+  }
+  set level $next
+}
+if {$core_reset eq ""} {
+  error "no net of u_arbiter.reset_held's tree has room for a branch"
+}
+puts $report [format "core reset taken from %s of u_arbiter.reset_held%s, %.1f ps, %s um from spare cluster %s" \
+  [$core_reset getName] [expr {$wanted_inverted ? " (inverted)" : ""}] [net_slew $core_reset] [um $best] $first]
+
+# The nearest cluster makes the status read enable and its complement and drives both to the three through its two
+# buffers, so that the select's and the held reset's own nets gain one short branch each. An active-high select
+# needs a NAND for the complement, and the cluster's nand2 set takes both its NAND2s, so the AOI22 stands in with
+# its B pair left low on the tie cell.
+if {$select_active_low} {
+  set local_enable [take $first nor2 [list A $select B $core_reset] m1_status_read_local]
+  set local_enable_n [take $first inv [list A $local_enable] m1_status_read_n_local]
+} else {
+  set local_enable_n [take $first aoi22 [list A1 $select A2 $core_reset] m1_status_read_n_local]
+  set local_enable [take $first inv [list A $local_enable_n] m1_status_read_local]
+}
 set status_read [take $first buf [list A $local_enable] m1_status_read]
 set status_read_n [take $first buf [list A $local_enable_n] m1_status_read_n]
 foreach cluster [dict keys $gate_clusters] {
@@ -391,21 +495,6 @@ proc repeat {name tap_cluster tap_kind tap_inverted target want_inverted output}
       [repeater_free $cluster $kind]]
   }
 }
-
-# the core reset's path from the free repeater nearest its tapped net to the enable
-set best_distance 1e30
-dict for {cluster entry} $clusters {
-  if {[dict exists $gate_clusters $cluster]} continue
-  if {[repeater_free $cluster buf] eq "" && [repeater_free $cluster inv] eq ""} continue
-  set d [distance $core_reset_point [dict get $entry centre]]
-  if {$d < $best_distance} {
-    set best_distance $d
-    set tap_cluster $cluster
-  }
-}
-set tap_kind [expr {[repeater_free $tap_cluster buf] ne "" ? "buf" : "inv"}]
-take $tap_cluster $tap_kind [list A $core_reset] m1_core_reset_tap [repeater_free $tap_cluster $tap_kind]
-repeat m1_core_reset $tap_cluster $tap_kind [expr {$core_reset_inverted ^ ($tap_kind eq "inv")}] $first 0 m1_core_reset
 
 # each slot's path from its tap to its gates; xor2 wants the register's QN, ao21 and nand2 the slot itself
 for {set slot 0} {$slot < 8} {incr slot} {
