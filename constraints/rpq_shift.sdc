@@ -66,11 +66,13 @@ set_output_delay {*}$axi_reference -max 5000 [get_ports {scan_out[15]}]
 set_output_delay {*}$axi_reference -min 0 [get_ports {scan_out[15]}]
 
 # resets
-# rst_n is asynchronous and reaches only its two-flop synchronizer, bounded to one functional clk period
+# rst_n is asynchronous and reaches only the clear pins of its two-flop synchronizer, whose output feeds clk
+# registers alone; the path to those pins is bounded to one functional clk period
 set_max_delay 1071.3 -ignore_clock_latency -from [get_ports rst_n]
 # the synchronizer times the release of rst_n, so the raw port needs no hold check
 set_false_path -hold -from [get_ports rst_n]
-# axi_rst_n is asynchronous and reaches only its two-flop synchronizer, bounded to one functional axi_clk period
+# axi_rst_n is asynchronous and reaches only the clear pins of its two-flop synchronizer, whose output feeds
+# axi_clk registers alone; the path to those pins is bounded to one functional axi_clk period
 set_max_delay 2142.6 -ignore_clock_latency -from [get_ports axi_rst_n]
 # the synchronizer times the release of axi_rst_n, so the raw port needs no hold check
 set_false_path -hold -from [get_ports axi_rst_n]

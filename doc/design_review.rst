@@ -467,3 +467,89 @@ found in which a closed gate drops an update, and the duty, power and cell-area 
        untraced, as the run record says.
      - ``make GRADE=c0 check-cells`` and sign-off goal ``cell_area_um2`` of ``rpq_c0``; run record *C0 layout*,
        section Marker gates
+
+Review of the repairs of the replay links and the reset crossings
+-----------------------------------------------------------------
+
+Two faults of the RTL were repaired in every level after release 1.3: a reader of a replay was held to the oldest
+row when the other group of a shared replay cycle was marked again, and each reset reached logic of the other clock
+domain without passing a flop. The plan and the interface were changed with them, and a reviewer who had no part in
+the change, given the requirements and those two documents alone, worked cases through the changed sections. No
+failing case was found in the links by bank row: shared cycles with one or both rows rewritten, readers of one or
+both rows, new-issue and replay producers in one window, rows rewritten twice, the queue-space reserve and row reuse
+all leave no later than the rules require and cannot deadlock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RR-1
+     - The repaired scan netlist holds 8,816 um² of cells and starts at 50.9% in the outline, which was sized for
+       50% from the netlist of the RTL freeze. Sizing it again gives 197.64 x 131.76 um, past the specification's
+       outline area, and moves the pins, keep-out and bump sites of every level.
+     - serious
+     - The outline stays, since the block's place in the core and the outline area bind harder. The starting
+       utilization of 50.9% stands in signoff/pending as a miss of the specification's 50%, with its cause.
+     - ``make check-floorplan``, which reports the utilization; signoff/pending
+   * - RR-2
+     - The keep-out and band coordinates belonged to an earlier outline: the keep-out of 41.96 x 48.60 um lay
+       4.54 um from the east edge and 4.59 um from the north, not 4 um.
+     - minor
+     - The plan gives the keep-out and band that the floorplan script places in the given outline (42.07 x 48.87
+       um, 4.05 um from both edges; band from x 54.81 to 140.97 um).
+     - ``make check-floorplan``; the boundary comparison of every level (``make boundary``)
+   * - RR-3
+     - The plan did not say which levels carry the repairs, while the interface states the new read answers for
+       every level. C0 takes the repair's 211 um² on top of a margin of 46 um² under A0's 10,650 um².
+     - minor
+     - Every level carries the repaired RTL: A0 and the grade are laid out again from it, B0 is the ECO on the new
+       A0, C0 patches it, and the revision is the metal-only change on the new grade. C0's area is judged again
+       by sign-off's ``cell_area_um2`` goal.
+     - sign-off of every level; run record *Repair of the replay links and the reset crossings*
+   * - RR-4
+     - The revision's change tapped the core reset's buffer tree for the mask of STATUS bits 23:16. That is the
+       synchronizer's output, asynchronous to ``axi_clk``, so a read accepted at the first edge of a core reset
+       would read bits 23:16 as 0 while bit 0 reads 0, against the new register table, and the tap is itself a
+       crossing that the new rule forbids.
+     - minor
+     - The revision takes the mask from the ``clk`` flop that the read path now uses (``reset_held``), as its
+       patched RTL does, and sign-off proves the revision equal to that RTL.
+     - sign-off ``equiv`` of ``rpq_1ghz_m1``; ``make check-resets`` on the revision's netlist
+   * - RR-5
+     - The scheduler contract forbade a valid slot after any cycle with ``sched_stall`` high, including the last
+       cycle of a core reset, after which the interface lets the scheduler present operations.
+     - minor
+     - The contract and the stall section name the last cycle of a core reset as the one exception.
+     - the testbench's core reset case, which presents operations in the cycle after the reset
+   * - RR-6
+     - With ``rst_n`` falling inside the setup window of the first edge, ``reset_held`` can miss that edge while
+       counter bits take the reset, so a read at the next ``axi_clk`` edge can return OKAY with a partly cleared
+       count. The plan also said that such a flop has a whole cycle to settle before the other domain reads it.
+     - minor
+     - The interface states that the response and data of that one read are undefined, and the plan no longer
+       claims a settling time.
+     - not simulated: the testbench is zero-delay and drives no reset edge inside a setup window
+   * - RR-7
+     - "The counts since the reset began" was wrong for the first read after a core reset, where ``STALL_COUNT``
+       reads 1, for the last cycle of the reset, and ``REPLAY_COUNT`` 0.
+     - minor
+     - The register table gives those values.
+     - the testbench's counter read in the first cycle after a core reset
+   * - RR-8
+     - The new order rule names the banks, which the interface did not define, and a depth of 97 would put rows 96
+       and 0 in one bank.
+     - minor
+     - Queue space states that row 0 is taken first after a core reset, each new row takes the next, row r lies in
+       the even bank when r is even, and ``QUEUE_DEPTH`` is even.
+     - the testbench's cases that walk every ring row
+   * - RR-9
+     - The sharing rule forbade two groups of which one reads the other from sharing a cycle, while the rule for a
+       group that leaves marked lets it share with its producer.
+     - minor
+     - The sharing rule excepts a reader that leaves marked.
+     - the testbench's sharing check, which accepts that case

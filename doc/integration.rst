@@ -242,7 +242,10 @@ reset          clock        rule
 The release passes a two-flop synchronizer in each domain. The reset state is left at the third rising edge after
 the pin rises, or the fourth where the release falls in the synchronizer's setup window. Between the pin and the
 synchronizer each reset is held to one period of its clock, and no hold check applies. The synchronizer flops are
-not on a scan chain. What each reset clears and how the ports behave during it is given in *Replay queue
+not on a scan chain. Each synchronizer's output feeds the registers of its own domain alone. The core reads
+``LIMIT`` from its AXI register, and the AXI read path takes the core's reset state from a ``clk`` register, so
+neither reset reaches the other domain except through a register of its own domain. The parent need not order or
+align the two resets. What each reset clears and how the ports behave during it is given in *Replay queue
 interface*, section Resets.
 
 Scan

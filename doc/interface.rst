@@ -5,8 +5,8 @@ The replay queue (``rpq``) sits between the scheduler and the six issue ports of
 operation that the scheduler issues passes through it to an issue port two cycles later and is held in a
 five-cycle shadow. When a load returns a miss, the unit cancels the load's tag and the tags of every operation
 that consumed the missed value, directly or through other operations, and keeps those operations until the fill
-for the miss returns. It then sends them to their issue ports again, marked as replays, oldest first and ahead of
-new issue. The scheduler forgets an operation once it has issued it, so the unit loses no operation and delays no
+for the miss returns. It then sends them to their issue ports again, marked as replays, ahead of new issue and in
+the order that section Replay gives. The scheduler forgets an operation once it has issued it, so the unit loses no operation and delays no
 new issue.
 
 The construction behind the ports is described in *Replay queue plan*.
@@ -63,7 +63,7 @@ The AXI4-Lite group holds ``awvalid``, ``awready``, ``awaddr`` (12), ``awprot`` 
 inputs are ignored. The scan ports are timed in shift mode only, with both clocks at 10 ns and 5 ns budgets, and
 ``scan_en`` is held at 0 in functional mode.
 
-The one parameter is ``QUEUE_DEPTH``, the number of queue rows over both banks (96 to 128). It is set to 96, as
+The one parameter is ``QUEUE_DEPTH``, the number of queue rows over both banks (even, 96 to 128). It is set to 96, as
 *Replay queue plan*, section Memories and sizing, describes, and no port depends on it.
 
 Packed buses and records
@@ -121,8 +121,14 @@ know which.
 - The core is in reset (see Resets).
 
 Seen from the ports, every cycle X in which any ``exe_replay`` bit is high has ``sched_stall`` high in X−3 and no
-``iss_valid`` in X−2. A cycle announced for replay can carry nothing on the issue ports, for example when the
-spacing rule holds back the row that it was announced for.
+``iss_valid`` in X−2. A cycle is announced only while the rows picked, in a read buffer or eligible for the next
+cycle outnumber the announced cycles still to come. An announced cycle therefore carries nothing on the issue ports
+when such a row is held back, for example by the spacing rule or by a replayed load's miss, or when two rows have
+shared an earlier announced cycle.
+
+The last cycle of a core reset is the one exception to the rule that ``sched_stall`` high in cycle N forbids a
+valid slot in N+1. ``sched_stall`` is high in it, and operations presented in the next cycle are taken (see
+Resets).
 
 Load results and cancel
 -----------------------
@@ -203,23 +209,30 @@ in the cycle after the last of its producer groups is picked, before that group 
 or more cycles after its pick. The spacing rule below keeps it behind the group on the ports. The rules as seen at
 the ports are these.
 
-- Order. Eligible operations leave oldest first, by the cycle in which they were first issued, among those eligible
-  when they are picked.
-- Spacing. An operation whose producer is also replayed leaves no earlier than the producer's replay cycle plus
-  the distance between their first issue cycles. Where the producer, at the operation's first issue, was itself a
-  replay that was later marked again, the operation leaves only when its row is the oldest row in the queue (see
-  Queue space), which is more than nine cycles after the producer's last replay.
+- Order. Rows are taken in the ring alternately in the even and the odd bank (see Queue space). Within a bank,
+  eligible groups leave oldest first, by the cycle in which they were first issued, among those eligible when they
+  are picked. Between the banks the older of the two next groups goes first, and the younger may share its cycle
+  or pass it while it is held. A group can therefore leave before an older eligible group of the other bank that
+  waits behind an older group of its own bank.
+- Spacing. An operation leaves no earlier than the replay cycle of each of its producer groups plus the distance
+  between their first issue cycles, also where the operation that it read was not itself queued. Where the
+  producer, at the operation's first issue, was a replay on the issue ports one to nine cycles before it and an
+  operation of the producer's group was marked again after that replay, the operation leaves only when its row is
+  the oldest row in the queue (see Queue space) and shares no cycle. Another group that shared that replay cycle
+  does not count.
 - Sharing. The operations of one issue cycle leave together, in one cycle. Two such groups share a cycle only when
-  their slots do not overlap, neither reads a result of the other, and neither read at first issue a replay that
-  was later marked again.
+  their slots do not overlap, neither reads a result of the other unless the reader leaves marked (see below), and
+  neither is held to the oldest row by the spacing rule.
 - Rate. Up to six operations leave per cycle, one group per cycle or two sharing.
 - Starvation. ``LIMIT`` (a register, 255 after reset, 0 acting as 1) bounds the consecutive cycles announced for
   replay. After ``LIMIT`` of them, ``sched_stall`` is low for at least one cycle unless the queue space stall holds
   it.
 
 A group, the queued operations of one issue cycle, is picked for replay a few cycles before it leaves. Its producer
-groups are the queued operations of the issue cycles, one to nine cycles before its own, whose operations it read
-at first issue, whether or not the operation read was itself queued. When a producer group is replayed in the
+groups are the groups of the operations that it read at first issue on the issue ports one to nine cycles before
+it, whether or not the operation read was itself queued. Of a replay cycle that two groups shared, only the group of
+the operation read counts. A group keeps the producer groups of every
+operation that it held at first, also once some of its operations are not marked again. When a producer group is replayed in the
 meantime and one of its operations is marked again, the picked group can be marked as it enters the shadow, every
 operation of it on its stage-1 lane, and then waits in the queue again. It leaves once more after that producer
 group's next replay, under the rules above. While it leaves marked, it is not held for producer groups that have
@@ -272,7 +285,9 @@ Queue space
 The marked operations of one issue cycle share a queue row, and only newly issued operations that are marked take
 new rows. A replayed row that is marked again is rewritten in place and keeps its age, and one that is not marked
 again is freed, so replays never need free rows. Rows are taken in a ring, so every row from the oldest row to the
-newest counts as used, including rows already freed between them. A new row counts from the sixth cycle after its
+newest counts as used, including rows already freed between them. Row 0 is taken first after a core reset and each
+new row takes the next. Row r lies in the even bank when r is even and in the odd bank otherwise, and
+``QUEUE_DEPTH`` is even, so the banks take new rows in turn. A new row counts from the sixth cycle after its
 operations were on the issue ports. The oldest row, with any freed rows directly behind it, stops counting seven
 cycles after its last replay was on the issue ports. ``STATUS`` reports the free rows.
 
@@ -290,7 +305,8 @@ Scheduler contract
 The unit relies on these rules. An operation presented against them can be lost or replayed wrongly, and the unit
 does not detect it.
 
-- With ``sched_stall`` high in cycle N, no ``iss_valid`` bit is high in N+1.
+- With ``sched_stall`` high in cycle N, no ``iss_valid`` bit is high in N+1, unless N is the last cycle of a core
+  reset.
 - Operations issued in one cycle do not read each other's destination.
 - A load on the issue ports in cycle E returns exactly one result, in a cycle R with E+1 ≤ R ≤ E+7, and no
   operation that reads its destination was on the issue ports before R−3.
@@ -301,8 +317,9 @@ does not detect it.
 - A destination tag is written by one operation at a time. A tag is reused only after its writer has completed
   without a cancel and its last reader has completed, so destinations are unique among the operations in the
   shadow, in the four rows that left it and in the queue.
-- A miss names a slot that is free or already outstanding for the same fill. A fill names an outstanding slot and
-  arrives at the earliest in the cycle after its first miss.
+- A miss names a slot that is free or already outstanding for the same fill. A miss in the cycle of its slot's fill
+  is not served by that fill and needs another one. A fill names an outstanding slot and arrives at the earliest in
+  the cycle after its first miss.
 
 Registers
 ---------
@@ -322,10 +339,32 @@ offset  name              access  reset   meaning
 Bits not listed read 0 and ignore writes. ``LIMIT`` takes byte lane 0 when ``wstrb[0]`` is set, and a write with
 ``wstrb[0]`` clear changes nothing. The two counters, the free-row count and the core reset state live in the core
 domain and are read across directly, since the clocks are synchronous. A read returns their values in the ``clk``
-cycle that ends at the edge accepting the read address. The last cycle of a core reset already reads as out of
-reset, so a read accepted at the edge that leaves a core reset is answered OKAY. ``REPLAY_COUNT`` adds the number
-of ``exe_replay`` bits set in each cycle. ``STALL_COUNT`` counts the cycles with ``sched_stall`` high outside a core
+cycle that ends at the edge accepting the read address. A counter then holds the count of the cycles before that
+cycle, so the replays and the stall of that cycle count from the next read on. ``REPLAY_COUNT`` adds the number of
+``exe_replay`` bits set in each cycle. ``STALL_COUNT`` counts the cycles with ``sched_stall`` high outside a core
 reset, and also counts the last cycle of each core reset, in which ``sched_stall`` is still high.
+
+A read answers as in a core reset when the core's registers hold their reset values in that ``clk`` cycle, which
+they do from the cycle after the first edge of the reset up to the cycle that ends at the edge leaving it. Where
+``rst_n`` falls within the setup window of the first edge, the response and data of a read accepted at the next
+``axi_clk`` edge are undefined.
+
+=========================================  ===============================  =====  ===============  ================
+read accepted at                           counters                         bit 0  bits 15:8        bits 23:16 in
+                                                                                                    ``rpq_1ghz_m1``
+=========================================  ===============================  =====  ===============  ================
+the first edge of a core reset, where it   OKAY, the counts of the cycles   0      the free rows    the slots
+is an ``axi_clk`` edge                     before the one that it ends             of the cycle     outstanding in
+                                                                                   that it ends     that cycle
+every later edge of the reset, up to and   SLVERR, read data 0              1      ``QUEUE_DEPTH``  0
+including the one that leaves it
+the first edge after the one that leaves   OKAY, the counts from the last   0      the free rows    the slots
+the reset                                  cycle of the reset on, in which         of that cycle    outstanding in
+                                           ``STALL_COUNT`` counts one                               that cycle
+=========================================  ===============================  =====  ===============  ================
+
+Where the first edge of a core reset is not an ``axi_clk`` edge, a read accepted at the first ``axi_clk`` edge of
+the reset is therefore answered as in reset.
 
 ==========================================  ========  ===================================
 access                                      response  effect
@@ -357,9 +396,8 @@ A miss on ``ld_*`` in cycle N makes its slot outstanding from cycle N+2, and a f
 from cycle N+2. Where a fill and a new miss name one slot in the same cycle, the slot stays outstanding. Bits 23:16
 follow the same rule as the other core values and give the slots outstanding in the ``clk`` cycle that ends at the
 edge accepting the read address. A core reset ends every outstanding slot. The bits read 0 whenever bit 0 reads 1,
-which includes a read accepted at the first edge of a core reset, and ``ld_*`` and ``fill_*`` are ignored until the
-reset is left, so a read in the first cycle after a core reset returns 0 in bits 23:16. An AXI reset does not
-change the slots.
+and ``ld_*`` and ``fill_*`` are ignored until the reset is left, so a read in the first cycle after a core reset
+returns 0 in bits 23:16. An AXI reset does not change the slots.
 
 One read and one write can be outstanding. The address and data of a write may arrive in either order or
 together. The write takes effect at the edge that accepts the later of the two, and ``bvalid`` rises in the cycle
@@ -385,8 +423,10 @@ core. From the first edge of the reset until it is left, ``sched_stall`` is high
 following cycle. The AXI slave keeps running, answers as the register table gives, and keeps ``LIMIT``.
 
 An AXI reset (``axi_rst_n``) holds ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` low and returns
-``LIMIT`` to 0xFF, which the core uses from the first edge of the reset. A transfer in progress is dropped without a
-response. The ready outputs may rise at the edge that leaves the reset, and a transfer can be accepted in the
+``LIMIT`` to 0xFF at the first ``axi_clk`` edge of the reset. The core reads ``LIMIT`` from the register alone, so it
+uses the old value until that edge and 0xFF from the ``clk`` cycle that the edge opens. Where ``axi_rst_n`` falls
+within the setup window of that edge, ``LIMIT`` can hold any value for one ``axi_clk`` cycle, each a valid limit,
+and is 0xFF from the next ``axi_clk`` edge. A transfer in progress is dropped without a response. The ready outputs may rise at the edge that leaves the reset, and a transfer can be accepted in the
 following cycle. The core keeps running.
 
 Requests that meet
@@ -411,10 +451,13 @@ core register access during a core reset            SLVERR, read data 0, no effe
                                                     answer OKAY.
 access in the first cycle after a reset             Accepted and answered as in normal operation.
 replayed load misses again                          Every queued operation still waiting also waits for the new
-                                                    slot. Operations already picked for replay (in the SRAM
-                                                    read or a read buffer) still leave, are marked as they
-                                                    enter the shadow and are cancelled in the cycle after they
-                                                    are on the ports, then wait for the new slot.
+                                                    slot. This includes an operation that was on the issue
+                                                    ports four cycles before the miss reached the port, whose
+                                                    row is written or rewritten in the cycle in which the miss
+                                                    is registered. Operations already picked for replay (in
+                                                    the SRAM read or a read buffer) still leave, are marked as
+                                                    they enter the shadow and are cancelled in the cycle after
+                                                    they are on the ports, then wait for the new slot.
 fill of that slot while picked rows are poisoned    A row that reaches the merge after the fill's C1 loses that
                                                     slot from its poison. Where the fill's C1 and the merge
                                                     fall in one cycle the order is free, and either outcome is
@@ -423,8 +466,9 @@ more operations newly marked than lanes             Entering operations use the 
                                                     cycle (cancel at C3), so every tag has a lane.
 new issue and replay needing queue space            Replays need no new rows. The space stall counts new issue
                                                     only, and the oldest row can always be read.
-two eligible rows in one cycle, one per bank        The older goes first. Both go in one cycle only under the
-                                                    sharing rule.
+two eligible rows in one cycle, one per bank        The older goes first, or both go in one cycle under the
+                                                    sharing rule. While the older is held, the younger may go
+                                                    ahead of it.
 eligible row and new issue in one cycle             The replay announced three cycles earlier holds the ports,
                                                     and the scheduler presented nothing for that cycle.
 ==================================================  ===========================================================

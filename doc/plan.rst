@@ -4,11 +4,17 @@ Replay queue plan
 The replay queue (``rpq``) is the load-speculation recovery unit of one performance core. It captures the six
 operations that the scheduler issues each cycle, holds them for the five-cycle load shadow, marks those that
 consumed a missed load value, cancels their tags at the scheduler and keeps their records in SRAM until the fill
-for the miss returns. It then reinserts them into their own issue ports, oldest first and ahead of new issue. The
-ports, registers and every rule that verification needs are given in *Replay queue interface*.
+for the miss returns. It then reinserts them into their own issue ports, ahead of new issue and oldest first within
+each bank of the queue. The ports, registers and every rule that verification needs are given in *Replay queue
+interface*.
 
 The level name and top module are ``rpq``. The design is flat, since 48,000 cells and twelve macros need no
 partition, and it is built in ASAP7 for 933 MHz.
+
+Every level carries the same RTL. A0 and the 1.0 GHz grade are laid out from it, B0 is the ECO on A0's routed
+database, C0 applies its patch to it, and the revision ``rpq_1ghz_m1`` changes the grade's wiring alone. The RTL last
+changed after release 1.3, for the replay links of a shared replay cycle (section Queue) and for the reset crossings
+(section Clocks, resets and modes).
 
 Units
 -----
@@ -17,7 +23,8 @@ Units
 unit                 module                 contents
 ===================  =====================  ==========================================================================
 capture              ``rpq_capture``        input register, shadow stages 1 to 5 (six 64-bit records each), left row
-                                            1, the destination tags of left rows 2 to 5, row hand-off to the queue
+                                            1, the destination tags and bank bits of left rows 2 to 5, row hand-off
+                                            to the queue
 shadow marker        ``rpq_marker``         registered load results and fill, outstanding slots, miss history, tag
                                             compares, ancestor sets, marks and slot masks, poison on entry, cancel
                                             lanes
@@ -84,6 +91,11 @@ of those rows are taken as they stood at the end of the entry cycle, and the mis
 entry cycle and the three before it. A miss registered in the stage-1 cycle itself marks the operation through the
 shadow compares.
 
+The same compares give each operation its producer distances, one to nine issue cycles, in two sets: producers from
+new issue or the even bank, and producers from the odd bank. Every shadow position and left row keeps, for each
+slot, whether its operation came from the odd bank for this. The sets are held to stage 5 in 2 x 9 bits for each
+operation (432 flops), and as a row leaves the shadow the sets of its marked operations are ORed into its links.
+
 The slot mask of a marked operation is the OR of the slots of the misses that marked it and the masks of the marked
 producers that it reads, ANDed with the outstanding-slot register. That register sets a bit on a registered miss
 and clears it on a registered fill, and a miss and a fill on one slot in one cycle leave it set. A registered fill
@@ -104,11 +116,13 @@ when the row is written at the tail, through a clock gate of their own.
 
 A marked new-issue row is written at the tail in left row 1, records into the six SRAMs of the tail's bank and state
 into flops. Links are recorded at entry by issue-port distance (1 to 9) and converted at the write into queue
-offsets. The queue keeps, for each of the last nine rows that left the shadow, whether it was written at the tail or
-rewritten in place, and the running count of tail writes among them, computed a cycle ahead. A producer row that was
-the j-th tail write before this one sets bit j, which names row r−j, modulo the depth. A producer in a replayed row
-that was rewritten in place cannot be named by an offset and sets ``far`` instead. A producer row that was dropped
-or freed needs no link.
+offsets. The queue keeps, for each of the last nine rows that left the shadow, whether it was written at the tail,
+whether its even-bank row was rewritten in place and whether its odd-bank row was, and the running count of tail
+writes among them, computed a cycle ahead. A producer row that was the j-th tail write before this one sets bit j,
+which names row r−j, modulo the depth. A producer in a replayed row that was rewritten in place cannot be named by
+an offset and sets ``far`` instead. Two rows, one of each bank, can share a replay cycle, so a link counts for
+``far`` only where the row of its own bank was rewritten, and a link to the other row of the cycle, which was freed,
+needs none. A producer row that was dropped or freed needs no link.
 
 A replayed row is picked, so it is not waiting. When its operations leave the shadow, a row with any mark set again
 is rewritten in place. Its marks and mask are updated and picked is cleared, and the SRAM is not written, since the
@@ -207,22 +221,28 @@ eight bits of spacing hold and three of wait on the other buffer.
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle, wider than tall, with the data flowing west to east. It is sized from the scan
-netlist, since a scan flop is 25% larger than a plain one, for a starting utilization of 50%, counted as cell and
-macro area over the core area less the keep-out. At a depth of 96 the scan netlist holds 8,547 um² of standard
-cells, and the twelve SRAMs take 12 x 8.36 x 28.0 = 2,809 um², so the core needs (8,547 + 2,809) / 0.5 = 22,711 um²
-outside the keep-out. The core lies 1.08 um inside the die on each side and the keep-out takes 8% of the outline,
-so W = 1.5 H and (W − 2.16)(H − 2.16) − 0.08·W·H = 22,711 um². With the core rounded to whole sites and an even
-number of rows, the outline is 195.37 x 130.14 um.
+The outline is a 3:2 rectangle, wider than tall, with the data flowing west to east. It was sized from the scan
+netlist of the RTL freeze, since a scan flop is 25% larger than a plain one, for a starting utilization of 50%,
+counted as cell and macro area over the core area less the keep-out. At a depth of 96 that netlist held 8,605 um² of
+standard cells, and the twelve SRAMs take 12 x 8.36 x 28.0 = 2,809 um², so the core needs (8,605 + 2,809) / 0.5 =
+22,828 um² outside the keep-out. The core lies 1.08 um inside the die on each side and the keep-out takes 8% of the
+outline, so W = 1.5 H and (W − 2.16)(H − 2.16) − 0.08·W·H = 22,828 um². With the core rounded to whole sites and an
+even number of rows, the outline is 195.86 x 130.68 um.
 
-The keep-out is 8% of the outline, 2,039 um², in the proportions 38 to 44 of the first estimate, which makes it
-41.96 x 48.60 um (x 149.36 to 191.32 um, y 77.49 to 126.09 um). It lies 4 um from the north and east edges. The
+The outline is now given to the floorplan, so that every level keeps this place in the core. The repair of the
+replay links and of the reset crossings, which every level carries, added 211 um² to the scan netlist. Its 8,816 um²
+start at 50.9% in this outline, against the 50% at which it was sized. Sizing it again would give 197.64 x 131.76
+um, past the specification's outline area, and would move the pins, keep-out and bump sites of every level.
+
+The keep-out is 8% of the outline, in the proportions 38 to 44 of the first estimate, snapped to sites and rows,
+which makes it 42.07 x 48.87 um, 2,056 um² (x 149.74 to 191.81 um, y 77.76 to 126.63 um). It lies 4.05 um from the
+north and east edges. The
 rows stop two rows short of it above and below and 0.216 um short at its sides, so that no rail or tap straddles
 its routing blockage.
 
 The six SRAMs of a bank stand in a row, the even bank along the north edge and the odd bank along the south edge,
 in a central band. Each SRAM faces a pin channel of 6 um, so the band is 6 x (8.36 + 6) = 86.16 um, centred on the
-core from x 54.59 to 140.75 um, with 8.6 um left between its east end and the keep-out. The SRAMs keep a halo of
+core from x 54.81 to 140.97 um, with 8.77 um left between its east end and the keep-out. The SRAMs keep a halo of
 2 um, and the channels hold no rows. A channel of 6 um holds 166 vertical M3 tracks (36 nm pitch) and 125 M5
 tracks (48 nm), which is room for the 208 pins with the M5 straps.
 
@@ -337,7 +357,16 @@ synchronizer. This holds only while the two trees have the same insertion delay 
 
 Each reset is released through the two-flop ``rpq_reset_sync`` of its domain. Every other flop resets
 synchronously, since the ASAP7 scan flop has no reset pin, and the clock-gate wrapper ORs the synchronized reset
-into the enable so that gated flops see the edges that reset them. The read-buffer entries, the stamp, links and
+into the enable so that gated flops see the edges that reset them.
+
+A synchronizer's output rises asynchronously, so it reaches only the logic of its own domain, and each reset reaches
+the other domain through flops of its own. The core reads ``LIMIT`` from the AXI register alone, which takes 0xFF at
+the first ``axi_clk`` edge of an AXI reset. The AXI read path takes the core's reset state from ``reset_held``, a
+``clk`` flop loaded from the core's synchronizer output at every edge, which outside a setup window is high exactly
+in the cycles in which the core's registers hold their reset values. A flop that samples a reset inside its setup
+window can settle either way, so for that one edge the other domain can see the old value, the reset value, or for
+a register of several bits a mix of the two. *Replay queue interface*, sections Registers and Resets, gives what
+the ports then show. The read-buffer entries, the stamp, links and
 ``far`` of each row and the output records have no reset branch. They are cleared through the data path that they
 share, which is forced to zero in reset, to save a gate on every flop.
 
@@ -790,11 +819,16 @@ to copies (``make m1-src``), so that A0, B0 and the grade still build from the r
 
 ``eco/m1.tcl`` works on the grade's routed database and uses spare cells and nets that exist. It finds by query the
 eight slot registers (``u_marker.outstanding_q``), the eight read-data registers (``u_axi.s_axi_rdata[23:16]``), the
-synthesized select of a STATUS read outside an AXI reset (the net that gates the free-row bits) and the core
-reset's buffer tree. The three clusters nearest the read-data registers take the gates. The nearest makes the read
-enable, the select and the core reset through a NOR2, and its complement, and drives both to the three through its
-two buffers, so that the new bits read 0 whenever bit 0 reads 1 (review finding MO-5) and the select's net gains one
-short branch. Each slot is ORed into the old read data by one of three gate sets.
+synthesized select of a STATUS read outside an AXI reset and the core reset that the read path sees. The select is
+the net among the inputs of the gate in front of read-data bit 8 that a two-input gate drives from the AXI reset and
+the address decode and that reaches no read-data bit outside 15:8, and its polarity follows from that gate. The core
+reset is ``u_arbiter.reset_held``, the ``clk`` flop from which the read path takes it, so the change makes no
+crossing of its own (review finding RR-4). The three clusters nearest the read-data registers take the gates. The
+nearest makes the read enable from the select and the reset, and its complement, and drives both to the three
+through its two buffers, so that the new bits read 0 whenever bit 0 reads 1 (review finding MO-5) and the select's
+and the reset's nets gain one short branch each. With an active-low select the enable is a NOR2. With an active-high
+one its complement needs a NAND, and the cluster's nand2 set below takes both NAND2s, so the AOI22 stands in with its
+second pair held low by the tie cell. Each slot is ORed into the old read data by one of three gate sets.
 
 ======  =================================  ============================================================
 set     cells                              function
@@ -811,8 +845,8 @@ beside a used XOR2 its pins left the router no access between the held wires.
 The slot registers lie in the marker in the west quarter and the read-data registers in the south-east corner,
 about 200 um apart. Each slot register drives the marker through a repair buffer, which carries the same value with
 more drive, so each slot is tapped on that buffer's output by the free buffer nearest to it, and the registers' own
-nets are not touched. The core reset's tree has no net near the read-data registers with room for one more branch
-on this base, so it is tapped where it has (at most 60 ps), about 100 um away. Every tapped signal reaches its
+nets are not touched. The reset is tapped on the flop's own net, or, where that net has no room for one more branch
+(at most 60 ps), on the nearest net of its buffers that has. Every tapped signal reaches its
 gates through repeaters on the shortest chain of clusters in which a buffer drives at most 55 um and an inverter at
 most 35 um, each repeater counting as 15 um of wire, and the chain ends with the polarity that its gates want.
 With 100 um between repeaters their inputs read up to 103 ps in the placement estimate, and an inverter that drove
