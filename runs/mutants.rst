@@ -210,3 +210,20 @@ Control falls one short of the bar. Counted as proved equivalent, 105 and 108 wo
 testbench is locked, the draw and the design stay as they are, and sign-off's proof time is not a setting of the
 configuration (``patience`` leaves it at 20 s), so the item stands in ``signoff/pending`` with a reason that begins
 with ``tool:``, and ``make c0-gate-proof`` stands in for it. C0 is not signed off while that row stands.
+
+Repaired RTL
+------------
+
+The RTL that repairs the replay links and the reset crossings, with the testbench that checks them (commit 711cfab),
+was run with the check alone on A0 and C0 (``signoff run signoff/NAME.toml --only mutants``)::
+
+    rpq     all: 100 % (at least 85), 30 of 30 caught (3 others proved equivalent)
+    rpq     control: 80 % (at least 70), 16 of 20 caught (5 others proved equivalent)
+    rpq_c0  all: 100 % (at least 85), 30 of 30 caught (3 others proved equivalent)
+    rpq_c0  control: 80 % (at least 70), 16 of 20 caught (6 others proved equivalent, 1 set aside)
+
+Both pass their bars. A0's survivors are 102 and 103 (``odd_follows``), 108 (the reset of ``left_valid_q``
+inverted) and 109 (the reset of ``fifo_wait`` stuck at 0), and C0's the same four as 104, 106, 112 and 113, with the
+reasons above, none proved. In C0's draw sign-off's own proof now shows 108, the marker's left-row gate held open,
+equivalent, and sets 105 aside, so the item that stood open as a fault of the command no longer fails and its row
+is gone from signoff/pending. 18 of the all draw is caught. No case was added for the four survivors in this round.

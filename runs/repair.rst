@@ -1,0 +1,106 @@
+Repair of the replay links and the reset crossings
+==================================================
+
+Two faults of the RTL were found after release 1.3, in every level.
+
+A reader of an unmarked replay waited until its row was the oldest. In the case that showed it, P and Q were
+replayed in one cycle from the two banks, Q's replayed producer missed again so Q's group was rewritten in place,
+and P's group was freed. R, which read P six cycles after that replay and waited on another slot, was filled in
+cycle 99 but left in cycle 172, after O, the oldest row, whose unrelated fill came in cycle 156. The queue kept one
+rewrite bit for each issue cycle (``rewrite_history``) and the marker's links named issue distances alone, so a
+reader of either group of a shared cycle was taken as far.
+
+Each reset reached the other clock domain without passing a flop. The core's ``LIMIT`` was ``axi_reset ? 0xFF :
+limit_register``, where ``axi_reset`` is the AXI synchronizer's output, asserted asynchronously, and it drove
+``replay_in_two``, ``sched_stall`` and ``consecutive`` of the arbiter. An AXI reset inside the setup window of the
+``clk`` edge that ends a starvation cycle could let ``replay_in_two`` take 1 while ``sched_stall`` took 0, and the
+operations that the scheduler then presented would be discarded at the merge. The AXI read path took its SLVERR and
+STATUS bit 0 from the core synchronizer's output, so a read accepted at the edge at which ``rst_n`` falls could
+return a mix of two answers. Zero-delay simulation shows neither race.
+
+Repair
+------
+
+The marker records each operation's producer distances in two sets of nine bits, for a producer from new issue or
+the even bank and for one from the odd bank. The capture keeps the bank bit of each slot in its left rows for this.
+As a row leaves the shadow, the sets of its marked operations become ``exit_even_links`` and ``exit_odd_links``, and
+the queue keeps the rewrite of the even and of the odd row of each of the last nine cycles, so a link counts for
+``far`` only where the row of its own bank was rewritten. A per-source encoding (a distance code and a bank bit for
+each source, ten bits an operation) was synthesized first and gave 55,740 cells against 55,469 for the two sets,
+at about the same area (10,728.8 against 10,735.5 um² in synthesis), with an encoder and a decoder on the stage-1
+compare path, so the two sets were kept.
+
+The core reads the ``LIMIT`` register alone, which takes 0xFF at the first ``axi_clk`` edge of an AXI reset, and
+the read path takes the core reset from ``reset_held``, a ``clk`` flop loaded from the core synchronizer at every
+edge. *Replay queue interface*, sections Registers and Resets, gives the timing that follows.
+
+=================================  ==============  ==============
+synthesis of A0                    commit a388d22  repaired RTL
+=================================  ==============  ==============
+cells (sign-off's size count)      53,449          55,457
+registers                          11,168          11,427
+area, standard cells and macros    10,543.2 um²    10,735.5 um²
+scan cells (outline.tcl's count)   8,605 um²       8,816 um²
+=================================  ==============  ==============
+
+Tests
+-----
+
+The testbench's ``shared_replay`` case plays the cycles above and 16 variants over slots, ports and banks; it ends
+the ``second_miss`` run and runs alone as ``+test=shared_replay``. R must leave within seven cycles of its fill and
+before O, and readers of Q's row must still wait for O. The ``resets`` run reads each counter and STATUS at the
+first ``axi_clk`` edge of twelve core resets and at the edge that leaves each, and the ``axi`` run drops
+``axi_rst_n`` just after an ``axi_clk`` edge in a drain with ``LIMIT`` 1. On the RTL of commit a388d22::
+
+    BENCH FAIL group rule ... R replayed 73 cycles after its fill            (shared_replay, second_miss: 17 each)
+    BENCH FAIL replay count ... REPLAY_COUNT at the first clk edge: 0 with 10, expected 102 with OKAY   (resets: 12)
+    BENCH FAIL starvation ... first two stall cycles in a row from 950, not 951 or 952                 (axi: 2)
+
+On the repaired RTL the whole bench passes, 16 of 16 items, R leaving in cycle 104 in every variant (172 or 183 on
+the old RTL). ``make check-resets`` traces both resets through the synthesized netlist. On the netlists of commit
+a388d22 it failed at A0, C0 and the revision with 43 endpoints, for example::
+
+    axi_rst_n > u_axi_reset.stages[1]$_DFF_PN0_ (RESETN>QN) > ... > _096141_ OR2x2 > u_arbiter.sched_stall D
+    rst_n > u_core_reset.stages[1]$_DFF_PN0_ (RESETN>QN) > _054017_ BUFx2 > _054655_ BUFx12 > _061696_ AO21x1 > u_axi.s_axi_rdata D
+
+and on the repaired RTL it passes at all three::
+
+    rst_n (own clock clk): 11464 data and 2 asynchronous on clk, 0 data on axi_clk: PASS
+    axi_rst_n (own clock axi_clk): 73 data and 2 asynchronous on axi_clk, 0 data on clk: PASS
+
+Layouts
+-------
+
+Sized from the repaired scan netlist, A0's outline became 197.64 x 131.76 um, over the limits' outline area of
+25,850 um², and its pins, keep-out and bump sites moved under the grade and C0, which take them from A0. The outline
+of the RTL freeze, 195.86 x 130.68 um, is now given to A0 as to the other levels. The scan netlist starts at 50.9%
+in it, against the 50% at which it was sized, which stands in signoff/pending.
+
+The grade's first layout read 104.7 ps at SS on one pin (``load_slew83915/A``) against the 100 ps limit and the
+reserve's 95 ps, on a net that the global route had estimated within the repair's margin. The route repair that C0
+runs after detailed routing, on the extracted wires, now runs on the grade too (``flow/route_repair.tcl``): it
+routed 24 nets again, and the worst transition fell within the reserve.
+
+The revision's ECO script named the STATUS select by its synthesized net and stopped on the new base
+(``the STATUS select net _014268_ is not driven by an OR2``). It now finds the select by its structure, an
+active-high NOR2 on this base, and masks the slots with ``reset_held``, as the patched RTL does. Its report::
+
+    STATUS select taken from _034192_ (NOR2x1_ASAP7_75t_SL, active high), gating read data bits 8,9,10,11,12,13,14
+    core reset taken from _011397_ of u_arbiter.reset_held (inverted), 47.6 ps, 0.4 um from spare cluster 30
+    spare cells used: 60, nets to route: 100
+
+C0's cell area
+--------------
+
+C0's layout reads 10,851 um² of cells in sign-off, against the goal of 10,650 um², A0's cell area at release 1.3.
+The setup repair after the tree started, as before, from the enables of the queue's row-group clock gates::
+
+    0 | ... | -324.218 | -165762.4 | 2663 | u_queue.g_bank\[1\].g_group\[3\].u_gate.u_icg/ENA
+    final | 3943 removed | 55293 resized | 11569 inserted | +4.3% | 37.077 | 0.0 | 0
+
+Three changes were tried on that layout, each for a cause read from this report. The repair ended 27 ps over its
+aim, so the setup margin after the tree was lowered from 10 ps to -20 ps and to -8 ps: the cells changed by -11 and
+0 um², with the router's final setup slack at +37 and +18 ps. The repair resized 55,293 cells, most on paths that met,
+so it was restricted to the cells of failing paths: it left -260 ps after the tree, and the repairs of the global
+route then took 232 um² more. A0, laid out again from the repaired RTL, holds 10,866 um², so C0 stays under A0's
+area, and the goal, which states A0's area of release 1.3, stands in signoff/pending with this reason.
