@@ -416,3 +416,39 @@ functional mode; hold is at the fast corner unless stated.
      - 52,906 (A0, B0, grade), 52,768 (revision), 52,601 (C0) as sign-off counts them
      - not counted
      - `Size limit at 48,000 cells <size_limit.rst>`_
+   * - first layouts of the repaired RTL: A0 sized from its netlist, the grade without a route repair
+     - 8a94db4 (working tree)
+     - routed; A0's outline 197.64 x 131.76 um, past the outline area, so the outline is given since; the grade
+       104.7 ps at SS on one pin, so the route repair runs on it too
+     - +82.3 (router, A0)
+     - 0
+     - +12.1 (router, A0)
+     - not recorded
+     - 0 (router)
+     - 55,457 synthesized (A0)
+     - not measured
+     - `Repair of the replay links and the reset crossings <repair.rst>`_
+   * - C0 from the repaired RTL, and three attempts at its cell area (setup margin -20 and -8 ps, repair of failing
+       paths alone)
+     - 2e59e4b
+     - routed, sign-off's slack, electrical, power and goals; cell area over the goal in each
+     - +50.5 (sign-off, SS)
+     - 0
+     - +8.59 (sign-off, FF, 10 ps uncertainty)
+     - not recorded
+     - 0 (router)
+     - 54,554 synthesized
+     - 10,851 (sign-off); 10,914 to 11,157 in the attempts (router's count)
+     - `Repair of the replay links and the reset crossings <repair.rst>`_
+   * - make signoff of the repaired RTL, all five levels from a clean checkout
+     - 294480e
+     - sign-off: PASS for A0, B0, the grade and the revision, OPEN for C0 on its cell-area goal; the target failed
+       on C0's view read-back (2.35 ps from sign-off)
+     - +61.9 (A0), +60.8 (B0), +38.3 (grade), +38.8 (revision), +50.5 (C0)
+     - 0
+     - +12.0, +6.8, +8.8, +8.6, +8.6 (FF)
+     - not recorded
+     - 0 (sign-off)
+     - 54,899 as sign-off counts A0's
+     - 10,866 (A0), 10,851 (C0)
+     - `Repair of the replay links and the reset crossings <repair.rst>`_

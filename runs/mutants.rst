@@ -224,6 +224,15 @@ was run with the check alone on A0 and C0 (``signoff run signoff/NAME.toml --onl
 
 Both pass their bars. A0's survivors are 102 and 103 (``odd_follows``), 108 (the reset of ``left_valid_q``
 inverted) and 109 (the reset of ``fifo_wait`` stuck at 0), and C0's the same four as 104, 106, 112 and 113, with the
-reasons above, none proved. In C0's draw sign-off's own proof now shows 108, the marker's left-row gate held open,
-equivalent, and sets 105 aside, so the item that stood open as a fault of the command no longer fails and its row
+reasons above, none proved. In C0's draw sign-off's own proof showed 108, the marker's left-row gate held open,
+equivalent, and set 105 aside, so the item that stood open as a fault of the command no longer failed and its row
 is gone from signoff/pending. 18 of the all draw is caught. No case was added for the four survivors in this round.
+
+In the whole C0 run of ``make signoff`` at commit 294480e, two runs side by side with seven jobs each, sign-off's
+proof gave no verdict on 105 and 108 within its limit of 20 s of CPU a mutant, and they counted as survivors again::
+
+    control: 70 % (at least 70), 14 of 20 caught (5 others proved equivalent)
+
+That meets the bar with nothing to spare. ``make c0-gate-proof`` proves both mutants change no register. Whether
+the proof finishes depends on the load of the machine, so the C0 item can fail again on a busier run; it is listed
+among the open items.

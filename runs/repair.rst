@@ -104,3 +104,42 @@ aim, so the setup margin after the tree was lowered from 10 ps to -20 ps and to 
 so it was restricted to the cells of failing paths: it left -260 ps after the tree, and the repairs of the global
 route then took 232 um² more. A0, laid out again from the repaired RTL, holds 10,866 um², so C0 stays under A0's
 area, and the goal, which states A0's area of release 1.3, stands in signoff/pending with this reason.
+
+Sign-off
+--------
+
+Sign-off's recorded figures were renewed by ``--record`` runs of the checks that give them on each level (commit
+294480e). One ``make signoff`` was then made from a clean checkout of commit 294480e into an empty build folder
+(05:50 to 07:49 UTC, 1 hour 59 minutes)::
+
+    SIGNOFF PASS rpq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN rpq_c0 (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rpq_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rpq_1ghz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rpq_1ghz_m1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    make signoff failed: c0-build reports
+
+=====================  ==========  ==========  ==========  ==========  ==========
+figure                 A0          B0          grade       revision    C0
+=====================  ==========  ==========  ==========  ==========  ==========
+setup, func, SS        +61.9 ps    +60.8 ps    +38.3 ps    +38.8 ps    +50.5 ps
+hold, func, FF         +12.0 ps    +6.8 ps     +8.8 ps     +8.6 ps     +8.6 ps
+worst transition, SS   116.9 ps    95.7 ps     83.3 ps     83.3 ps     92.6 ps
+static drop, VDD       1.04%       1.04%       1.08%       1.08%       0.54%
+static drop, VSS       1.34%       1.34%       1.42%       1.42%       0.57%
+power at the workload  96.52 mW    96.53 mW    103.92 mW   103.92 mW   37.39 mW
+cell area              10,866 um²  10,870 um²  11,684 um²  11,684 um²  10,851 um²
+=====================  ==========  ==========  ==========  ==========  ==========
+
+Power is an estimate at every level. C0's run was plain, since its cell-area goal stands in signoff/pending, and
+it ended open on that goal alone. Its control mutants met the bar with 14 of 20 (run record *Mutants*, section
+Repaired RTL). Every own check of the five levels passed, and each failing twin failed. The target failed on C0's
+view read-back::
+
+    FAIL: setup WNS at SS +48.16 ps from rpq_c0_ss.spef, sign-off +50.51 ps, 2.35 ps apart (at most 0.5): the read-back differs from sign-off
+
+The cause was not traced. Because C0's views were not finished, the clock insertion, hold-buffer trace and view
+comparison reports did not run; the cell breakdown and the boundary comparison ran and passed. The fresh checkout
+had no locked copy beside it, so sign-off's lock check read not applicable; ``signoff lock`` passed in the working
+checkout. ``make ci`` passed in a fresh checkout of commit 44124be with an empty ``HOME`` in 10 minutes, beside
+the revision's sign-off run.

@@ -3,17 +3,18 @@
 `rpq` is the load-speculation recovery unit of one performance core. It captures the six operations that the
 scheduler issues each cycle, holds them for the five-cycle load shadow, marks every operation that consumed a missed
 load directly or through another, cancels their tags at the scheduler and keeps their records in twelve 64 x 64
-two-port SRAMs until the fill returns. It then reinserts them into their own issue ports, oldest first and ahead of
-new issue. An AXI4-Lite port at half the core clock sets the starvation limit and reads the replay and stall
-counters. The block is built in ASAP7 for 933 MHz, flat, at a queue depth of 96 rows, in two revisions: A0, and B0,
-a hold and transition ECO on the routed A0 database. A speed grade for cores at 1.0 GHz, `rpq_1ghz`, is a new layout
-of the same RTL on A0's outline and pins, with B0's hold and transition rules from the start. Its base carries 600
-spare cells, and its first metal-only revision, `rpq_1ghz_m1`, reports the outstanding miss slots in STATUS bits
-23:16, built from those cells on M1 to M7 alone. Stepping C0, `rpq_c0`, is a new layout of the 933 MHz part on A0's
-outline and pins that gates the register files' clocks by bank and the shadow marker's idle registers by age, which
-takes the power at the workload from 96.5 mW to about 37 mW (an estimate), within A0's cell area and with the
-grade's spare cells. C0 is not signed off: one item of sign-off's mutant check stands open as a fault of the command
-(see Status).
+two-port SRAMs until the fill returns. It then reinserts them into their own issue ports, ahead of new issue and
+oldest first within each bank of the queue. An AXI4-Lite port at half the core clock sets the starvation limit and
+reads the replay and stall counters. The block is built in ASAP7 for 933 MHz, flat, at a queue depth of 96 rows, in
+two revisions: A0, and B0, a hold and transition ECO on the routed A0 database. A speed grade for cores at 1.0 GHz,
+`rpq_1ghz`, is a new layout of the same RTL on A0's outline and pins, with B0's hold and transition rules from the
+start. Its base carries 600 spare cells, and its first metal-only revision, `rpq_1ghz_m1`, reports the outstanding
+miss slots in STATUS bits 23:16, built from those cells on M1 to M7 alone. Stepping C0, `rpq_c0`, is a new layout of
+the 933 MHz part on A0's outline and pins that gates the register files' clocks by bank and the shadow marker's idle
+registers by age, which takes the power at the workload from 96.5 mW to about 37 mW (an estimate), with the grade's
+spare cells. Every level carries the RTL repaired after release 1.3 for the replay links of a shared replay cycle
+and for the reset crossings. C0 is not signed off: its cell area stands open against the goal that states A0's area
+of release 1.3 (see Status).
 
 ![Placed A0 floorplan, units coloured as in the legend: register files in the even row along the north edge and the odd row along the south edge, keep-out in the north-east corner, pins on all four edges](doc/floorplan.png)
 
@@ -28,53 +29,63 @@ integrator's manual is [doc/integration.rst](doc/integration.rst). The grade's r
 
 ## Targets
 
-The figures of A0, B0, the grade and the revision come from one `make signoff` in a fresh checkout of commit 42952cb
-with an empty build folder (run record *Release 1.3*), which rebuilt all five levels and ran `signoff run --release`
-on each, unless a cell names another command. A0 and B0 repeat the figures of release 1.0, and the grade and the
-revision those of release 1.2. C0's figures come from its layout of commit 8ed8fcd, with the marker's gates: sign-off's
-from its whole `signoff run signoff/rpq_c0.toml --record`, the shares of cells, the reach and the clocks from the
-project's own checks on that layout (run record *C0 layout*, section Marker gates). Power figures are estimates,
-since the register files have a typical-only Liberty view.
+The figures come from one `make signoff` in a fresh checkout of commit 294480e with an empty build folder (run record
+*Repair of the replay links and the reset crossings*), which rebuilt all five levels from the repaired RTL and ran
+`signoff run` on each, unless a cell names another command; the shares of cells, the reach and the clocks come from
+the project's own checks in that run. Power figures are estimates, since the register files have a typical-only
+Liberty view.
 
 | target | specification | A0 measured | B0 measured | 1.0 GHz grade measured | revision `rpq_1ghz_m1` measured | stepping C0 measured |
 |---|---|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0713 ns (A0, B0, C0), 1.000 ns (grade, revision), setup slack >= 0 | +69.4 ps | +69.4 ps | +53.1 ps | +53.1 ps; through the new wires +170.2 ps (`make m1-paths`) | +50.0 ps |
-| hold at SS and FF | >= 0 with 5 ps (A0), 10 ps (B0, grade, revision, C0) uncertainty | +12.1 ps (FF) | +6.4 ps (FF) | +7.5 ps (FF), 5 ps kept for metal fixes | +7.4 ps (FF); through the new wires +38.7 ps (FF) | +8.7 ps (FF), 5 ps kept for metal fixes |
-| maximum transition | 150 ps (A0), 100 ps (B0, grade, revision, C0); the grade's base and C0 keep 95 ps | 144.7 ps | 94.9 ps | 91.6 ps | 91.6 ps; 79.8 ps on the new and tapped nets | 88.8 ps |
-| hold-buffer area | under 8% of cell area | 6.44% (`make checks`) | 6.44%, one hold buffer added (ECO report) | 6.94% | the grade's, no cell added | 1.83%, against C0's own target of 4% (`make GRADE=c0 check-cells`) |
-| SLVT cells | at most 35% | 2.08% (`make checks`) | 2.1% (ECO report) | 13.14% | the grade's | 10.94% |
-| outline (die area) | at most 25,850 um2: 3:2 at 50% starting utilization, with 1% for rounding | 25,595 um2, 195.86 x 130.68 um, aspect 1.499 | frozen | A0's, given to the floorplan; outline, keep-out, pins and straps equal A0's (`make boundary`) | frozen, the grade's | A0's, given to the floorplan; outline, keep-out, pins and straps equal A0's (`make boundary`) |
-| starting utilization | 50%, 3:2 outline | 50% of the core less the keep-out, from 8,605 um2 of scan cells and 2,809 um2 of SRAM; 55.1% once placed (`make check-floorplan`, CI run of c6a82f9) | frozen | 50%, from A0's netlist | frozen | A0's outline; 54.9% once placed (`make GRADE=c0 c0-check-floorplan`) |
+| core clock at SS, 0.63 V, 100 C | 1.0713 ns (A0, B0, C0), 1.000 ns (grade, revision), setup slack >= 0 | +61.9 ps | +60.8 ps | +38.3 ps | +38.8 ps; through the new wires +488.1 ps (`make m1-paths`) | +50.5 ps |
+| hold at SS and FF | >= 0 with 5 ps (A0), 10 ps (B0, grade, revision, C0) uncertainty | +12.0 ps (FF) | +6.8 ps (FF) | +8.8 ps (FF), 5 ps kept for metal fixes | +8.6 ps (FF); through the new wires +42.4 ps (FF) | +8.6 ps (FF), 5 ps kept for metal fixes |
+| maximum transition | 150 ps (A0), 100 ps (B0, grade, revision, C0); the grade's base and C0 keep 95 ps | 116.9 ps | 95.7 ps | 83.3 ps | 83.3 ps; 68.8 ps on the new and tapped nets | 92.6 ps |
+| hold-buffer area | under 8% of cell area | 6.70% (`make checks`) | A0's, one hold buffer added (ECO report) | 7.22% | the grade's, no cell added | 1.91%, against C0's own target of 4% (`make GRADE=c0 check-cells`) |
+| SLVT cells | at most 35% | 1.10% (`make checks`) | A0's and the ECO's few cells | 7.25% | the grade's | 10.93% |
+| outline (die area) | at most 25,850 um2: 3:2 at 50% starting utilization, with 1% for rounding | 25,595 um2, 195.86 x 130.68 um, aspect 1.499, given since the repair | frozen | A0's; outline, keep-out, pins and straps equal A0's (`make boundary`) | frozen, the grade's | A0's; outline, keep-out, pins and straps equal A0's (`make boundary`) |
+| starting utilization | 50%, 3:2 outline | 50.9% of the core less the keep-out, from 8,816 um2 of scan cells and 2,809 um2 of SRAM (open, see Status); 55.8% once placed (`make check-floorplan`) | frozen | A0's outline and netlist; 55.8% once placed | frozen | A0's outline; 55.9% once placed (`make GRADE=c0 c0-check-floorplan`) |
 | keep-out | about 8% of the outline, placement and M1-M4 | 8.03%, open on M1-M4 in the abstract | frozen | 8.03%, A0's | frozen | 8.03%, A0's |
 | signal layers | M1-M7, supply M8/M9 | routed M2-M7 | rerouted M2-M7 | routed M2-M7 | changed nets on M2-M7; V7, M8, V8 and M9 unchanged (sign-off's frozen check) | routed M2-M7 |
-| static IR drop per rail | at most 2% | VDD 1.02%, VSS 1.34% | VDD 1.02%, VSS 1.34% | VDD 1.08%, VSS 1.42% (at 1.0 GHz) | VDD 1.08%, VSS 1.42% | VDD 0.48%, VSS 0.52% |
-| power at the workload (estimate) | C0: at most 64 mW, a third below B0 | 96.52 mW | 96.53 mW | 103.62 mW (at 1.0 GHz) | 103.63 mW | 36.81 mW |
-| standard-cell area | C0: at most A0's 10,650 um2 | 10,650 um2 | 10,658 um2 | 11,355 um2 | 11,355 um2 | 10,603.6 um2 |
-| cells | about 48,000 | 53,449 synthesized at depth 96; 76,807 after layout, 52,906 as sign-off counts them without buffers and ties | same netlist, 122 added and 42 resized | A0's netlist; 83,194 after layout, 600 of them spare | the grade's 83,194; 65 spare cells used | 53,096 synthesized from the patched RTL; 75,696 after layout, 600 of them spare; 52,601 as sign-off counts them |
-| spare cells | none asked for A0 and B0 | - | - | 40 clusters of 15 on an 8 x 5 grid, 0.72% of the cells, reach 24.92 um (`make GRADE=1ghz spare-reach`) | 65 used in 24 of the 40 clusters, 535 left | 40 clusters of 15, as in the grade, reach 24.95 um placed and 24.92 um routed (`make GRADE=c0 spare-reach`) |
-| ECO disturbance | B0: at most 4% of instances, no cell moved over 2 um; revision: metal only | - | 0.21% (122 added, 42 resized), worst move 1.62 um; sign-off's frozen check passes | - | 0 cells added, removed, resized or moved, 107 nets rerouted; base layers, clock tree, ports, pins, pin order, outline, V7, M8, V8 and M9 unchanged (sign-off's frozen check) | - |
-| capture rate | 6 operations per cycle | 6 | same RTL | same RTL, 6 in its own run | 6 (patched testbench) | 6 (locked testbench on the patched RTL) |
+| static IR drop per rail | at most 2% | VDD 1.04%, VSS 1.34% | VDD 1.04%, VSS 1.34% | VDD 1.08%, VSS 1.42% (at 1.0 GHz) | VDD 1.08%, VSS 1.42% | VDD 0.54%, VSS 0.57% |
+| power at the workload (estimate) | C0: at most 64 mW, a third below B0 | 96.52 mW | 96.53 mW | 103.92 mW (at 1.0 GHz) | 103.92 mW | 37.39 mW |
+| standard-cell area | C0: at most A0's 10,650 um2 | 10,866 um2 | 10,870 um2 | 11,684 um2 | 11,684 um2 | 10,851 um2 (open, see Status) |
+| cells | about 48,000 | 55,457 synthesized at depth 96, 54,899 as sign-off counts them without buffers and ties (at most 72,000); 79,146 after layout | same netlist, 53 added and 40 resized | A0's netlist; 86,051 after layout, 600 of them spare | 54,717 synthesized from the patched RTL; the grade's 86,051 cells, 60 spare cells used | 54,554 synthesized from the patched RTL, 53,990 as sign-off counts them; 78,133 after layout, 600 of them spare |
+| spare cells | none asked for A0 and B0 | - | - | 40 clusters of 15 on an 8 x 5 grid, reach 24.92 um (`make GRADE=1ghz spare-reach`) | 60 used in 22 of the 40 clusters, 540 left | 40 clusters of 15, as in the grade, reach 24.92 um placed and routed (`make GRADE=c0 spare-reach`) |
+| ECO disturbance | B0: at most 4% of instances, no cell moved over 2 um; revision: metal only | - | 0.12% (53 added, 40 resized), worst move 0.81 um (`make b0-disturbance`); sign-off's frozen check passes | - | 0 cells added, removed, resized or moved, 100 nets rerouted; base layers, clock tree, ports, pins, pin order, outline, V7, M8, V8 and M9 unchanged (sign-off's frozen check) | - |
+| capture rate | 6 operations per cycle | 6 | same RTL | 6 | 6 (patched testbench) | 6 |
 | replay rate during a drain | 6 operations per cycle | 6 | same RTL | 6 | 6 | 6 |
 | miss to cancel | at most 3 cycles | 3 | same RTL | 3 | 3 | 3 |
 | fill to first replay | at most 6 cycles | 5 | same RTL | 5 | 5 | 5 |
 
 ## Status
 
-**After release 1.3: the shadow marker's gates in C0, which is not signed off.** Commit 8ed8fcd adds eight clock
-gates to C0's patch of the marker, each at the cause of its registers' idle edges (*Replay queue plan*, section Gated
-marker registers), proved by k-induction against the marker with every gate open (`make c0-gate-proof`, with its
-failing twin). C0's new layout takes 36.81 mW at the workload against 38.17 mW, with setup +50.0 ps, hold +8.66 ps at
-FF and 10,603.6 um2 of cells (run record *C0 layout*, section Marker gates). Its whole run with `--record` passed
-every check but one: the control mutants reached 13 of 20 against 14, because two mutants that hold the marker's
-left-row gate open change no register, which the proof shows, while sign-off's own proof, which runs each mutant
-under a limit of 20 s of CPU, does not replace them, so they count as survivors. The testbench is locked, so the item stands in
-[signoff/pending](signoff/pending) with a reason that begins with `tool:`, `make c0-gate-proof` stands in for it,
-and C0 is not signed off while it stands (run record *Mutants*, section C0's patched RTL). Every own check of C0
-passed on that layout. C0 alone, rebuilt from a fresh checkout of commit 8c39911 and signed off by the rule of `make
-signoff`, repeated the DEF byte for byte and the recorded figures, ended SIGNOFF OPEN on that row alone, and passed
-its own checks (run record *C0 layout*, section Rebuild from a fresh checkout). `make signoff` now runs two whole sign-off runs at a time, and no whole `make signoff` has
-run since release 1.3; the inputs of A0, B0, the grade and the revision are those of commit 42952cb. `make ci`
-passed in a fresh checkout of commit 0f91d9d with an empty `HOME` in 1,052 s at 8 threads.
+**After release 1.3: the replay links of a shared replay cycle and the reset crossings repaired in every level.**
+Commit 8a94db4 repairs two faults that every level carried. A reader of an unmarked replay was held until its row
+was the oldest whenever the other group of its shared replay cycle was marked again; the marker now records each
+operation's producer distances by the bank row of the producer, and the queue keeps the rewrite of each bank's row.
+Each asynchronously asserted reset reached flops of the other clock; the core now reads `LIMIT` from its AXI
+register alone, and the AXI read path takes the core reset from a `clk` flop. The testbench holds both to *Replay
+queue interface* (its new cases fail on the RTL of commit a388d22), and `make check-resets` traces both resets
+through each level's netlist (it fails there with 43 endpoints and passes on the repair). A0 and the grade are laid
+out again from the repaired RTL with A0's outline given, B0 is the ECO on the new A0, the revision's metal-only
+change is carried onto the new grade with its ECO script reworked, and C0 is laid out from its patch on the repaired
+RTL (run record *Repair of the replay links and the reset crossings*).
+
+One `make signoff` from a clean checkout of commit 294480e (05:50 to 07:49 UTC, 1 hour 59 minutes) rebuilt the five
+levels and ran `signoff run --release` on A0, B0, the grade and the revision, which each gave SIGNOFF PASS, and a
+plain run on C0, whose rows in signoff/pending take it off the bars, which gave SIGNOFF OPEN on its cell-area goal
+alone. The own checks of every level passed, with their failing twins failing. The target itself failed on one own
+check: C0's Liberty view read-back times the netlist with the hand-off SPEF at +48.16 ps against sign-off's +50.51
+ps, 2.35 ps apart against 0.5 ps allowed (`c0_views` in signoff/pending, cause not traced), so C0's views are not
+handed off, and the clock insertion, hold-buffer trace and view comparison reports, which wait for them, did not
+run; the cell breakdown and the boundary ran and passed. `make ci` passed in a fresh checkout of commit 44124be with
+an empty `HOME`.
+
+Three items stand in [signoff/pending](signoff/pending): C0's view read-back above, the starting utilization of 50.9%
+in the outline sized at RTL freeze, and C0's cell area of 10,851 um2 against the goal of 10,650 um2, A0's area at release 1.3, where A0 laid out
+again holds 10,866 um2. C0 is therefore not signed off. C0's mutant check now passes with the new testbench, so its
+earlier row as a fault of the command is gone. The locked limits now plan 48,000 cells, and every level passes the
+size check (run record *Size limit at 48,000 cells*).
 
 **Release 1.3: stepping C0, `rpq_c0`.** One `make signoff` from a clean checkout of commit 42952cb gave SIGNOFF
 PASS under the release bars for A0, B0, `rpq_1ghz`, `rpq_1ghz_m1` and `rpq_c0`, with nothing pending, every own
@@ -179,42 +190,53 @@ Release 1.0 contains:
   therefore judged higher than specified, and are estimates, since the register files have a typical-only Liberty
   view.
 - The bump sites sit on a 21.6 um checkerboard; the package must confirm that pitch.
-- C0 is not signed off. Sign-off's mutant check of its patched RTL catches 13 of 20 control mutants against 14
-  (`rpq_c0:mutants:control` in signoff/pending, a fault of the command). Survivors 105 and 108 hold the marker's
-  left-row gate open and change no register, which `make c0-gate-proof` proves and sign-off's own proof, at 20 s of
-  CPU a mutant, does not show. The other survivors are 107 (a queue row's gate enable held at one), A0's 18, 102,
-  103 and 108, numbered 18, 104, 106 and 112 in this draw, and 113, the reset of `fifo_wait`, which the earlier draw
-  set aside; their reasons in run record *Mutants* were not proved by a tool. The testbench is locked, so no case
-  was added.
+- C0's Liberty view read-back misses sign-off's setup slack by 2.35 ps (`c0_views` in signoff/pending), so C0's
+  views are not handed off, and the clock insertion, hold-buffer trace and view comparison reports did not run in the
+  last `make signoff`.
+- *Replay queue integration* still gives the layout figures (clock insertion and offsets, port timing references,
+  scan chains, per-level tables) of the release 1.3 layouts; they were not measured again on the layouts of the
+  repaired RTL.
+- The starting utilization is 50.9% against the specification's 50% (`start_utilization` in signoff/pending): the
+  outline was sized from the scan netlist of the RTL freeze and is kept, because sizing it again for the repaired
+  netlist's 8,816 um2 would pass the limits' outline area and move the pins, keep-out and bump sites of every level.
+- C0 is not signed off. Its cell area of 10,851 um2 exceeds the goal of 10,650 um2, A0's area at release 1.3, which the
+  specification gives as the bound; A0 laid out from the repaired RTL holds 10,866 um2
+  (`rpq_c0:goals:cell_area_um2` in signoff/pending). Two setup margins after the tree and a setup repair held to
+  failing paths did not recover it (run record *Repair of the replay links and the reset crossings*, section C0's
+  cell area).
 - C0 leaves about 0.4 mW of idle clocking ungated: the queue's eligible and head registers and the arbiter's recent
   rows and flight registers change in under 2% of cycles, but their change is decided by the same cycle's pick or
   merge, at the ends of the block's longest paths (*Replay queue plan*, section Gated marker registers).
-- C0's cell area rose by 198 um2 with the marker's gates, to 46 um2 under A0's 10,650 um2, because the setup repair
-  after the tree started from -296.6 ps on 2,521 endpoints (-201.3 ps on 1,030 before), worst at a queue row group's
-  clock-gate enable, and inserted about 3,600 more buffers; which paths took them was not traced further.
-- In C0's layout with the marker's gates the `axi_clk` registers are clocked 15.3 ps after the `clk` registers on
-  average at SS (3.6 ps before them in release 1.3's layout), with one spare flop in the AXI region. Sign-off's
-  timing and crossing checks pass, and *Replay queue integration*, section Clocks, gives the offsets that the
-  parent may allow.
-- Mutant survivors 18 (all) and 102, 103 and 108 (control) have reasons in runs/mutants.rst, none proved by a tool.
-  The revision's run, whose patched sources shift the draw, also leaves survivor 109 (control), the reset of
-  `fifo_wait` in the arbiter stuck at 0, which RTL outside the change holds and no test yet reaches; its bars pass.
+- C0's setup repair after the tree starts from -324 ps on 2,663 endpoints, worst at the enables of the queue's
+  row-group clock gates, and inserts about 11,600 buffers; which paths take them was not traced further.
+- In C0's layout the `axi_clk` registers are clocked about 10 ps after the `clk` registers on average at SS, as the
+  project's clock check reads them. Sign-off's timing and crossing checks pass, and *Replay queue integration*,
+  section Clocks, gives the offsets that the parent may allow.
+- Mutant survivors 102 and 103 (`odd_follows`), 108 (the reset of `left_valid_q` inverted) and 109 (the reset of
+  `fifo_wait` stuck at 0), control draw, survive in A0, C0 (as 104, 106, 112 and 113) and the revision; their
+  reasons in run record *Mutants* were not proved by a tool, and no case was added for them. Every level passes the
+  mutant bars. In C0's whole run sign-off's proof, limited to 20 s of CPU a mutant, gave no verdict on the two
+  mutants that hold the marker's left-row gate open (105 and 108), so C0's control draw met its bar of 70% with 14
+  of 20 and nothing to spare; `make c0-gate-proof` proves that they change no register.
 - Hold buffers are LVT, not the RVT of the first plan; doc/plan.rst gives the reason. In the grade's base they take
-  6.94% of the cell area, under the 8% limit, after the hold margin was raised for the reserve; four in five protect
-  a scan input (run record *Spare cells*).
+  7.22% of the cell area, under the 8% limit, after the hold margin was raised for the reserve (run record *Spare
+  cells*).
 - The Liberty views are timed on sign-off's extraction, and `make view-arcs` compares every port's setup and hold
-  slack through each view with the netlist's at the same corner (within 5.2 ps, the view the more pessimistic). It
-  was run on the release run's build after that run, not inside a whole `make signoff`. The reset inputs' bound,
+  slack through each view with the netlist's at the same corner, inside every `make signoff`. The reset inputs' bound,
   which ignores clock latency, cannot be compared through a view, and doc/integration.rst says how a parent bounds
   them; the views hold no on-chip variation, so a parent derates them as its own cells.
-- The revision's taps raise the slew of the eight repair-buffer outputs that they load from 35.7-51.2 ps to
-  54.4-77.0 ps at SS, within the limit; the slot registers' own nets are not touched.
-- The patched testbench does not drive a miss or fill in the last cycle of a core reset, which the specification
-  leaves open, and assumes that `rst_n` is never released inside the synchronizer's setup window.
+- The revision's taps load eight repair-buffer outputs, which read 49.0 to 51.0 ps at SS on the tapped nets (68.8 ps
+  the worst of the new and tapped nets), within the limit; the slot registers' own nets are not touched.
+- The testbench is zero-delay and drives no reset edge inside a setup window, so the cases that the interface leaves
+  undefined there (a read at the first `axi_clk` edge of a core reset, `LIMIT` for one `axi_clk` cycle) and the
+  races that the repair of the reset crossings removed are shown by `make check-resets` alone, not by simulation.
+  The patched testbench does not drive a miss or fill in the last cycle of a core reset, which the specification
+  leaves open.
 - Shift-mode offsets between the clock pins were not measured by the project's script, which reaches only part of the
   registers through clock gates whose test enable is held (doc/integration.rst). Sign-off times shift mode fully.
 
-RTL freeze: the RTL is frozen at commit 34e6480. From then on an RTL change needs a reason from a report, a review
+RTL freeze: the RTL was frozen at commit 34e6480 and changed since only at commit 8a94db4, for the replay links and
+the reset crossings, each with a failing testbench case or check. An RTL change needs a reason from a report, a review
 or a failing test.
 
 ## Building
@@ -226,7 +248,7 @@ signs a revision off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (21 minutes in a fresh checkout of commit 2576a6a with an empty `HOME`, at 8 threads beside a whole sign-off run; `.ci/run` calls it), in three lanes side by side: sign-off's lock, design, bench, coverage and mutants checks of A0; sign-off's design and bench checks of C0's patched RTL and of the revision's patched RTL and testbench, the revision's synthesis and its early checks on that netlist; and the layouts through placement of A0, the grade and C0, each with its stage checks, sign-off's early checks on the placed DEF and the floorplan check (A0's with its failing twins and equivalence of the placed netlist with the RTL, C0's with the register-file clocks traced to their gates) |
+| `make ci` | the test command (10 minutes in a fresh checkout of commit 44124be with an empty `HOME`, at 8 threads beside a sign-off run; `.ci/run` calls it), in three lanes side by side: sign-off's lock, design, bench, coverage and mutants checks of A0; sign-off's design and bench checks of C0's patched RTL and of the revision's patched RTL and testbench, the revision's synthesis and its early checks on that netlist; and the layouts through placement of A0, the grade and C0, each with its stage checks, sign-off's early checks on the placed DEF and the floorplan check (A0's with its failing twins and equivalence of the placed netlist with the RTL, C0's with the register-file clocks traced to their gates) |
 | `make final` | A0 from the RTL to the routed database, DEF and GDS |
 | `make views` | A0 hand-off views in build/rpq/views (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of each mode), each read back, and the netlist timed at SS against sign-off's setup figure |
 | `make b0` | the B0 hold and transition ECO on the routed A0 database, with its DEF and GDS |
