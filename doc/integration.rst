@@ -12,10 +12,10 @@ Stepping C0 (``rpq_c0``) is a new layout of the 933 MHz part with gated register
 its pins. Section Stepping C0 gives what differs.
 
 The behaviour of the ports is given in *Replay queue interface*, and the construction in *Replay queue plan*. The
-figures below come from the release 1.3 run, one ``make signoff`` in a fresh checkout of commit 42952cb, unless
-stated otherwise. A0 and B0 are the layouts of release 1.0, and only their views were written again. The grade's and
-the revision's layouts are those of release 1.2, and the grade's figures are those of its base with spare cells.
-Section Sources of the figures names the command behind each of them.
+figures below come from the layouts of commit 294480e, built from an empty build folder, unless stated otherwise. A0
+and the grade were laid out again from the repaired RTL, B0 is the ECO on the new A0, the revision the metal-only ECO
+on the new grade, and C0 a new layout of its patched RTL. The grade's figures are those of its base with spare
+cells. Section Sources of the figures names the command behind each of them.
 
 Outline and pins
 ----------------
@@ -37,10 +37,10 @@ west and east edges.
 edge    layer  pins   span (um)           ports
 ======  =====  =====  ==================  ===========================================================================
 west    M4     721    0.780 to 129.900    ``iss_*`` (390 in), ``sched_*`` (331 out)
-east    M4     396    0.780 to 75.756     ``exe_*`` (396 out), all below the keep-out
-north   M5     48     0.972 to 95.868     ``fill_*`` (4) at x 0.972 to 1.260, ``ld_*`` (42) at x 50.796 to 54.732,
-                                          ``clk`` and ``rst_n``
-south   M5     147    6.156 to 194.988    ``scan_*`` (33) at x 6.156 to 54.732, ``axi_clk``, ``axi_rst_n`` and
+east    M4     396    0.780 to 52.044     ``exe_*`` (396 out), all below the keep-out
+north   M5     48     1.068 to 95.868     ``fill_*`` (4) at x 1.068 to 14.988, ``ld_*`` (42) at x 50.796 to
+                                          54.732, ``clk`` and ``rst_n``
+south   M5     147    5.484 to 194.988    ``scan_*`` (33) at x 5.484 to 54.732, ``axi_clk``, ``axi_rst_n`` and
                                           ``s_axi_*`` (112) at x 134.988 to 194.988
 ======  =====  =====  ==================  ===========================================================================
 
@@ -63,7 +63,7 @@ Keep-out
 The keep-out is the box from (149.742, 77.760) to (191.808, 126.630) um, 42.066 x 48.870 um or 2,055.8 um² (8.03%
 of the outline). It lies 4.050 um from the north edge and 4.050 um from the east edge. It is a hard placement
 blockage with routing blockages on M1 to M4. The block places no cell in it and draws no wire over it on M1 to M4.
-The rows stop 0.54 um short of it above and below and 0.216 um short at its sides. The routed DEF keeps only the
+The rows stop 0.81 um short of it above, 0.54 um below and 0.216 um at its sides. The routed DEF keeps only the
 placement blockage, and ``make check-floorplan-routed`` shows that no wire of the block crosses the box on M1 to M4.
 
 M5 to M9 over the keep-out belong to the block. The sensor must therefore fit within M1 to M4 and tolerate the
@@ -72,15 +72,15 @@ wires above it.
 =====  =========================================  ==============================================
 layer  signal wires over the keep-out             supply straps over the keep-out (VDD and VSS)
 =====  =========================================  ==============================================
-M5     360.7 um, 44 nets                          781.9 um
-M6     1,670.1 um, 63 nets                        734.3 um
-M7     78.8 um, 6 nets                            194.9 um
+M5     2,510.0 um, 123 nets                       781.9 um
+M6     950.2 um, 136 nets                         734.3 um
+M7     749.1 um, 51 nets                          194.9 um
 M8     none                                       742.5 um
 M9     none                                       723.0 um
 =====  =========================================  ==============================================
 
 The strip of 4.050 um between the keep-out and the east edge holds no rows and no wire on M1 to M4. The strip to
-the north edge holds eight rows of cells and 58.0 um of wire on M2 to M4. A connection to the sensor from outside
+the north edge holds eight rows of cells and 465.1 um of wire on M2 to M4. A connection to the sensor from outside
 the block must cross one of these strips.
 
 The abstract view (``rpq_a0.lef``, ``rpq_b0.lef``) obstructs the whole outline on M5 to M9. On M1 to M4 and the
@@ -116,12 +116,12 @@ these sites, with a bump or with a grid of its own, and count the drop up to the
 The block is flat, so the whole limit of 2% of each rail (14 mV at 0.7 V) is its own. The drops below are estimates,
 because sign-off counts each register file at 6.4 mW, its Liberty clock power and the 1.2 mW of the limits together.
 
-========  ===========================  ===========================  ===========================================
+========  ===========================  ===========================  ==========================================================
 rail      A0                           B0                           worst point in A0
-========  ===========================  ===========================  ===========================================
-VDD       1.02% (7.15 mV)              1.02%                        register file ``u_sram_odd_2``, south row
+========  ===========================  ===========================  ==========================================================
+VDD       1.04% (7.25 mV)              1.04%                        clock buffer of register file ``u_sram_odd_5``, south row
 VSS       1.34% (9.39 mV)              1.34%                        register file ``u_sram_odd_3``, south row
-========  ===========================  ===========================  ===========================================
+========  ===========================  ===========================  ==========================================================
 
 Clocks
 ------
@@ -144,63 +144,62 @@ the other two. The offsets below are what the layout allows on top of the 32 ps 
 ======  ==========  ==========  ==========  ==========  ============  ============
 corner  A0 lag      A0 lead     B0 lag      B0 lead     grade lag     grade lead
 ======  ==========  ==========  ==========  ==========  ============  ============
-ss      30.9 ps     135.8 ps    25.9 ps     130.8 ps    39.7 ps       154.4 ps
-tt      21.8 ps     94.2 ps     16.8 ps     89.2 ps     27.6 ps       108.0 ps
-ff      14.7 ps     66.7 ps     9.7 ps      61.7 ps     18.1 ps       76.5 ps
+ss      47.6 ps     132.6 ps    42.6 ps     127.5 ps    35.2 ps       129.7 ps
+tt      32.3 ps     94.5 ps     27.3 ps     89.5 ps     19.9 ps       86.6 ps
+ff      20.9 ps     69.0 ps     15.9 ps     64.0 ps     13.3 ps       59.5 ps
 ======  ==========  ==========  ==========  ==========  ============  ============
 
 At every corner the lag is bound by the hold of paths from ``clk`` registers into the AXI registers, and the lead
 by the hold of paths from ``axi_clk`` registers into the core. At ff these are the counter read-out from
-``u_arbiter.stall_count[31]`` into ``u_axi.s_axi_rdata[31]`` and the ``LIMIT`` bit ``u_axi.limit_register[7]`` into
-``u_arbiter.consecutive[4]``. Sign-off times the first of them at 14.7 ps in its shift-mode hold report for A0 at
-ff, where the clocks relate at that edge as they do here, which the hand-off SPEF now gives exactly. The fast corner
-sets the requirement. For B0 the ``axi_clk`` edge must reach its pin between 61.7 ps before and 9.7 ps after the
-``clk`` edge at its pin, and for A0 between 66.7 ps before and 14.7 ps after. In the grade the lag is bound by the
-same read-out path (``u_arbiter.stall_count[31]``), at every corner, and the lead at ss by the setup of ``scan_en``
-into an AXI clock gate. Its ``axi_clk`` edge must reach its pin between 76.5 ps before and 18.1 ps after the ``clk``
-edge. The revision's offsets lie within 0.6 ps of the grade's (``make clock-insertion``).
+``u_arbiter.stall_count[1]`` into ``u_axi.s_axi_rdata[1]`` and the ``LIMIT`` bit ``u_axi.limit_register[7]`` into
+``u_arbiter.consecutive[0]``. Sign-off times the first of them at 20.9 ps in its shift-mode hold timing for A0 at
+ff, where the clocks relate at that edge as they do here, which the hand-off SPEF gives exactly. The fast corner
+sets the requirement. For B0 the ``axi_clk`` edge must reach its pin between 64.0 ps before and 15.9 ps after the
+``clk`` edge at its pin, and for A0 between 69.0 ps before and 20.9 ps after. In the grade the lag is bound by the
+read-out path from ``u_arbiter.stall_count[2]`` and the lead by the ``LIMIT`` path, at every corner. Its
+``axi_clk`` edge must reach its pin between 59.5 ps before and 13.3 ps after the ``clk`` edge. The revision's
+offsets lie within 1.0 ps of the grade's (``make clock-insertion``).
 
 The insertion delay counts from the clock edge at the pin to the register clock pins, each taken midway between its
 early and late arrival. The pins are driven by ``BUFx4_ASAP7_75t_L``, the driving cell of the sign-off constraints,
 and its delay into the pin's net is part of the figure. A0 and B0 share the tree and give the same figures to 0.1 ps.
 
 ===========  ====================================  =================================  ==================================
-corner       ``clk``, 11,096 registers             ``clk``, 24 register-file pins     ``axi_clk``, 72 registers
+corner       ``clk``, 11,355 registers             ``clk``, 24 register-file pins     ``axi_clk``, 72 registers
              min / mean / max                      min / mean / max (estimate)        min / mean / max
 ===========  ====================================  =================================  ==================================
-ss           211.5 / 223.1 / 235.0 ps              219.3 / 231.0 / 241.9 ps           215.6 / 221.2 / 225.6 ps
-tt           154.8 / 163.2 / 174.1 ps              162.5 / 171.5 / 180.5 ps           158.4 / 162.1 / 165.3 ps
-ff           122.4 / 129.8 / 140.6 ps              130.1 / 138.9 / 147.0 ps           124.3 / 127.2 / 129.9 ps
-grade, ss    205.8 / 216.3 / 230.0 ps              214.0 / 224.5 / 232.2 ps           221.8 / 222.1 / 222.3 ps
-grade, tt    148.5 / 158.4 / 168.8 ps              159.4 / 166.2 / 170.4 ps           162.4 / 162.8 / 163.3 ps
-grade, ff    115.7 / 126.2 / 135.6 ps              129.0 / 134.1 / 138.3 ps           127.3 / 127.9 / 128.3 ps
-C0, ss       220.5 / 233.5 / 245.7 ps              234.7 / 238.0 / 241.7 ps           241.1 / 248.9 / 255.0 ps
-C0, tt       158.9 / 169.6 / 181.1 ps              169.6 / 172.8 / 175.5 ps           177.1 / 182.7 / 187.0 ps
-C0, ff       123.6 / 133.7 / 145.1 ps              132.1 / 136.7 / 140.8 ps           138.9 / 143.4 / 146.9 ps
+ss           204.9 / 221.0 / 230.9 ps              211.0 / 223.0 / 230.4 ps           222.3 / 223.5 / 224.6 ps
+tt           149.7 / 161.9 / 171.2 ps              155.5 / 167.2 / 174.4 ps           163.1 / 163.9 / 165.0 ps
+ff           118.5 / 128.8 / 138.5 ps              124.5 / 136.0 / 143.3 ps           127.9 / 128.6 / 129.7 ps
+grade, ss    210.2 / 226.4 / 240.3 ps              219.6 / 226.7 / 232.8 ps           220.5 / 225.9 / 231.1 ps
+grade, tt    154.9 / 166.3 / 179.2 ps              162.8 / 168.9 / 173.5 ps           161.3 / 165.7 / 169.7 ps
+grade, ff    123.4 / 132.4 / 145.9 ps              131.1 / 136.6 / 140.3 ps           126.2 / 130.0 / 133.6 ps
+C0, ss       220.0 / 237.4 / 254.0 ps              229.7 / 237.7 / 245.8 ps           243.1 / 247.3 / 250.9 ps
+C0, tt       161.0 / 174.0 / 189.1 ps              166.3 / 172.3 / 178.6 ps           178.7 / 181.8 / 184.5 ps
+C0, ff       127.7 / 138.7 / 153.6 ps              131.6 / 135.6 / 140.3 ps           140.3 / 143.0 / 145.4 ps
 ===========  ====================================  =================================  ==================================
 
 The register-file clock pins take their capacitance from the typical-only Liberty view at all three corners, and
 their figures are therefore estimates. The first three rows are A0's. The
 ``axi_clk`` tree has six ``BUFx4`` delay buffers at its root, which bring its mean within 10 ps of the core tree's.
-The mean of ``axi_clk`` lies 1.9 ps before that of ``clk`` at ss, 1.1 ps before it at tt and 2.6 ps before it at ff
-in A0, and 5.8, 4.4 and 1.7 ps after it in the grade. The grade's ``clk`` rows count 11,136 registers, its 40 spare
-flops included. C0's register-file rows count the pins behind the four gates, its ``clk`` rows 11,137 registers
-and its ``axi_clk`` rows 73, its 40 spare flops and the two gate-enable flops included. One spare cluster of C0's
-placement lies in the AXI region, so its flop is on ``axi_clk``. C0's ``axi_clk`` mean lies 15.3 ps after that of
-``clk`` at ss, 13.1 ps at tt and 9.7 ps at ff, and at ff C0 allows ``axi_clk`` to lag ``clk`` at the ports by
-22.6 ps and to lead it by 88.9 ps. The worst transition on a clock pin is 68.1 ps at ss in A0, 63.1 ps in the grade
-and 81.5 ps in C0, at the register-file drivers. C0's rows come from its layout of commit 8ed8fcd, with the
-marker's gates, and the others from the release 1.3 run.
+The mean of ``axi_clk`` lies 2.4 ps after that of ``clk`` at ss, 1.9 ps after it at tt and 0.2 ps before it at ff
+in A0, and 0.5, 0.6 and 2.4 ps before it in the grade. The grade's ``clk`` rows count 11,395 registers, its 40 spare
+flops included. C0's register-file rows count the pins behind the four gates, its ``clk`` rows 11,397 registers,
+its 40 spare flops and the two gate-enable flops included, and its ``axi_clk`` rows 72. C0's ``axi_clk`` mean lies
+10.0 ps after that of ``clk`` at ss, 7.8 ps at tt and 4.3 ps at ff, and at ff C0 allows ``axi_clk`` to lag ``clk``
+at the ports by 14.6 ps and to lead it by 82.8 ps. The worst transition on a clock pin at ss is 68.6 ps in A0 and
+66.2 ps in the grade, at inputs of clock-tree buffers, and 81.5 ps in C0, at a register-file driver. All rows come
+from the layouts of commit 294480e.
 
 Port budgets
 ------------
 
 Each budget counts from the mean clock arrival at the registers of its clock. The constraints take it from
 sign-off's ``at_mean_arrival``, which names as reference the register whose arrival lies nearest that mean at every
-corner. The reference therefore follows the tree. In A0 and B0 the mean lies 223.1 ps (ss), 163.2 ps (tt) and
-129.8 ps (ff) after the ``clk`` edge at its pin, and 221.2, 162.1 and 127.2 ps after the ``axi_clk`` edge. The port registers lie close to
-it. At ss the 1,160 port registers of ``clk`` have a mean of 222.8 ps (212.9 to 232.8 ps) and the 70 of ``axi_clk``
-222.6 ps.
+corner. The reference therefore follows the tree. In A0 and B0 the mean lies 221.0 ps (ss), 161.9 ps (tt) and
+128.8 ps (ff) after the ``clk`` edge at its pin, and 223.5, 163.9 and 128.6 ps after the ``axi_clk`` edge. The port
+registers lie close to it. At ss the 1,160 port registers of ``clk`` have a mean of 222.1 ps (207.0 to 230.3 ps) and
+the 70 of ``axi_clk`` 225.0 ps.
 
 An input budget is the latest arrival at the pin after the reference, and an output budget is the time that the
 receiver needs before the next reference. The minimum delays are 0. An input may change from the reference on,
@@ -209,13 +208,13 @@ and an output holds its value until then. Inputs are driven by ``BUFx4_ASAP7_75t
 ==================================  =====  ===========  ============  ============================================
 ports                               edge   clock        budget        at ss, after the edge at the clock pin
 ==================================  =====  ===========  ============  ============================================
-``iss_*``                           west   ``clk``      430 ps in     stable by 653.1 ps
-``sched_*``                         west   ``clk``      540 ps out    valid by 754.4 ps
-``exe_*``                           east   ``clk``      480 ps out    valid by 814.4 ps
-``ld_*``                            north  ``clk``      590 ps in     stable by 813.1 ps
-``fill_*``                          north  ``clk``      480 ps in     stable by 703.1 ps
-``s_axi_*``                         south  ``axi_clk``  1,070 ps      inputs stable by 1,291.2 ps, outputs
-                                                                      valid by 1,293.8 ps
+``iss_*``                           west   ``clk``      430 ps in     stable by 651.0 ps
+``sched_*``                         west   ``clk``      540 ps out    valid by 752.3 ps
+``exe_*``                           east   ``clk``      480 ps out    valid by 812.3 ps
+``ld_*``                            north  ``clk``      590 ps in     stable by 811.0 ps
+``fill_*``                          north  ``clk``      480 ps in     stable by 701.0 ps
+``s_axi_*``                         south  ``axi_clk``  1,070 ps      inputs stable by 1,293.5 ps, outputs
+                                                                      valid by 1,296.1 ps
 ``scan_en``, ``scan_in[0:14]``,     south  ``clk``      535.65 ps     half the period, functional mode
 ``scan_out[0:14]``
 ``scan_in[15]``, ``scan_out[15]``   south  ``axi_clk``  1,071.3 ps    half the period, functional mode
@@ -257,26 +256,26 @@ layouts, which agree. A chain marked inverting delivers the complement of the va
 =====  ===========  =====  ==========  ==============================================================
 chain  clock        flops  polarity    last flop
 =====  ===========  =====  ==========  ==============================================================
-0      ``clk``      739    inverting   ``u_queue.g_row[17].row_state[8]``
-1      ``clk``      740    upright     ``u_queue.g_row[67].row_state[11]``
-2      ``clk``      739    inverting   ``u_queue.g_row[85].row_state[11]``
-3      ``clk``      740    upright     ``u_arbiter.exe_op[53]``
-4      ``clk``      740    upright     ``u_arbiter.exe_op[1]``
-5      ``clk``      739    inverting   ``u_arbiter.exe_op[27]``
-6      ``clk``      740    upright     ``u_arbiter.g_fifo_bank[1].g_fifo_entry[0].entry_record[30]``
-7      ``clk``      739    inverting   ``u_capture.issue_op[88]``
-8      ``clk``      740    upright     ``u_marker.lane_valid_q[22]``
-9      ``clk``      740    upright     ``u_arbiter.exe_op[205]``
-10     ``clk``      739    inverting   ``u_arbiter.exe_op[290]``
-11     ``clk``      740    upright     ``u_capture.issue_op[333]``
-12     ``clk``      739    inverting   ``u_arbiter.exe_op[325]``
-13     ``clk``      740    upright     ``u_arbiter.exe_op[357]``
-14     ``clk``      740    upright     ``u_arbiter.g_fifo_bank[0].g_fifo_entry[0].entry_record[311]``
-15     ``axi_clk``  70     upright     ``u_axi.s_axi_rdata[11]``
+0      ``clk``      756    upright     ``u_arbiter.replay_count[30]``
+1      ``clk``      757    inverting   ``u_arbiter.stall_count[20]``
+2      ``clk``      757    inverting   ``u_arbiter.exe_op[45]``
+3      ``clk``      757    inverting   ``u_arbiter.exe_op[2]``
+4      ``clk``      757    inverting   ``u_capture.issue_op[43]``
+5      ``clk``      757    inverting   ``u_arbiter.exe_op[72]``
+6      ``clk``      757    inverting   ``u_capture.left_op_q[65]``
+7      ``clk``      756    upright     ``u_arbiter.g_fifo_bank[1].g_fifo_entry[0].entry_record[78]``
+8      ``clk``      757    inverting   ``u_capture.issue_op[186]``
+9      ``clk``      757    inverting   ``u_arbiter.exe_op[241]``
+10     ``clk``      757    inverting   ``u_arbiter.g_fifo_bank[1].g_fifo_entry[2].entry_record[162]``
+11     ``clk``      757    inverting   ``u_capture.issue_op[244]``
+12     ``clk``      757    inverting   ``u_capture.issue_op[231]``
+13     ``clk``      757    inverting   ``u_capture.issue_op[256]``
+14     ``clk``      757    inverting   ``u_arbiter.g_fifo_bank[1].g_fifo_entry[1].entry_record[359]``
+15     ``axi_clk``  70     upright     ``u_axi.s_axi_rvalid``
 =====  ===========  =====  ==========  ==============================================================
 
-The 11,164 scan flops are every flop of the block but the four synchronizer flops. A full load takes 740 shift
-cycles, 7.4 us at 100 MHz.
+The 11,423 scan flops are every flop of the block but the four synchronizer flops. A full load takes 757 shift
+cycles, 7.57 us at 100 MHz.
 
 ``scan_en`` selects the scan input of every scan flop and opens the test enable of every clock gate. It must be held
 at 0 in functional mode, where sign-off holds it, and at 1 for the whole shift. In shift mode both clocks run at
@@ -285,7 +284,7 @@ divider and run ``axi_clk`` in step with ``clk``. Every port then has a budget o
 clock, ``scan_in[15]`` and ``scan_out[15]`` against ``axi_clk``.
 
 The offset that shift mode allows between the clock pins was not measured. With ``scan_en`` at 1 the timer carries
-only the falling edge through most clock gates, and in that mode it reaches 2,213 of the 11,096 ``clk`` registers
+only the falling edge through most clock gates, and in that mode it reaches 2,448 of the 11,355 ``clk`` registers
 and 30 of the 72 ``axi_clk`` registers.
 
 Timing views
@@ -309,23 +308,28 @@ ff      FF, 0.77 V,      ``rpq_a0_ff_0p77v_0c.lib``       ``rpq_b0_ff_0p77v_0c.l
 The SPEF of a corner is ``rpq_a0_ss.spef`` and so on. It is the extraction that sign-off times with: openroad on the
 routed DEF, with the platform's extraction rules and via resistances. ASAP7 has one set of rules, so the three files
 of a revision hold the same extraction, and each is identical to sign-off's SPEF of its corner apart from the date.
-The netlist timed with the SS file gives sign-off's setup slack at ss to within 0.01 ps for A0 and B0 (run record
-*Hand-off views*, section SPEF from sign-off's extraction). The Liberty views are timed on the same SPEF. The
-insertion delays and the offsets between the clock pins in section Clocks are timed with the hand-off SPEF. The other
-views are the abstract (``rpq_a0.lef``, written at ss), the routed netlist (``rpq_a0.v``), the GDS with the register
-files as black boxes (``rpq_a0.gds``) and both constraint files (``rpq_a0_func.sdc``, ``rpq_a0_shift.sdc``), and the
-same with ``b0`` for B0. The register files have a typical Liberty view only, which timing uses with a 10% derate at
-every corner. Arcs of the ss and ff views that depend on the register files are therefore estimates.
+The netlist timed with the SS file gives sign-off's setup slack at ss to within 0.11 ps for A0, B0, the grade and the
+revision (the read-back of their views). C0's gives +48.16 ps against sign-off's +50.51 ps, although its SPEF is
+sign-off's too, so ``make GRADE=c0 views`` fails its bound of 0.5 ps. The cause was not traced. The Liberty views are
+timed on the same SPEF. The insertion delays and the offsets between the clock pins in section Clocks are timed with
+the hand-off SPEF. The other views are the abstract (``rpq_a0.lef``, written at ss), the routed netlist
+(``rpq_a0.v``), the GDS with the register files as black boxes (``rpq_a0.gds``) and both constraint files
+(``rpq_a0_func.sdc``, ``rpq_a0_shift.sdc``), and the same with ``b0`` for B0. The register files have a typical
+Liberty view only, which timing uses with a 10% derate at every corner. Arcs of the ss and ff views that depend on
+the register files are therefore estimates.
 
 The Liberty views hold no on-chip variation. A parent applies its derates to the block's arcs as to any cell, and
 timed so, each view gives every port the setup and hold slack that the netlist with its SPEF gives at the same
-corner, to within 5.2 ps and always on the pessimistic side (``make view-arcs``, with the clocks ideal at the ports
-and every port delay zero, on the four levels at the three corners). The largest differences are on
-``s_axi_awvalid`` and ``s_axi_wvalid``, which reach many registers. The reset inputs are the exception. Their bound
-in section Port budgets ignores the clock latency, but the view's check arc at ``rst_n`` and ``axi_rst_n`` already
-counts from the clock at the synchronizer, less the insertion delay. A parent that sets the same bound with
-``-ignore_clock_latency`` on the view therefore reads 107 to 202 ps more slack than the block has. Bound the reset
-inputs in the parent with the clock latency counted, or check them against the block's own figures.
+corner, always on the pessimistic side (``make view-arcs``, with the clocks ideal at the ports and every port delay
+zero, on the five levels at the three corners). The views of the grade and the revision lie within 4.52 ps of their
+netlists, at ``s_axi_wvalid``, and C0's within 6.24 ps. A0's and B0's lie within 11.85 ps, at the hold of
+``s_axi_araddr[2]`` and ``s_axi_araddr[3]`` at ss. That is more than the 10 ps that ``make view-arcs`` allows, so the
+target fails on the ss views of A0 and B0, at six ``s_axi_araddr`` bits each, and passes on the other thirteen views.
+The reset inputs are the exception. Their bound in section Port budgets ignores the clock latency, but the view's
+check arc at ``rst_n`` and ``axi_rst_n`` already counts from the clock at the synchronizer, less the insertion delay.
+A parent that sets the same bound with ``-ignore_clock_latency`` on the view therefore reads 107 to 221 ps more slack
+than the block has. Bound the reset inputs in the parent with the clock latency counted, or check them against the
+block's own figures.
 
 Power
 -----
@@ -340,15 +344,15 @@ pass, about 3.3% of the cycles in this workload.
 group                              A0          B0          grade       C0
 =================================  ==========  ==========  ==========  ==========
 register files, 12 (estimate)      76.25 mW    76.25 mW    80.54 mW    17.93 mW
-combinational cells                10.02 mW    10.04 mW    11.24 mW    10.28 mW
-sequential cells                   6.82 mW     6.82 mW     7.32 mW     5.86 mW
-clock network                      3.42 mW     3.42 mW     3.68 mW     2.74 mW
-total (estimate)                   96.52 mW    96.53 mW    102.78 mW   36.81 mW
+combinational cells                9.69 mW     9.70 mW     11.87 mW    10.46 mW
+sequential cells                   7.10 mW     7.09 mW     7.76 mW     6.17 mW
+clock network                      3.48 mW     3.48 mW     3.75 mW     2.82 mW
+total (estimate)                   96.52 mW    96.53 mW    103.92 mW   37.39 mW
 =================================  ==========  ==========  ==========  ==========
 
-The standard cells draw 20.27 mW in A0, 20.28 mW in B0, 22.24 mW in the grade and 18.88 mW in C0, of which 0.12 mW,
-0.12 mW, 0.20 mW and 0.19 mW is leakage. The workload takes 661.9 nJ in A0, 662.0 nJ in B0, 658.1 nJ in the grade
-and 252.4 nJ in C0. C0's column comes from its layout of commit 8ed8fcd, with the marker's gates.
+The standard cells draw 20.27 mW in A0, 20.27 mW in B0, 23.38 mW in the grade and 19.45 mW in C0, of which 0.11 mW,
+0.11 mW, 0.20 mW and 0.20 mW is leakage. The workload takes 661.9 nJ in A0 and B0, 665.4 nJ in the grade and
+256.4 nJ in C0. All four columns come from the layouts of commit 294480e.
 
 A0 and B0
 ---------
@@ -367,14 +371,14 @@ setup uncertainty              32 ps                                32 ps
 maximum transition             150 ps                               100 ps
 frozen                                                              logic, clock tree, register files,
                                                                     ports, pins and their order, outline
-ECO cells                                                           122 added (121 transition buffers,
-                                                                    1 hold buffer), 42 resized, none
-                                                                    removed, 2 moved by at most 1.620 um,
-                                                                    0.21% of 76,819 instances
-setup slack at ss              +69.4 ps                             +69.4 ps
-hold slack at ff               +12.1 ps                             +6.4 ps
-worst transition at ss         144.7 ps                             94.9 ps
-``axi_clk`` lag allowed, ff    13.9 ps                              8.9 ps
+ECO cells                                                           53 added (52 transition buffers,
+                                                                    1 hold buffer), 40 resized, none
+                                                                    removed, 1 moved by 0.810 um,
+                                                                    0.12% of 79,158 instances
+setup slack at ss              +61.9 ps                             +60.8 ps
+hold slack at ff               +12.0 ps                             +6.8 ps
+worst transition at ss         116.9 ps                             95.7 ps
+``axi_clk`` lag allowed, ff    20.9 ps                              15.9 ps
 power at the workload          96.52 mW                             96.53 mW
 views                          ``build/rpq/views/rpq_a0_*``         ``build/rpq_b0/views/rpq_b0_*``
 =============================  ===================================  ===================================
@@ -400,59 +404,60 @@ hold uncertainty                 5 ps                                 10 ps
 maximum transition               150 ps                               100 ps
 scan ports, functional mode      535.65 ps, chain 15 1,071.3 ps       500 ps, chain 15 1,000 ps
 reset bounds                     1,071.3 ps, 2,142.6 ps               1,000 ps, 2,000 ps
-setup slack at ss                +69.4 ps                             +53.1 ps
-hold slack at ff                 +12.1 ps                             +7.5 ps
-worst transition at ss           144.7 ps                             91.6 ps
-``axi_clk`` offset allowed, ff   66.7 ps lead, 14.7 ps lag            76.5 ps lead, 18.1 ps lag
-SLVT cells                       2.08%                                13.14%
-power at the workload            96.52 mW                             103.62 mW
-static drop, VDD and VSS         1.02%, 1.34%                         1.08%, 1.42%
+setup slack at ss                +61.9 ps                             +38.3 ps
+hold slack at ff                 +12.0 ps                             +8.8 ps
+worst transition at ss           116.9 ps                             83.3 ps
+``axi_clk`` offset allowed, ff   69.0 ps lead, 20.9 ps lag            59.5 ps lead, 13.3 ps lag
+SLVT cells                       1.10%                                7.25%
+power at the workload            96.52 mW                             103.92 mW
+static drop, VDD and VSS         1.04%, 1.34%                         1.08%, 1.42%
 views                            ``build/rpq/views/rpq_a0_*``         ``build/rpq_1ghz/views/rpq_1ghz_*``
 ===============================  ===================================  ===================================
 
 The port budgets are the specification's, as in A0, against the grade's shorter period. At ss the grade's reference
-lies 216.3 ps after the ``clk`` edge at its pin and 222.1 ps after the ``axi_clk`` edge.
+lies 226.4 ps after the ``clk`` edge at its pin and 225.9 ps after the ``axi_clk`` edge.
 
 ==============  ===========  ============  ============================================
 ports           clock        budget        at ss, after the edge at the clock pin
 ==============  ===========  ============  ============================================
-``iss_*``       ``clk``      430 ps in     stable by 646.3 ps
-``sched_*``     ``clk``      540 ps out    valid by 676.3 ps
-``exe_*``       ``clk``      480 ps out    valid by 736.3 ps
-``ld_*``        ``clk``      590 ps in     stable by 806.3 ps
-``fill_*``      ``clk``      480 ps in     stable by 696.3 ps
-``s_axi_*``     ``axi_clk``  1,070 ps      inputs stable by 1,292.1 ps, outputs valid by 1,152.1 ps
+``iss_*``       ``clk``      430 ps in     stable by 656.4 ps
+``sched_*``     ``clk``      540 ps out    valid by 686.4 ps
+``exe_*``       ``clk``      480 ps out    valid by 746.4 ps
+``ld_*``        ``clk``      590 ps in     stable by 816.4 ps
+``fill_*``      ``clk``      480 ps in     stable by 706.4 ps
+``s_axi_*``     ``axi_clk``  1,070 ps      inputs stable by 1,295.9 ps, outputs valid by 1,155.9 ps
 ==============  ===========  ============  ============================================
 
 The scan chains have the clocks of A0's and end on other flops, since the grade was stitched on its own placement.
-The table is that of release 1.1's base. On the base with spare cells chains 0 to 14 hold 11,134 flops, the 40 spare
-flops among them, and chain 15 the 70 ``axi_clk`` flops. ``make GRADE=1ghz check-scan`` traces them and shifts every chain in simulation.
+The table is that of the base with spare cells, whose chains 0 to 14 hold 11,393 flops, the 40 spare flops among
+them, and chain 15 the 70 ``axi_clk`` flops. ``make GRADE=1ghz check-scan`` traces them and shifts every chain in
+simulation.
 
 =====  ===========  =====  ==========  ==============================================================
 chain  clock        flops  polarity    last flop
 =====  ===========  =====  ==========  ==============================================================
-0      ``clk``      739    inverting   ``u_marker.lane_tag_q[8][8]``
-1      ``clk``      740    upright     ``u_capture.g_stage[3].op_q[23]``
-2      ``clk``      739    inverting   ``u_arbiter.g_fifo_bank[1].g_fifo_entry[1].entry_record[20]``
-3      ``clk``      740    upright     ``u_arbiter.exe_op[1]``
-4      ``clk``      740    upright     ``u_capture.g_stage[0].op_q[202]``
-5      ``clk``      739    inverting   ``u_capture.issue_op[327]``
-6      ``clk``      740    upright     ``u_capture.issue_op[364]``
-7      ``clk``      739    inverting   ``u_arbiter.exe_op[269]``
-8      ``clk``      740    upright     ``u_arbiter.g_fifo_bank[1].g_fifo_entry[1].entry_record[305]``
-9      ``clk``      740    upright     ``u_arbiter.exe_op[263]``
-10     ``clk``      739    inverting   ``u_arbiter.g_fifo_bank[1].g_fifo_entry[1].entry_record[330]``
-11     ``clk``      740    upright     ``u_arbiter.g_fifo_bank[1].g_fifo_entry[2].entry_record[327]``
-12     ``clk``      739    inverting   ``u_arbiter.stall_count[29]``
-13     ``clk``      740    upright     ``u_arbiter.exe_op[324]``
-14     ``clk``      740    upright     ``u_arbiter.recent_stamp[3][0][1]``
-15     ``axi_clk``  70     upright     ``u_axi.s_axi_rdata[18]``
+0      ``clk``      760    upright     ``u_capture.issue_op[231]``
+1      ``clk``      759    inverting   ``u_capture.issue_op[21]``
+2      ``clk``      760    upright     ``u_capture.g_stage[2].op_q[48]``
+3      ``clk``      757    inverting   ``u_capture.g_stage[2].op_q[6]``
+4      ``clk``      763    inverting   ``u_capture.issue_op[309]``
+5      ``clk``      759    inverting   ``u_capture.issue_op[347]``
+6      ``clk``      760    upright     ``u_capture.issue_op[315]``
+7      ``clk``      757    inverting   ``u_arbiter.g_fifo_bank[1].g_fifo_entry[0].entry_record[254]``
+8      ``clk``      760    upright     ``u_capture.issue_op[258]``
+9      ``clk``      761    inverting   ``u_capture.issue_op[296]``
+10     ``clk``      761    inverting   ``u_capture.issue_op[263]``
+11     ``clk``      758    upright     ``u_capture.issue_op[262]``
+12     ``clk``      758    upright     ``u_arbiter.replay_count[20]``
+13     ``clk``      759    inverting   ``u_arbiter.replay_count[30]``
+14     ``clk``      761    inverting   ``u_arbiter.exe_op[247]``
+15     ``axi_clk``  70     upright     ``u_axi.s_axi_rdata[29]``
 =====  ===========  =====  ==========  ==============================================================
 
 The grade's views are named as A0's with ``1ghz`` for ``a0`` (``rpq_1ghz_ss_0p63v_100c.lib``, ``rpq_1ghz_ss.spef``
 and so on) and are written and read back by ``make GRADE=1ghz views``. Its Liberty views carry its own clock to
 output and hold at the ports, so a parent must time the grade with its own views. Power rises with the clock and with
-the grade's SLVT cells, which draw 0.20 mW of leakage against 0.12 mW in A0.
+the grade's SLVT cells, which draw 0.20 mW of leakage against 0.11 mW in A0.
 
 Spare cells and the revision rpq_1ghz_m1
 ----------------------------------------
@@ -483,8 +488,8 @@ router found no pin access between held wires where two abutting small cells of 
 inverter beside the tie cell, so a fix should spread its cells over clusters. The base keeps at least 5 ps of hold
 at FF over the 10 ps uncertainty and at most 95 ps of transition, since a metal fix can add no hold buffer.
 
-``rpq_1ghz_m1`` used 65 of the 600 spare cells in 24 clusters: 40 buffers and 11 inverters as taps, repeaters and
-drivers on the eight slot paths and the core reset's, and 14 gates in the three clusters nearest the AXI read-data
+``rpq_1ghz_m1`` used 60 of the 600 spare cells in 22 clusters: 34 buffers and 12 inverters as taps, repeaters and
+drivers on the eight slot paths and the STATUS select, and 14 gates in the three clusters nearest the AXI read-data
 register. The clusters still
 free of any used cell, and the unused cells of the others, remain for the next fix. ``build/rpq_1ghz_m1/eco/spares_used.txt``
 lists each used cell with its place and net.
@@ -507,12 +512,12 @@ maximum transition               100 ps                               100 ps
 register-file clocks             on ``clk`` in every cycle            behind four clock gates, by bank
                                                                       and by read or write
 shadow marker's registers        on ``clk`` in every cycle            behind eight clock gates, by age
-setup slack at ss                +69.4 ps                             +50.0 ps
-hold slack at ff                 +6.4 ps                              +8.7 ps
-worst transition at ss           94.9 ps                              88.8 ps
-power at the workload            96.53 mW                             36.81 mW (estimate)
-sign-off                         SIGNOFF PASS                         open on one mutant item, a fault of
-                                                                      the command
+setup slack at ss                +60.8 ps                             +50.5 ps
+hold slack at ff                 +6.8 ps                              +8.6 ps
+worst transition at ss           95.7 ps                              92.6 ps
+power at the workload            96.53 mW                             37.39 mW (estimate)
+sign-off                         SIGNOFF PASS                         open on one goal item, its cell area
+                                                                      of 10,851 um² against 10,650 um²
 spare cells                      none                                 600 in 40 clusters, as in the grade
 views                            ``build/rpq_b0/views/rpq_b0_*``      ``build/rpq_c0/views/rpq_c0_*``
 ===============================  ===================================  ===================================
@@ -533,80 +538,76 @@ program for C0 must be generated from C0's own netlist.
 =====  ===========  =====  ==========  ==============================================================
 chain  clock        flops  polarity    last flop
 =====  ===========  =====  ==========  ==============================================================
-0      ``clk``        742  upright     ``u_marker.ancestor_q[132]``
-1      ``clk``        743  inverting   ``u_capture.issue_op[327]``
-2      ``clk``        745  inverting   ``u_capture.g_stage[2].op_q[2]``
-3      ``clk``        741  inverting   ``u_arbiter.exe_op[29]``
-4      ``clk``        742  upright     ``u_capture.issue_op[371]``
-5      ``clk``        742  upright     ``u_capture.issue_op[334]``
-6      ``clk``        743  inverting   ``u_capture.issue_op[380]``
-7      ``clk``        739  inverting   ``u_arbiter.exe_op[281]``
-8      ``clk``        745  inverting   ``u_arbiter.g_fifo_bank[1].g_fifo_entry[1].entry_record[318]``
-9      ``clk``        743  inverting   ``u_arbiter.g_fifo_bank[1].g_fifo_entry[0].entry_record[370]``
-10     ``clk``        742  upright     ``u_arbiter.g_fifo_bank[1].g_fifo_entry[0].entry_record[324]``
-11     ``clk``        742  upright     ``u_arbiter.stall_count[29]``
-12     ``clk``        741  inverting   ``u_arbiter.stall_count[18]``
-13     ``clk``        743  inverting   ``u_arbiter.exe_op[347]``
-14     ``clk``        742  upright     ``u_queue.g_row[57].row_state[11]``
-15     ``axi_clk``     71  inverting   ``u_axi.s_axi_rdata[30]``
+0      ``clk``        759  inverting   ``u_capture.issue_op[72]``
+1      ``clk``        760  upright     ``u_capture.g_stage[1].op_q[38]``
+2      ``clk``        760  upright     ``u_capture.g_stage[2].op_q[2]``
+3      ``clk``        759  inverting   ``u_capture.g_stage[2].op_q[70]``
+4      ``clk``        762  upright     ``u_arbiter.exe_op[32]``
+5      ``clk``        758  upright     ``u_capture.issue_op[315]``
+6      ``clk``        761  inverting   ``u_arbiter.g_fifo_bank[1].g_fifo_entry[0].entry_record[212]``
+7      ``clk``        758  upright     ``u_arbiter.g_fifo_bank[0].g_fifo_entry[0].entry_record[196]``
+8      ``clk``        760  upright     ``u_arbiter.g_fifo_bank[1].g_fifo_entry[0].entry_record[283]``
+9      ``clk``        757  inverting   ``u_capture.issue_op[341]``
+10     ``clk``        761  inverting   ``u_capture.issue_op[264]``
+11     ``clk``        759  inverting   ``u_arbiter.g_fifo_bank[1].g_fifo_entry[2].entry_record[262]``
+12     ``clk``        759  inverting   ``u_arbiter.stall_count[30]``
+13     ``clk``        759  inverting   ``u_capture.g_stage[1].op_q[260]``
+14     ``clk``        763  inverting   ``u_arbiter.recent_row[5][1][4]``
+15     ``axi_clk``     70  upright     ``u_axi.s_axi_rdata[26]``
 =====  ===========  =====  ==========  ==============================================================
 
 The views are named as A0's with ``c0`` for ``a0`` (``rpq_c0_ss_0p63v_100c.lib``, ``rpq_c0_ss.spef`` and so on) and
-are written and read back by ``make GRADE=c0 views``. The clock gates open on a register-file read or write inside
+are written and read back by ``make GRADE=c0 views``, whose timing read-back fails on this layout (section Timing
+views). The clock gates open on a register-file read or write inside
 the block, so no port of the views changes with them.
 
 Sources of the figures
 ----------------------
 
-The release 1.3 run is one ``make signoff`` in a fresh checkout of commit 42952cb with an empty build folder. It
-built the A0 database ``build/rpq/final.def`` (``make final``), the B0 database ``build/rpq_b0/final.def`` (``make
-b0``), the grade's ``build/rpq_1ghz/final.def`` (``make GRADE=1ghz final``), the revision's
-``build/rpq_1ghz_m1/final.def`` (``make m1``) and C0's ``build/rpq_c0/final.def`` (``make GRADE=c0 final``), ran
-``signoff run --release`` on each and then the project's own checks and reports, ``make view-arcs`` among them. The
-A0 and B0 DEFs are those of release 1.0 (commit f6c4787) byte for byte, and the grade's and the revision's those of
-release 1.2. The rows marked by hand were run in release 1.1 on a build whose A0 and B0 DEFs are identical byte for
-byte to these. C0's power by register group was read once from the activity and power files of its ``--record``
-run, whose DEF is identical to the release run's.
+The layouts are those of one build of commit 294480e from an empty build folder. It built the A0 database
+``build/rpq/final.def`` (``make final``), the B0 database ``build/rpq_b0/final.def`` (``make b0``), the grade's
+``build/rpq_1ghz/final.def`` (``make GRADE=1ghz final``), the revision's ``build/rpq_1ghz_m1/final.def`` (``make
+m1``) and C0's ``build/rpq_c0/final.def`` (``make GRADE=c0 final``) with their views, and ``make signoff`` ran the
+whole sign-off of each level on it. Sign-off's figures come from ``signoff run`` on these DEFs, and the project's
+own checks and reports below ran on a copy of the same build.
 
 ==================================  ===========================================================================
 figures                             command and database
 ==================================  ===========================================================================
-outline, pins, keep-out, straps     ``make boundary`` in the release run, which runs ``scripts/boundary.py`` on
-                                    the four routed DEFs, and on the placed A0 DEF for the routing blockages
-insertion delay, budget reference,  ``make clock-insertion`` in the release run, which runs
-offsets between the clock pins and  ``scripts/clock_insertion.tcl`` in openroad, one session for each level
-their bounding paths                and corner, with the corner's Liberty, the level's functional constraints
-                                    and the corner's SPEF from ``make views``, ``make views-b0``, ``make
-                                    GRADE=1ghz views`` and ``make views-m1``
-port registers, clock transition    ``make check-clocks`` at ss on A0 in the release run, and by hand with
-                                    ``CHECK_DEF`` and ``CLOCK_SPEF`` on B0, which gives the same figures
-scan chains                         ``make check-scan`` on A0 in the release run, and by hand with
-                                    ``CHECK_DEF`` on B0, each tracing the chains with ``scripts/scan_chains.tcl``
-                                    and shifting them in simulation
-slacks, transition, IR drop,        the release run's ``signoff run signoff/rpq.toml --release`` (A0),
-power                               ``signoff run signoff/rpq_b0.toml --release`` (B0), ``signoff run
-                                    signoff/rpq_1ghz.toml --release`` (grade) and ``signoff run
-                                    signoff/rpq_1ghz_m1.toml --release`` (revision), checks slack,
-                                    electrical, ir and power
-grade's scan chains, SLVT share     ``make GRADE=1ghz check-scan check-cells`` in the release run
-spare cells, their mix and reach    ``make GRADE=1ghz spare-reach`` in the release run, on the placed and the
-                                    routed base
-revision's frozen figures           the release run's sign-off of the revision, check frozen
-revision's held and new wires       ``make m1-wires m1-paths`` in the release run
-sign-off's hold of the read-out     the same A0 sign-off run, report ``timing/shift/FF/hold.rpt``
+outline, pins, keep-out, straps     ``make boundary``, which runs ``scripts/boundary.py`` on the five routed
+                                    DEFs, and on the placed A0 DEF for the routing blockages, and the rows of
+                                    the routed A0 DEF beside the keep-out
+insertion delay, budget reference,  ``make clock-insertion``, which runs ``scripts/clock_insertion.tcl`` in
+offsets between the clock pins and  openroad, one session for each level and corner, with the corner's
+their bounding paths                Liberty, the level's functional constraints and the corner's SPEF from
+                                    ``make views``, ``make views-b0``, ``make GRADE=1ghz views``, ``make
+                                    views-m1`` and ``make GRADE=c0 views``
+port registers, clock transition    ``make check-clocks`` at ss on A0, and by hand with ``CHECK_DEF`` and
+                                    ``CLOCK_SPEF`` on B0, which gives the same figures to 0.1 ps
+scan chains                         ``make check-scan`` on A0, and by hand with ``CHECK_DEF`` on B0, each
+                                    tracing the chains with ``scripts/scan_chains.tcl`` and shifting them in
+                                    simulation
+slacks, transition, IR drop,        ``signoff run`` with ``signoff/rpq.toml`` (A0), ``signoff/rpq_b0.toml``
+power, sign-off verdicts            (B0), ``signoff/rpq_1ghz.toml`` (grade), ``signoff/rpq_1ghz_m1.toml``
+                                    (revision) and ``signoff/rpq_c0.toml`` (C0), checks slack, electrical,
+                                    ir and power, and the whole runs of ``make signoff`` for the verdicts
+grade's scan chains, SLVT share,    ``make GRADE=1ghz check-scan check-cells check-clocks``
+clock transition
+spare cells, their mix and reach    ``make GRADE=1ghz spare-reach``, on the placed and the routed base
+revision's frozen figures           the whole sign-off run of the revision, check frozen
+revision's held and new wires       ``make m1-wires m1-paths``, and ``build/rpq_1ghz_m1/eco/spares_used.txt``
+                                    for the spare cells used
+sign-off's hold of the read-out     the A0 sign-off run, ``timing/shift/FF/sta.tsv``
 path
-ECO cells                           ``make b0-disturbance`` in the release run, and the ECO's log of the same
-                                    run (``build/rpq/logs/b0_eco.log``) for the split into transition and hold
-                                    buffers
+ECO cells                           ``make b0-disturbance``, and the ECO's log (``build/rpq/logs/b0_eco.log``)
+                                    for the split into transition and hold buffers
 shift-mode reach of the timer       ``scripts/clock_insertion.tcl`` by hand with ``constraints/rpq_shift.sdc`` at
                                     ff on A0, which stops at the registers that no rising edge reaches
-Liberty views against the netlist   ``make view-arcs`` in the release run
+read-back of the views              the timing read-back of ``make views``, ``make views-b0``, ``make GRADE=1ghz
+                                    views``, ``make views-m1`` and ``make GRADE=c0 views``, in
+                                    ``views_work/timing.log`` of each level's build folder
+Liberty views against the netlist   ``make view-arcs``, which stops at its first failure, A0's ss view, and the
+                                    other fourteen pairs by hand as the target runs them
 C0's scan chains, cell shares,      ``make GRADE=c0`` with ``check-scan``, ``check-cells``, ``check-clocks``,
-spare reach, register-file clocks   ``spare-reach`` and ``c0-check-floorplan-routed`` on C0's layout of commit
-                                    8ed8fcd, after the release run
-C0's slacks, transition, power      the whole ``signoff run signoff/rpq_c0.toml --record`` on the layout of
-                                    commit 8ed8fcd, checks slack, electrical, ir and power
-C0's insertion delay and offsets    ``scripts/clock_insertion.tcl`` as ``make clock-insertion`` runs it, for C0
-                                    alone, on the layout of commit 8ed8fcd, with the SPEF that
-                                    ``make GRADE=c0 views`` writes
+spare reach, register-file clocks   ``spare-reach`` and ``c0-check-floorplan-routed``
 ==================================  ===========================================================================

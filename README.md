@@ -193,9 +193,12 @@ Release 1.0 contains:
 - C0's Liberty view read-back misses sign-off's setup slack by 2.35 ps (`c0_views` in signoff/pending), so C0's
   views are not handed off, and the clock insertion, hold-buffer trace and view comparison reports did not run in the
   last `make signoff`.
-- *Replay queue integration* still gives the layout figures (clock insertion and offsets, port timing references,
-  scan chains, per-level tables) of the release 1.3 layouts; they were not measured again on the layouts of the
-  repaired RTL.
+- `make view-arcs`, run by hand on the build of that `make signoff`, fails on A0's and B0's SS views: their hold
+  on `s_axi_araddr[2]` and `[3]` reads up to 11.85 ps below the netlist's, past the 10 ps allowed, on the
+  pessimistic side; the other views pass (*Replay queue integration*, section Views).
+- The pin spans of the east, north and south edges differ from release 1.3's (the pin placement follows the new
+  placement); the outline, keep-out, straps, bump sites and single pins are unchanged, and the grade and C0 equal
+  A0's pins (`make boundary`).
 - The starting utilization is 50.9% against the specification's 50% (`start_utilization` in signoff/pending): the
   outline was sized from the scan netlist of the RTL freeze and is kept, because sizing it again for the repaired
   netlist's 8,816 um2 would pass the limits' outline area and move the pins, keep-out and bump sites of every level.
