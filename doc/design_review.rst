@@ -404,7 +404,7 @@ found later, on the first routed layout of C0, and its fix is part of the plan.
    * - PC-4
      - The plan said that four in five hold buffers protect a scan input. In the grade's base it is 6,650 of
        9,640, and the others alone take about 2.3% of the cell area, so 4% needs about 70% of the scan-input hold
-       buffers gone. The area bound of 10,650 um² holds up to a hold share of about 5.5%.
+       buffers gone. The area bound, A0's cell area, held up to a hold share of about 5.5%.
      - minor
      - The plan states the share, the reduction needed, and that the area bound is separate from the 4% target.
      - ``make hold-endpoints`` on C0 beside the grade's base; ``make GRADE=c0 check-cells`` (4%); sign-off goal
@@ -457,8 +457,8 @@ found in which a closed gate drops an update, and the duty, power and cell-area 
      - ``make c0-gate-proof`` on the RTL, and the reviewer's bounded run of the copy described
    * - MG-2
      - The area budget rested on about 9,960 um² of cells outside the hold buffers. The layout with the marker's
-       gates holds 10,603.6 um² with 1.83% of hold buffers, so about 10,410 um² outside them, and the bound of
-       10,650 um² then holds only up to a hold share of about 2.3%. At the plan's aim of 4% it would be 193 um²
+       gates holds 10,603.6 um² with 1.83% of hold buffers, so about 10,410 um² outside them, and A0's cell area
+       then bounds the hold share at about 2.3%. At the plan's aim of 4% it would be 193 um²
        over. The 198 um² that this layout gained over the previous one, nearly all setup-repair buffers, was not
        traced, and its 46 um² of margin is smaller than the spread between the runs of run record *C0 layout*.
      - minor
@@ -505,11 +505,11 @@ all leave no later than the rules require and cannot deadlock.
      - ``make check-floorplan``; the boundary comparison of every level (``make boundary``)
    * - RR-3
      - The plan did not say which levels carry the repairs, while the interface states the new read answers for
-       every level. C0 takes the repair's 211 um² on top of a margin of 46 um² under A0's 10,650 um².
+       every level. C0 takes the repair's 211 um² on top of a margin of 46 um² under A0's cell area.
      - minor
      - Every level carries the repaired RTL: A0 and the grade are laid out again from it, B0 is the ECO on the new
-       A0, C0 patches it, and the revision is the metal-only change on the new grade. C0's area is judged again
-       by sign-off's ``cell_area_um2`` goal.
+       A0, C0 patches it, and the revision is the metal-only change on the new grade. C0's area is bounded by
+       A0's area of the layout from the repaired RTL, 10,866 um², in sign-off's ``cell_area_um2`` goal.
      - sign-off of every level; run record *Repair of the replay links and the reset crossings*
    * - RR-4
      - The revision's change tapped the core reset's buffer tree for the mask of STATUS bits 23:16. That is the

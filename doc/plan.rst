@@ -1018,9 +1018,9 @@ expected at about 37.2 mW.
 Area budget
 ~~~~~~~~~~~
 
-The standard-cell area must not exceed A0's 10,650 µm², although C0 adds B0's hold uncertainty, the reserve for
-metal-only fixes, the spares and the gates. A0 without its hold buffers takes about 9,960 µm², so the bound holds
-up to a hold-buffer share of about 5.5%. C0 aims at 4%, and its additions are small beside that.
+The standard-cell area must not exceed A0's, which is 10,866 µm² in A0's layout from the RTL with the repaired
+replay links and reset crossings, although C0 adds B0's hold uncertainty, the reserve for metal-only fixes, the
+spares and the gates. C0 aims at a hold-buffer share of 4%, and its additions are small beside the hold buffers.
 
 ========================================  ===========
 addition against A0                       cells (µm²)
@@ -1033,9 +1033,9 @@ eight ICGx1 in the marker                 2.1
 ========================================  ===========
 
 The layout with the marker's gates measured 198 µm² more than the layout before them, nearly all of it buffers of
-the setup repair after the tree, spread over the die (run record *C0 layout*, section Marker gates). Its cells
-outside the hold buffers take about 10,410 µm², so the bound now holds up to a hold-buffer share of about 2.3%,
-against the 1.83% measured, and 46 µm² remain (review finding MG-2).
+the setup repair after the tree, spread over the die (run record *C0 layout*, section Marker gates). C0's layout
+from the repaired RTL holds 10,851 µm² with 1.91% of hold buffers, so its cells outside them take about 10,644 µm²,
+the bound holds up to a hold-buffer share of about 2.0%, and 15 µm² remain (review finding MG-2).
 
 The repair buffers are about a fifth of the cells, and they decide the area. A placement repair of the grade's base
 buffers the nets of wide fan-out for the 100 ps limit, and the setup repair after the tree buffers for timing from
