@@ -315,10 +315,13 @@ define signoff_setup
 	@echo "sign-off setup slack $$(cat $@) ps"
 endef
 
-# $(call read_back,REVISION,VIEW FOLDER,WORK FOLDER,SPEF,LOG): the netlist timed at SS in a session of its own
-read_back = NETLIST=$(2)/rpq_$(1).v LIBS="$(SLOW_LIBS)" SPEF=$(4) SDC=$(2)/rpq_$(1)_func.sdc \
+# $(call read_back,REVISION,VIEW FOLDER,WORK FOLDER,SPEF,LOG): the netlist timed at SS in a session of its own.
+# It runs in openroad, whose timer sign-off uses. The standalone sta puts the mean clock arrival a few femtoseconds
+# elsewhere, and where two registers lie that close to the mean it names the other one as the reference of the port
+# budgets. In C0 their late arrivals differ by 2.35 ps, which moved every port path by that much.
+read_back = LEFS="$(LEFS)" NETLIST=$(2)/rpq_$(1).v LIBS="$(SLOW_LIBS)" SPEF=$(4) SDC=$(2)/rpq_$(1)_func.sdc \
 	SIGNOFF_PS=$$(cat $(3)/signoff_setup_ps.txt) TOLERANCE_PS=$(VIEW_TOLERANCE_PS) \
-	sta -no_splash -threads $(THREADS) -exit scripts/view_timing.tcl > $(5) 2>&1
+	openroad -no_splash -threads $(THREADS) -exit scripts/view_timing.tcl > $(5) 2>&1
 
 # $(call check_views,REVISION,VIEW FOLDER,WORK FOLDER): the GDS, the abstract, each Liberty and the shift SDC read
 # back in a session of their own, then the timing of the netlist, the SS SPEF and the functional SDC
@@ -694,23 +697,32 @@ clock-insertion: $(VIEWS)/done $(B0_VIEWS)/done $(GRADE_BUILD)/views/done $(M1_V
 VIEW_ARCS_DIR ?= build/view-arcs
 VIEW_ARCS_TOLERANCE_PS := 10
 
-# $(call view_arcs,REVISION,VIEW FOLDER,WORK FOLDER,NETLIST CORNER,LIBS,VIEW CORNER)
+# $(call view_arcs,REVISION,VIEW FOLDER,WORK FOLDER,NETLIST CORNER,LIBS,VIEW CORNER): a view that fails, or that
+# can't be compared, is added to $(VIEW_ARCS_DIR)/failed, so that every view is compared before the target fails
 define view_arcs
 	@echo "$(1): $(6) view against the netlist at $(4)"
 	@NETLIST=$(2)/rpq_$(1).v SPEF=$(2)/rpq_$(1)_$(4).spef LIBS="$(5)" SDC=$(3)/liberty_func.sdc \
 		SLACKS=$(VIEW_ARCS_DIR)/$(1)_$(4).txt WRAPPER=$(VIEW_ARCS_DIR)/$(1)_wrapper.v \
 		sta -no_splash -threads $(THREADS) -exit scripts/view_arcs.tcl > $(VIEW_ARCS_DIR)/$(1)_$(4)_netlist.log 2>&1 \
 		&& grep -q ' ports timed$$' $(VIEW_ARCS_DIR)/$(1)_$(4)_netlist.log \
-		|| { grep -E '^(FAIL|Error)' $(VIEW_ARCS_DIR)/$(1)_$(4)_netlist.log || tail -5 $(VIEW_ARCS_DIR)/$(1)_$(4)_netlist.log; exit 1; }
-	@VIEW=$$(ls $(2)/rpq_$(1)_$(6)_*.lib) TOLERANCE_PS=$(VIEW_ARCS_TOLERANCE_PS) LIBS="$(5)" SDC=$(3)/liberty_func.sdc \
+		|| { grep -E '^(FAIL|Error)' $(VIEW_ARCS_DIR)/$(1)_$(4)_netlist.log || tail -5 $(VIEW_ARCS_DIR)/$(1)_$(4)_netlist.log; \
+			echo "$(1) $(6): netlist not timed" >> $(VIEW_ARCS_DIR)/failed; exit 0; } \
+		&& VIEW=$$(ls $(2)/rpq_$(1)_$(6)_*.lib) TOLERANCE_PS=$(VIEW_ARCS_TOLERANCE_PS) LIBS="$(5)" SDC=$(3)/liberty_func.sdc \
 		SLACKS=$(VIEW_ARCS_DIR)/$(1)_$(4).txt WRAPPER=$(VIEW_ARCS_DIR)/$(1)_wrapper.v \
 		sta -no_splash -threads $(THREADS) -exit scripts/view_arcs.tcl > $(VIEW_ARCS_DIR)/$(1)_$(6)_view.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL|Error)|not compared' $(VIEW_ARCS_DIR)/$(1)_$(6)_view.log; \
-		[ $$status -eq 0 ] && grep -q '^PASS: ' $(VIEW_ARCS_DIR)/$(1)_$(6)_view.log
+		[ $$status -eq 0 ] && grep -q '^PASS: ' $(VIEW_ARCS_DIR)/$(1)_$(6)_view.log \
+		|| echo "$(1) $(6) view against the netlist at $(4)" >> $(VIEW_ARCS_DIR)/failed
+endef
+
+# the list of failed views, and the target's verdict
+define view_arcs_verdict
+	@if [ -s $(VIEW_ARCS_DIR)/failed ]; then echo "view-arcs failed on:"; sed 's/^/  /' $(VIEW_ARCS_DIR)/failed; exit 1; fi
+	@echo "view-arcs passed on every view"
 endef
 
 view-arcs: $(VIEWS)/done $(B0_VIEWS)/done $(GRADE_BUILD)/views/done $(M1_VIEWS)/done $(C0_VIEWS)/done scripts/view_arcs.tcl
-	@mkdir -p $(VIEW_ARCS_DIR)
+	@mkdir -p $(VIEW_ARCS_DIR) && rm -f $(VIEW_ARCS_DIR)/failed
 	$(call view_arcs,a0,$(VIEWS),$(VIEWS_WORK),ss,$(SLOW_LIBS),ss)
 	$(call view_arcs,a0,$(VIEWS),$(VIEWS_WORK),tt,$(TYPICAL_LIBS),tt)
 	$(call view_arcs,a0,$(VIEWS),$(VIEWS_WORK),ff,$(FAST_LIBS),ff)
@@ -726,6 +738,7 @@ view-arcs: $(VIEWS)/done $(B0_VIEWS)/done $(GRADE_BUILD)/views/done $(M1_VIEWS)/
 	$(call view_arcs,c0,$(C0_VIEWS),$(C0_VIEWS_WORK),ss,$(SLOW_LIBS),ss)
 	$(call view_arcs,c0,$(C0_VIEWS),$(C0_VIEWS_WORK),tt,$(TYPICAL_LIBS),tt)
 	$(call view_arcs,c0,$(C0_VIEWS),$(C0_VIEWS_WORK),ff,$(FAST_LIBS),ff)
+	$(view_arcs_verdict)
 
 # the fast view read with the fast cells, against the netlist's slacks at the slow corner
 view-arcs-bad: $(VIEWS)/done scripts/view_arcs.tcl
@@ -735,7 +748,8 @@ view-arcs-bad: $(VIEWS)/done scripts/view_arcs.tcl
 	@grep -h '^FAIL: rpq' $(VIEW_ARCS_DIR)/bad.log | sed 's/^FAIL: /caught as expected: /'
 
 view-arcs-bad-pair:
-	@mkdir -p $(VIEW_ARCS_DIR)
+	@mkdir -p $(VIEW_ARCS_DIR) && rm -f $(VIEW_ARCS_DIR)/failed
 	$(call view_arcs,a0,$(VIEWS),$(VIEWS_WORK),ss,$(SLOW_LIBS),ff)
+	$(view_arcs_verdict)
 
 .PHONY: view-arcs view-arcs-bad view-arcs-bad-pair

@@ -308,10 +308,12 @@ ff      FF, 0.77 V,      ``rpq_a0_ff_0p77v_0c.lib``       ``rpq_b0_ff_0p77v_0c.l
 The SPEF of a corner is ``rpq_a0_ss.spef`` and so on. It is the extraction that sign-off times with: openroad on the
 routed DEF, with the platform's extraction rules and via resistances. ASAP7 has one set of rules, so the three files
 of a revision hold the same extraction, and each is identical to sign-off's SPEF of its corner apart from the date.
-The netlist timed with the SS file gives sign-off's setup slack at ss to within 0.11 ps for A0, B0, the grade and the
-revision (the read-back of their views). C0's gives +48.16 ps against sign-off's +50.51 ps, although its SPEF is
-sign-off's too, so ``make GRADE=c0 views`` fails its bound of 0.5 ps. The cause was not traced. The Liberty views are
-timed on the same SPEF. The insertion delays and the offsets between the clock pins in section Clocks are timed with
+The netlist timed with the SS file in openroad, whose timer sign-off uses, gives sign-off's setup slack at ss to
+within 0.11 ps for every level (the read-back of the views). The reference of the port budgets is the register whose
+arrival lies nearest the mean, and a timer that computes the arrivals slightly differently can name another one. In
+C0 two registers lie within 0.01 ps of the mean at ss with late arrivals 2.35 ps apart
+(``u_capture.g_stage[0].op_q[284]`` and ``u_marker.ancestor_q[156]``), and the standalone ``sta`` names the second,
+so every port path of C0 reads 2.35 ps worse there than in sign-off. The Liberty views are timed on the same SPEF. The insertion delays and the offsets between the clock pins in section Clocks are timed with
 the hand-off SPEF. The other views are the abstract (``rpq_a0.lef``, written at ss), the routed netlist
 (``rpq_a0.v``), the GDS with the register files as black boxes (``rpq_a0.gds``) and both constraint files
 (``rpq_a0_func.sdc``, ``rpq_a0_shift.sdc``), and the same with ``b0`` for B0. The register files have a typical
@@ -325,6 +327,8 @@ zero, on the five levels at the three corners). The views of the grade and the r
 netlists, at ``s_axi_wvalid``, and C0's within 6.24 ps. A0's and B0's lie within 11.85 ps, at the hold of
 ``s_axi_araddr[2]`` and ``s_axi_araddr[3]`` at ss. That is more than the 10 ps that ``make view-arcs`` allows, so the
 target fails on the ss views of A0 and B0, at six ``s_axi_araddr`` bits each, and passes on the other thirteen views.
+The view writer's hold arc at these inputs does not follow the netlist's paths, and the miss stands in
+signoff/pending (``view_arcs``) with what was tried.
 The reset inputs are the exception. Their bound in section Port budgets ignores the clock latency, but the view's
 check arc at ``rst_n`` and ``axi_rst_n`` already counts from the clock at the synchronizer, less the insertion delay.
 A parent that sets the same bound with ``-ignore_clock_latency`` on the view therefore reads 107 to 221 ps more slack

@@ -112,6 +112,33 @@ placement and goals checks on C0's layout, rebuilt from commit 2a0ae33, pass it:
 
 so the row is gone from signoff/pending, and the layout was not changed for it.
 
+C0's view read-back
+-------------------
+
+``make GRADE=c0 views`` timed C0's hand-off netlist with the hand-off SPEF, which equals sign-off's apart from its
+date, at +48.16 ps against sign-off's +50.51 ps. The worst path is the same in both, ``scan_en`` into the issue
+gate's test enable, and only the input delay's reference register differs. The constraints name as reference the
+register nearest the mean clock arrival, and at ss two lie that close::
+
+    register                            arrival (early:late)   midpoint
+    u_capture.g_stage[0].op_q[284]      219.12:255.61 ps       237.365 ps   chosen by sign-off
+    u_marker.ancestor_q[156]            216.78:257.96 ps       237.370 ps   chosen by the read-back
+    mean of clk                         237.3688 ps in openroad, 237.3724 ps in the standalone sta
+
+The standalone sta, in which the read-back ran, puts the mean 3.6 fs later than openroad, whose timer sign-off
+uses, and so names the other register, whose late arrival is 2.35 ps later. The read-back now runs in openroad on
+the same netlist, SPEF and constraints, reading the LEFs first. C0 then reads +50.51 ps against +50.51 ps, A0
++61.91 ps against +61.91 ps, and the doubled-capacitance twin still fails on both (-184.67 and -127.06 ps). The
+hazard for a parent is written in *Replay queue integration*, section Views.
+
+The view comparison (``make view-arcs``) stopped at its first failing view, A0's at ss, so the views after it went
+uncompared. It now compares every view and fails at the end with the list. A0's ss view still fails on six
+``s_axi_araddr`` inputs, 11.85 ps at most on the pessimistic side. With the on-chip variation derates left out the
+view needs 140.80 ps of hold at ``s_axi_araddr[2]`` against 128.33 ps on the netlist's worst path, and the arc stays
+at 140.80 ps when every hold path from that input is declared false, so the view writer's arc does not follow the
+netlist's paths. openroad's view writer gives scalar arcs without the derates (128.33 ps of hold, 71.04 ps of setup
+against the flow's 94.61 ps), so it cannot stand in. The miss stands in signoff/pending as ``view_arcs``.
+
 Sign-off
 --------
 

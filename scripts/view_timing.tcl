@@ -1,12 +1,15 @@
 # The hand-off netlist timed at SS with its SPEF and functional SDC, against sign-off's setup figure.
-# Environment: NETLIST, LIBS, SPEF, SDC, SIGNOFF_PS, TOLERANCE_PS.
-foreach name {NETLIST LIBS SPEF SDC SIGNOFF_PS TOLERANCE_PS} {
+# Environment: LEFS, NETLIST, LIBS, SPEF, SDC, SIGNOFF_PS, TOLERANCE_PS.
+foreach name {LEFS NETLIST LIBS SPEF SDC SIGNOFF_PS TOLERANCE_PS} {
   if {![info exists env($name)] || $env($name) eq ""} {
     puts "FAIL: $name is not set"
     exit 1
   }
 }
 
+foreach lef $env(LEFS) {
+  read_lef $lef
+}
 foreach lib $env(LIBS) {
   read_liberty $lib
 }
