@@ -452,3 +452,16 @@ functional mode; hold is at the fast corner unless stated.
      - 54,899 as sign-off counts A0's
      - 10,866 (A0), 10,851 (C0)
      - `Repair of the replay links and the reset crossings <repair.rst>`_
+   * - make signoff with the read-back in openroad and C0's area goal at A0's repaired area, all five levels from a
+       clean checkout
+     - 2869792
+     - sign-off: PASS for all five levels under the release bars; the target failed on the view comparison of A0's
+       and B0's ss views (11.85 ps against 10)
+     - +61.9 (A0), +60.8 (B0), +38.3 (grade), +38.8 (revision), +50.5 (C0)
+     - 0
+     - +12.0, +6.8, +8.8, +8.6, +8.6 (FF)
+     - not recorded
+     - 0 (sign-off)
+     - 54,899 as sign-off counts A0's
+     - 10,866 (A0), 10,851 (C0)
+     - `Repair of the replay links and the reset crossings <repair.rst>`_

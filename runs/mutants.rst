@@ -236,3 +236,11 @@ proof gave no verdict on 105 and 108 within its limit of 20 s of CPU a mutant, a
 That meets the bar with nothing to spare. ``make c0-gate-proof`` proves both mutants change no register. Whether
 the proof finishes depends on the load of the machine, so the C0 item can fail again on a busier run; it is listed
 among the open items.
+
+In the whole C0 run of ``make signoff`` at commit 2869792, again two runs side by side with seven jobs each, the
+proof showed seven mutants equivalent and C0 reached the other levels' figure::
+
+    rpq_c0  control: 80 % (at least 70), 16 of 20 caught (7 others proved equivalent)
+
+A0, B0, the grade and the revision caught 30 of 30 and 16 of 20 in that run, and the four survivors are the same
+at every level. No case was added for them.

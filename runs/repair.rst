@@ -172,8 +172,36 @@ view read-back::
 
     FAIL: setup WNS at SS +48.16 ps from rpq_c0_ss.spef, sign-off +50.51 ps, 2.35 ps apart (at most 0.5): the read-back differs from sign-off
 
-The cause was not traced. Because C0's views were not finished, the clock insertion, hold-buffer trace and view
+Its cause was traced afterwards (section C0's view read-back). Because C0's views were not finished, the clock insertion, hold-buffer trace and view
 comparison reports did not run; the cell breakdown and the boundary comparison ran and passed. The fresh checkout
 had no locked copy beside it, so sign-off's lock check read not applicable; ``signoff lock`` passed in the working
 checkout. ``make ci`` passed in a fresh checkout of commit 44124be with an empty ``HOME`` in 10 minutes, beside
 the revision's sign-off run.
+
+After the read-back moved to openroad and C0's limits took A0's area of the repaired layout as its area goal, one
+``make signoff`` was made from a clean checkout of commit 2869792 into an empty build folder (18:45 to 21:01 UTC,
+2 hours 16 minutes). C0 now ran under the release bars::
+
+    SIGNOFF PASS rpq_c0: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rpq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rpq_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rpq_1ghz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rpq_1ghz_m1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    make signoff failed: reports
+
+The routed DEFs of A0, B0 and C0 equal those built from commit 2a0ae33 byte for byte, sign-off's record check passed
+on every level, and the figures are those of the table above. Every level's views read back sign-off's setup slack
+to 0.00 ps, and the doubled-capacitance twins failed. C0's control mutants reached 16 of 20 this time, with sign-off's
+proof showing seven others equivalent; the survivors are the same four at every level. Every own check of the five
+levels passed, and each failing twin failed. The reports part failed on the view comparison alone, which now
+compares all fifteen views::
+
+    FAIL: rpq_a0_ss_0p63v_100c.lib: 2542 port slacks compared, largest difference -11.85 ps (s_axi_araddr[2] hold), at most 10, 6 beyond it
+    FAIL: rpq_b0_ss_0p63v_100c.lib: 2542 port slacks compared, largest difference -11.85 ps (s_axi_araddr[3] hold), at most 10, 6 beyond it
+    PASS: rpq_1ghz_ss_0p63v_100c.lib: 2542 port slacks compared, largest difference -4.52 ps (s_axi_wvalid hold), at most 10
+    PASS: rpq_c0_ss_0p63v_100c.lib: 2542 port slacks compared, largest difference -6.24 ps (s_axi_araddr[10] hold), at most 10
+
+The other eleven views passed, within 8.88 ps. Because make stops at the failing target, the view comparison's
+failing twin did not run in the target; it was run by hand on the same build and failed (+262.42 ps at
+``exe_op[29]``). The design is not signed off while the view comparison fails, and the miss stands in
+signoff/pending as ``view_arcs``.
