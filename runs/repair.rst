@@ -139,6 +139,12 @@ at 140.80 ps when every hold path from that input is declared false, so the view
 netlist's paths. openroad's view writer gives scalar arcs without the derates (128.33 ps of hold, 71.04 ps of setup
 against the flow's 94.61 ps), so it cannot stand in. The miss stands in signoff/pending as ``view_arcs``.
 
+The wires are not the cause. Without the SPEF on either side, derates again left out, the netlist needs 140.13 ps
+at ``s_axi_araddr[2]`` and a view written without it 151.02 ps, again about 11 ps more, and the view's clock-tree
+arc for ``axi_clk`` follows the netlist's clock arrival at ``s_axi_rdata[0]`` in both cases (222.26 against 221.73
+ps with wires, 211.20 against 210.93 ps without). Reading the SPEF only after the constraints gave the same view.
+The extra hold therefore lies in the data side of the writer's arc at these inputs, which was not traced further.
+
 Sign-off
 --------
 
