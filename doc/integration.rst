@@ -561,8 +561,7 @@ chain  clock        flops  polarity    last flop
 =====  ===========  =====  ==========  ==============================================================
 
 The views are named as A0's with ``c0`` for ``a0`` (``rpq_c0_ss_0p63v_100c.lib``, ``rpq_c0_ss.spef`` and so on) and
-are written and read back by ``make GRADE=c0 views``, whose timing read-back fails on this layout (section Timing
-views). The clock gates open on a register-file read or write inside
+are written and read back by ``make GRADE=c0 views``. The clock gates open on a register-file read or write inside
 the block, so no port of the views changes with them.
 
 Sources of the figures
