@@ -597,23 +597,25 @@ signoff-whole-1ghz-m1:
 
 .PHONY: $(addprefix signoff-whole-,$(SIGNOFF_WHOLE))
 
+# Each part keeps going past a failing target (-k), so that every check and failing twin of the part still runs,
+# and the part fails at its end.
 signoff:
 	@failed=""; rm -f $(SIGNOFF_FAILED); \
-	$(MAKE) final views b0 views-b0 views-check-bad || failed="$$failed a0-b0-build"; \
-	$(MAKE) GRADE=1ghz final views views-check-bad || failed="$$failed 1ghz-build"; \
-	$(MAKE) m1 views-m1 || failed="$$failed m1-build"; \
-	$(MAKE) GRADE=c0 place final views views-check-bad || failed="$$failed c0-build"; \
+	$(MAKE) -k final views b0 views-b0 views-check-bad || failed="$$failed a0-b0-build"; \
+	$(MAKE) -k GRADE=1ghz final views views-check-bad || failed="$$failed 1ghz-build"; \
+	$(MAKE) -k m1 views-m1 || failed="$$failed m1-build"; \
+	$(MAKE) -k GRADE=c0 place final views views-check-bad || failed="$$failed c0-build"; \
 	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-whole-,$(SIGNOFF_WHOLE)); \
 	[ -s $(SIGNOFF_FAILED) ] && failed="$$failed $$(cat $(SIGNOFF_FAILED) | tr '\n' ' ')"; \
-	$(MAKE) checks check-bumps check-bumps-bad check-floorplan-routed check-floorplan-routed-bad b0-disturbance \
+	$(MAKE) -k checks check-bumps check-bumps-bad check-floorplan-routed check-floorplan-routed-bad b0-disturbance \
 		b0-disturbance-bad probe-seeds || failed="$$failed a0-b0-checks"; \
-	$(MAKE) GRADE=1ghz check-scan check-xprop check-cells check-clocks check-bumps check-floorplan \
+	$(MAKE) -k GRADE=1ghz check-scan check-xprop check-cells check-clocks check-bumps check-floorplan \
 		check-floorplan-routed spare-reach spare-reach-bad reserve reserve-bad || failed="$$failed 1ghz-checks"; \
-	$(MAKE) m1-checks m1-wires m1-wires-bad m1-paths m1-paths-bad || failed="$$failed m1-checks"; \
-	$(MAKE) GRADE=c0 check-scan check-xprop check-cells check-clocks check-resets check-bumps c0-check-floorplan \
+	$(MAKE) -k m1-checks m1-wires m1-wires-bad m1-paths m1-paths-bad || failed="$$failed m1-checks"; \
+	$(MAKE) -k GRADE=c0 check-scan check-xprop check-cells check-clocks check-resets check-bumps c0-check-floorplan \
 		c0-check-floorplan-routed c0-check-gates-bad spare-reach spare-reach-bad reserve reserve-bad c0-duty c0-duty-bad c0-gate-proof c0-gate-proof-bad \
 		c0-twin-bench || failed="$$failed c0-checks"; \
-	$(MAKE) cell-breakdown cell-breakdown-bad boundary clock-insertion hold-endpoints view-arcs view-arcs-bad \
+	$(MAKE) -k cell-breakdown cell-breakdown-bad boundary clock-insertion hold-endpoints view-arcs view-arcs-bad \
 		|| failed="$$failed reports"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed every part"
