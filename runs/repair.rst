@@ -145,6 +145,50 @@ arc for ``axi_clk`` follows the netlist's clock arrival at ``s_axi_rdata[0]`` in
 ps with wires, 211.20 against 210.93 ps without). Reading the SPEF only after the constraints gave the same view.
 The extra hold therefore lies in the data side of the writer's arc at these inputs, which was not traced further.
 
+The view writer's offset
+------------------------
+
+The writer was then run again and again on A0's routed database at ss, with the derates left out, each time after
+one change made in the timer, and the netlist was timed with the same change. Every input of the view was set
+beside the netlist's worst path from the same transition. Only rising read-address inputs are off, each by a fixed
+amount, and the falling ones lie within 0.4 ps::
+
+    s_axi_araddr[2], [3]              rising +12.47 ps   falling +0.20 ps
+    s_axi_araddr[4], [5], [10], [11]  rising +12.05 ps   falling +0.37 ps at most
+    s_axi_araddr[6] to [9]            rising  +9.72 ps   falling  0.04 ps at most
+    s_axi_wvalid                      rising  +4.91 ps   falling  +4.69 ps
+    every other input                 within 1.2 ps
+
+At ``s_axi_araddr[2]`` the offset followed no change of the path, its clock or its check:
+
+==========================================================  ==============  ==============  ==========
+change before the view is written                           netlist (ps)    view (ps)       offset
+==========================================================  ==============  ==============  ==========
+none (worst path to ``s_axi_rdata[0]``, D falling)          128.33          140.80          12.47
+3 fF on the net into that register's D                      121.87          134.34          12.47
+3 fF on the output of the path's OA332                      109.49          121.97          12.48
+2 fF on the input buffer's output                           122.14          134.61          12.47
+2 fF on the port's net                                      128.72          141.20          12.48
+input buffer's rising delay assigned 30 ps (17.94 ps)       116.26          128.74          12.48
+last gate disabled, worst path to ``s_axi_rdata[3]``        106.65          119.12          12.47
+OR4 input disabled, worst path to ``s_axi_rresp[0]``, rise   99.94          112.41          12.47
+5 fF on the read gate's gated clock                         163.56          176.03          12.47
+5 fF on the root of ``axi_clk``                             131.73          144.20          12.47
+hold check of every read-out register assigned 0 ps         125.27          137.75          12.48
+==========================================================  ==============  ==============  ==========
+
+The view also stayed at 140.80 ps with the constraints cut to the two clocks, with the input delays given without
+a reference register, and with one, four or eight threads, and the writer printed nothing under the timer's debug
+switch for timing models. The offset is therefore neither in a stage of the path nor in the capture clock or the
+check, and it moves with the worst endpoint only at some inputs (``s_axi_araddr[4]`` went from 12.05 to 4.35 ps
+when the read-out registers' hold checks were assigned). How the writer sets the start of a rising input was not
+found.
+
+One more fault of the writer showed up in these probes. An input whose only buffer was disabled was written with the
+arcs of the input written before it (``s_axi_araddr[3]`` with those of ``s_axi_araddr[2]``, and ``s_axi_araddr[2]``
+with those of ``s_axi_awaddr[11]``). None of the 528 inputs of A0's ss view carries exactly the arcs of the pin
+before it, so the views of this design do not show it.
+
 Sign-off
 --------
 
