@@ -576,9 +576,11 @@ signoff-level:
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff-level failed: $$(cat $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "make signoff-level passed"
 
-# The whole runs of the five levels, two at a time in this order, each with SIGNOFF_JOBS jobs. Three side by side
-# took 46.3 of the build machine's 47 GB in release 1.3, with 10.7 GB in the largest process.
-SIGNOFF_WHOLE := a0 c0 b0 1ghz 1ghz-m1
+# The whole runs of four levels, two at a time in this order, each with SIGNOFF_JOBS jobs, and then the revision's
+# alone. Three side by side took 46.3 of the build machine's 47 GB in release 1.3, with 10.7 GB in the largest
+# process. Beside the grade's run, the revision's RTL comparison once lowered its proof effort and left 72 renamed
+# registers of the read buffers unmatched, so it failed, and it passed alone on the same build.
+SIGNOFF_WHOLE := a0 c0 b0 1ghz
 
 signoff-whole-a0:
 	@$(call signoff_level,signoff/rpq.toml,rpq,build/signoff-a0)
@@ -595,7 +597,7 @@ signoff-whole-1ghz:
 signoff-whole-1ghz-m1:
 	@$(call signoff_level,signoff/rpq_1ghz_m1.toml,rpq_1ghz_m1,build/signoff-1ghz-m1)
 
-.PHONY: $(addprefix signoff-whole-,$(SIGNOFF_WHOLE))
+.PHONY: $(addprefix signoff-whole-,$(SIGNOFF_WHOLE)) signoff-whole-1ghz-m1
 
 # Each part keeps going past a failing target (-k), so that every check and failing twin of the part still runs,
 # and the part fails at its end.
@@ -606,6 +608,7 @@ signoff:
 	$(MAKE) -k m1 views-m1 || failed="$$failed m1-build"; \
 	$(MAKE) -k GRADE=c0 place final views views-check-bad || failed="$$failed c0-build"; \
 	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-whole-,$(SIGNOFF_WHOLE)); \
+	$(MAKE) --no-print-directory signoff-whole-1ghz-m1; \
 	[ -s $(SIGNOFF_FAILED) ] && failed="$$failed $$(cat $(SIGNOFF_FAILED) | tr '\n' ' ')"; \
 	$(MAKE) -k checks check-bumps check-bumps-bad check-floorplan-routed check-floorplan-routed-bad b0-disturbance \
 		b0-disturbance-bad probe-seeds || failed="$$failed a0-b0-checks"; \
