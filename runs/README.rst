@@ -465,3 +465,26 @@ functional mode; hold is at the fast corner unless stated.
      - 54,899 as sign-off counts A0's
      - 10,866 (A0), 10,851 (C0)
      - `Repair of the replay links and the reset crossings <repair.rst>`_
+   * - make signoff with every part kept going past a failure, all five levels from a clean checkout
+     - 525df9d
+     - sign-off: PASS for A0, B0, the grade and C0, FAIL for the revision on its RTL comparison beside the grade's
+       run; the target failed on that and on the view comparison of A0's and B0's ss views (11.85 ps against 10)
+     - +61.9 (A0), +60.8 (B0), +38.3 (grade), +38.8 (revision), +50.5 (C0)
+     - 0
+     - +12.0, +6.8, +8.8, +8.6, +8.6 (FF)
+     - not recorded
+     - 0 (sign-off)
+     - 54,899 as sign-off counts A0's
+     - 10,866 (A0), 10,851 (C0)
+     - `Repair of the replay links and the reset crossings <repair.rst>`_
+   * - the revision's whole sign-off alone on the build of 525df9d
+     - 525df9d
+     - sign-off: PASS under the release bars, RTL comparison 6 of 6
+     - +38.8
+     - 0
+     - +8.6 (FF)
+     - not recorded
+     - 0 (sign-off)
+     - 54,717 synthesized
+     - 11,684
+     - `Repair of the replay links and the reset crossings <repair.rst>`_

@@ -255,3 +255,39 @@ The other eleven views passed, within 8.88 ps. Because make stops at the failing
 failing twin did not run in the target; it was run by hand on the same build and failed (+262.42 ps at
 ``exe_op[29]``). The design is not signed off while the view comparison fails, and the miss stands in
 signoff/pending as ``view_arcs``.
+
+After each part of ``make signoff`` was made to keep going past a failing target, one more ``make signoff`` was made
+from a clean checkout of commit 525df9d into an empty build folder (22:17 to 00:45 UTC, 2 hours 28 minutes)::
+
+    SIGNOFF PASS rpq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rpq_c0: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rpq_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rpq_1ghz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL rpq_1ghz_m1 (not signed off): 28 passed; failed: rtl; not applicable: lock, antenna, rebuilt, levels, faults
+    make signoff failed: rpq_1ghz_m1-signoff  reports
+
+All five routed DEFs equal those of the run of commit 2869792 byte for byte, the record check passed on every level
+and the figures are those of the table above. The mutants gave 30 of 30 and 16 of 20 at every level, with the same
+four survivors. The reports part now ran to its end: the view comparison failed on A0's and B0's ss views exactly
+as before, and its failing twin failed in the target (+262.42 ps at ``exe_op[29]``). Every own check of the five
+levels passed, and each failing twin failed.
+
+The revision's RTL comparison failed although nothing it reads had changed::
+
+    FAIL  rtl          5 of 6 items passed, 1791 s
+            fail registers: 888 of 11393 registers' next states differ from the RTL: u_arbiter.consecutive[0], ...
+            note: 72 registers of the RTL have no partner: u_arbiter.fifo_wait[1][8], u_arbiter.fifo_wait[0][8], u_arbiter.fifo_hold[1][23], ...
+            note: 72 registers of the final netlist have no partner: u_arbiter.fifo_hold[0][0][0], ...
+
+It ran beside the grade's whole run, and its equivalence step was started with a conflict limit of 100 where the
+passing run of commit 2869792 had 3000. With the smaller effort the read buffers' registers, which the RTL and the
+netlist name differently, found no partner, and every register they feed failed. On the same build the check alone
+(``signoff run signoff/rpq_1ghz_m1.toml --only rtl``) passed in 407 s with the limit at 3000, and the revision's
+whole run alone under the release bars (``make signoff-level LEVEL=rpq_1ghz_m1``, 00:46 to 01:06 UTC) gave::
+
+    PASS  rtl          6 of 6 items passed, 972 s
+    SIGNOFF PASS rpq_1ghz_m1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+``make signoff`` now runs the revision's whole run alone after the other four (commit 8d2fcb5). No whole ``make
+signoff`` has run with that order yet. ``make ci`` passed in a fresh checkout of commit 525df9d with an empty
+``HOME`` in 8 minutes.

@@ -13,8 +13,9 @@ miss slots in STATUS bits 23:16, built from those cells on M1 to M7 alone. Stepp
 the 933 MHz part on A0's outline and pins that gates the register files' clocks by bank and the shadow marker's idle
 registers by age, which takes the power at the workload from 96.5 mW to about 37 mW (an estimate), with the grade's
 spare cells. Every level carries the RTL repaired after release 1.3 for the replay links of a shared replay cycle
-and for the reset crossings. Every level gives SIGNOFF PASS, but the design is not signed off, because one of the
-project's own checks fails: the comparison of A0's and B0's Liberty views with their netlists (see Status).
+and for the reset crossings. Every level gives SIGNOFF PASS (the revision in a run of its own, see Status), but the
+design is not signed off, because one of the project's own checks fails: the comparison of A0's and B0's Liberty
+views with their netlists.
 
 ![Placed A0 floorplan, units coloured as in the legend: register files in the even row along the north edge and the odd row along the south edge, keep-out in the north-east corner, pins on all four edges](doc/floorplan.png)
 
@@ -29,9 +30,10 @@ integrator's manual is [doc/integration.rst](doc/integration.rst). The grade's r
 
 ## Targets
 
-The figures come from one `make signoff` in a fresh checkout of commit 2869792 with an empty build folder (run record
+The figures come from one `make signoff` in a fresh checkout of commit 525df9d with an empty build folder (run record
 *Repair of the replay links and the reset crossings*), which rebuilt all five levels from the repaired RTL and ran
-`signoff run` on each, unless a cell names another command; the shares of cells, the reach and the clocks come from
+`signoff run` on each, unless a cell names another command; the revision's verdict comes from its whole run alone on
+that build, and the figures of every level equal those of the run of commit 2869792; the shares of cells, the reach and the clocks come from
 the project's own checks in that run. Power figures are estimates, since the register files have a typical-only
 Liberty view.
 
@@ -76,14 +78,23 @@ five levels and ran `signoff run --release` on each, and A0, B0, the grade, the 
 PASS. The own checks of every level passed, with their failing twins failing. The target failed on one own check,
 the view comparison (`make view-arcs`): A0's and B0's Liberty views at ss give six `s_axi_araddr` inputs up to 11.85
 ps less hold slack than their netlists, against 10 ps allowed, on the pessimistic side, and the other thirteen views
-pass (`view_arcs` in signoff/pending). Its failing twin, which make stops before once the comparison fails, was run
-by hand on the same build and failed as it must. The routed DEFs of A0, B0 and C0 are identical byte for byte to
-those built from commit 2a0ae33, and every figure equals the recorded one. `make ci` passed in a fresh checkout of
-commit 2869792 with an empty `HOME`.
+pass (`view_arcs` in signoff/pending).
 
-The design is therefore not signed off: sign-off passes at every level, and the project's own view comparison does
-not. Two earlier misses are closed. The locked limits of C0 now bound its cell area by A0's area of the layout from
-the repaired RTL, 10,866 um2, which C0's 10,851 um2 meets, so C0 passes sign-off under the release bars again. C0's
+Each part of `make signoff` then kept going past a failing target, and one more `make signoff` from a clean checkout
+of commit 525df9d (22:17 to 00:45 UTC) rebuilt the same five routed DEFs byte for byte. A0, B0, the grade and C0
+gave SIGNOFF PASS, every own check passed with its failing twin failing, and the view comparison failed as before,
+now with its failing twin run inside the target. The revision gave SIGNOFF FAIL on sign-off's RTL comparison alone:
+run beside the grade's whole run, the comparison used a smaller proof effort, found no partner for 72 registers of
+the read buffers, which the RTL and the netlist name differently, and left 888 next states unproved. On the same
+build the revision's whole run alone under the release bars gave SIGNOFF PASS (`make signoff-level
+LEVEL=rpq_1ghz_m1`, 29 passed, the comparison 6 of 6), and `make signoff` now runs the revision alone after the
+other four (commit 8d2fcb5), which no whole `make signoff` has run yet. `make ci` passed in a fresh checkout of
+commit 525df9d with an empty `HOME`.
+
+The design is therefore not signed off: the project's own view comparison fails. Sign-off gave SIGNOFF PASS at all
+five levels in the run of commit 2869792, and at four in that of commit 525df9d, with the revision passing in a run
+of its own. Two earlier misses are closed. The locked limits of C0 now bound its cell area by A0's area of the
+layout from the repaired RTL, 10,866 um2, which C0's 10,851 um2 meets, so C0 passes sign-off under the release bars again. C0's
 view read-back, which read +48.16 ps against sign-off's +50.51 ps, had named another register as the reference of
 the port budgets than sign-off: two registers lie within 0.01 ps of the mean clock arrival with late arrivals 2.35
 ps apart, and the standalone timer placed the mean 3.6 fs away from openroad's. The read-back now runs in openroad,
@@ -93,8 +104,8 @@ links and the reset crossings*, section C0's view read-back).
 Two items stand in [signoff/pending](signoff/pending), both under keys of the project's own checks, so they take no
 level off the release bars: the view comparison above and the starting utilization of 50.9% in the outline sized at
 RTL freeze. The locked limits plan 48,000 cells, and every level passes the size check (run record *Size limit at
-48,000 cells*). The commits after 2869792 change only the README, doc/, runs/, tools/README.rst and the wording of
-a row in signoff/pending.
+48,000 cells*). The commits after 525df9d change the order of the whole runs in `make signoff` (8d2fcb5) and
+otherwise only the README and runs/.
 
 **Release 1.3: stepping C0, `rpq_c0`.** One `make signoff` from a clean checkout of commit 42952cb gave SIGNOFF
 PASS under the release bars for A0, B0, `rpq_1ghz`, `rpq_1ghz_m1` and `rpq_c0`, with nothing pending, every own
@@ -201,9 +212,13 @@ Release 1.0 contains:
 - The bump sites sit on a 21.6 um checkerboard; the package must confirm that pitch.
 - `make view-arcs` fails on A0's and B0's ss views, which give `s_axi_araddr[2]` to `[5]`, `[10]` and `[11]` up to
   11.85 ps less hold slack than the netlist, past the 10 ps allowed, on the pessimistic side (`view_arcs` in
-  signoff/pending). The view writer's hold arc at these inputs does not follow the netlist's paths, and openroad's
-  own view writer, which gives scalar arcs without the derates, cannot stand in (run record *Repair of the replay
-  links and the reset crossings*, section C0's view read-back). The other thirteen views pass.
+  signoff/pending). The view writer adds a fixed 9.7 to 12.5 ps to the hold arc of a rising read-address input,
+  whatever its worst path, and openroad's own view writer, which gives scalar arcs without the derates, cannot stand
+  in (run record *Repair of the replay links and the reset crossings*, sections C0's view read-back and The view
+  writer's offset). The other thirteen views pass.
+- Sign-off's RTL comparison of the revision failed once beside another whole run, with a smaller proof effort, and
+  passed alone on the same build. `make signoff` now runs the revision alone; other levels still run two at a time,
+  and their comparisons passed in every run so far.
 - The reference register of the port budgets is the one nearest the mean clock arrival, so a timer that computes
   the arrivals slightly differently can name another one. In C0 the standalone `sta` does, and reads every port path
   2.35 ps worse than sign-off (*Replay queue integration*, section Views).
