@@ -327,9 +327,9 @@ zero, on the five levels at the three corners). The views of the grade and the r
 netlists, at ``s_axi_wvalid``, and C0's within 6.24 ps. A0's and B0's lie within 11.85 ps, at the hold of
 ``s_axi_araddr[2]`` and ``s_axi_araddr[3]`` at ss. That is more than the 10 ps that ``make view-arcs`` allows, so the
 target fails on the ss views of A0 and B0, at six ``s_axi_araddr`` bits each, and passes on the other thirteen views.
-The view writer adds 9.7 to 12.5 ps to the hold arc of a rising read-address input, whatever its worst path, and
-the miss stands in signoff/pending (``view_arcs``) with what was tried. A parent that times these inputs with the
-ss views of A0 or B0 therefore asks for up to 12.5 ps more hold than the block needs.
+The view writer adds 9.7 to 12.5 ps to the hold arc of a rising read-address input, which no path of the netlist
+accounts for, and the miss stands in signoff/pending (``view_arcs``) with what was tried. A parent that times these
+inputs with the ss views of A0 or B0 therefore asks for up to 12.5 ps more hold than the block needs.
 The reset inputs are the exception. Their bound in section Port budgets ignores the clock latency, but the view's
 check arc at ``rst_n`` and ``axi_rst_n`` already counts from the clock at the synchronizer, less the insertion delay.
 A parent that sets the same bound with ``-ignore_clock_latency`` on the view therefore reads 107 to 221 ps more slack

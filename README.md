@@ -213,9 +213,9 @@ Release 1.0 contains:
 - `make view-arcs` fails on A0's and B0's ss views, which give `s_axi_araddr[2]` to `[5]`, `[10]` and `[11]` up to
   11.85 ps less hold slack than the netlist, past the 10 ps allowed, on the pessimistic side (`view_arcs` in
   signoff/pending). The view writer adds a fixed 9.7 to 12.5 ps to the hold arc of a rising read-address input,
-  whatever its worst path, and openroad's own view writer, which gives scalar arcs without the derates, cannot stand
-  in (run record *Repair of the replay links and the reset crossings*, sections C0's view read-back and The view
-  writer's offset). The other thirteen views pass.
+  which no path of the netlist accounts for, and openroad's own view writer, which gives scalar arcs without the
+  derates, cannot stand in (run record *Repair of the replay links and the reset crossings*, sections C0's view
+  read-back and The view writer's offset). The other thirteen views pass.
 - Sign-off's RTL comparison of the revision failed once beside another whole run, with a smaller proof effort, and
   passed alone on the same build. `make signoff` now runs the revision alone; other levels still run two at a time,
   and their comparisons passed in every run so far.
