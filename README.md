@@ -105,7 +105,7 @@ Two items stand in [signoff/pending](signoff/pending), both under keys of the pr
 level off the release bars: the view comparison above and the starting utilization of 50.9% in the outline sized at
 RTL freeze. The locked limits plan 48,000 cells, and every level passes the size check (run record *Size limit at
 48,000 cells*). The commits after 525df9d change the order of the whole runs in `make signoff` (8d2fcb5) and
-otherwise only the README and runs/.
+otherwise only the README, doc/ and runs/.
 
 **Release 1.3: stepping C0, `rpq_c0`.** One `make signoff` from a clean checkout of commit 42952cb gave SIGNOFF
 PASS under the release bars for A0, B0, `rpq_1ghz`, `rpq_1ghz_m1` and `rpq_c0`, with nothing pending, every own
