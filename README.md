@@ -88,8 +88,8 @@ run beside the grade's whole run, the comparison used a smaller proof effort, fo
 the read buffers, which the RTL and the netlist name differently, and left 888 next states unproved. On the same
 build the revision's whole run alone under the release bars gave SIGNOFF PASS (`make signoff-level
 LEVEL=rpq_1ghz_m1`, 29 passed, the comparison 6 of 6), and `make signoff` now runs the revision alone after the
-other four (commit 8d2fcb5), which no whole `make signoff` has run yet. `make ci` passed in a fresh checkout of
-commit 525df9d with an empty `HOME`.
+other four (commit 8d2fcb5), which no whole `make signoff` has run yet. `make ci` passed in fresh checkouts of
+commits 525df9d and 3af71f1 with an empty `HOME`.
 
 The design is therefore not signed off: the project's own view comparison fails. Sign-off gave SIGNOFF PASS at all
 five levels in the run of commit 2869792, and at four in that of commit 525df9d, with the revision passing in a run
