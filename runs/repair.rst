@@ -289,5 +289,5 @@ whole run alone under the release bars (``make signoff-level LEVEL=rpq_1ghz_m1``
     SIGNOFF PASS rpq_1ghz_m1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 ``make signoff`` now runs the revision's whole run alone after the other four (commit 8d2fcb5). No whole ``make
-signoff`` has run with that order yet. ``make ci`` passed in a fresh checkout of commit 525df9d with an empty
-``HOME`` in 8 minutes.
+signoff`` has run with that order yet. ``make ci`` passed in fresh checkouts of commits 525df9d and 3af71f1 with an
+empty ``HOME``, in 8 minutes each.
